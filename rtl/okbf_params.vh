@@ -3,4 +3,4 @@
 // ============================================================================
 
 // Pixel lanes per partition, 1 or 2
-localparam integer LANES = 2;
+localparam integer LANES = 1;
