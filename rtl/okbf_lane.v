@@ -8,6 +8,7 @@ module okbf_lane #(
   input  wire        clk,
   input  wire        rst_n,
   input  wire [1:0]  phase,
+  input  wire [3:0]  phase_hot,
   input  wire [48:0] seed_phasor,
   input  wire [49:0] step_phasor,
   input  wire [31:0] x_word,
@@ -22,25 +23,34 @@ module okbf_lane #(
 
   // Seed and bin step load in phase LOAD_PHASE, the third rotation of a
   // channel uses the step kept from the channel before
-  localparam [1:0] PREV_STEP  = LOAD_PHASE + 2'd3;
+  localparam [1:0] SWAP_FIRST = LOAD_PHASE + 2'd2;
+  localparam [1:0] SWAP_LAST  = LOAD_PHASE + 2'd3;
   localparam [1:0] BIN_OFFSET = LOAD_PHASE + 2'd3;
+
+  wire load = phase_hot[LOAD_PHASE];
+  wire swap = phase_hot[SWAP_FIRST] || phase_hot[SWAP_LAST];
 
   // ---------------------------------------------------------------------------
   // Bin step, current and previous channel
   // ---------------------------------------------------------------------------
-  reg  [49:0] step_now;
-  reg  [49:0] step_before;
+  // The rotation takes its step straight from rotate_step. The previous
+  // channel's step waits in spare_step and the two swap for phase
+  // LOAD_PHASE + 3 only.
+  reg  [49:0] rotate_step;
+  reg  [49:0] spare_step;
 
   always @(posedge clk) begin
-    if (phase == LOAD_PHASE) begin
-      step_now    <= step_phasor;
-      step_before <= step_now;
+    if (load) begin
+      rotate_step <= step_phasor;
+      spare_step  <= rotate_step;
+    end else if (swap) begin
+      rotate_step <= spare_step;
+      spare_step  <= rotate_step;
     end
   end
 
-  assign step_current = step_now;
-
-  wire [49:0] rotate_step = (phase == PREV_STEP) ? step_before : step_now;
+  // Current channel's step, read in phase LOAD_PHASE + 3
+  assign step_current = spare_step;
 
   // ---------------------------------------------------------------------------
   // Bin phasor register, seeded once per channel
@@ -51,7 +61,7 @@ module okbf_lane #(
   wire [16:0] rotate_sum = {rotate_re[15], rotate_re} + {rotate_im[15], rotate_im};
 
   always @(posedge clk) begin
-    if (phase == LOAD_PHASE) begin
+    if (load) begin
       phasor <= seed_phasor;
     end else begin
       phasor <= {rotate_re, rotate_im, rotate_sum};

@@ -107,11 +107,21 @@ module okbf_partition (
     end
   end
 
+  // One-hot copy, bit k set during phase k, drives the wide selects
+  reg [3:0] phase_hot;
+
+  always @(posedge clk) begin
+    phase_hot <= 4'd1 << (phase + 2'd1);
+  end
+
   // ===========================================================================
   // Read sequencer
   // ===========================================================================
-  // The address registers take read n at start + 2 + n, so the macros
-  // sample it at start + 3 + n.
+  // A pair may start in any phase. Its reads wait zero to three cycles, so
+  // that word w of every channel comes out of the macros in phase w, which
+  // lets the tail of one pair overlap the head of the next without clashing.
+  // The address registers take read n at start + 2 + delay + n, so the
+  // macros sample it at start + 3 + delay + n.
   reg        read_arm;
   reg        arm_bank;
   reg        arm_reseed;
@@ -120,26 +130,30 @@ module okbf_partition (
   reg        read_bank;
   reg        read_reseed;
 
-  wire       next_active = read_arm || (read_active && read_index != 8'd255);
-  wire [7:0] next_index  = read_arm ? 8'd0 : read_index + 8'd1;
-  wire       next_bank   = read_arm ? arm_bank : read_bank;
-  wire       next_reseed = read_arm ? arm_reseed : read_reseed;
+  wire       read_go     = read_arm && (phase == 2'd1);
+  wire       next_active = read_go || (read_active && read_index != 8'd255);
+  wire [7:0] next_index  = read_go ? 8'd0 : read_index + 8'd1;
+  wire       next_bank   = read_go ? arm_bank : read_bank;
+  wire       next_reseed = read_go ? arm_reseed : read_reseed;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_arm    <= 1'b0;
       read_active <= 1'b0;
-      read_index  <= 8'd0;
     end else begin
-      read_arm    <= start_q;
-      read_active <= next_active;
-      if (next_active) begin
-        read_index <= next_index;
+      if (start_q) begin
+        read_arm <= 1'b1;
+      end else if (read_go) begin
+        read_arm <= 1'b0;
       end
+      read_active <= next_active;
     end
   end
 
   always @(posedge clk) begin
+    if (next_active) begin
+      read_index <= next_index;
+    end
     if (start_q) begin
       arm_bank   <= bank_q;
       arm_reseed <= reseed_q;
@@ -282,49 +296,10 @@ module okbf_partition (
   );
 
   // ===========================================================================
-  // Alignment to the slot phase
+  // Read word in its slot phase
   // ===========================================================================
-  // A pair may start in any phase. Its read stream is delayed by zero to
-  // three cycles so that word w of every channel is used in phase w, which
-  // lets the tail of one pair overlap the head of the next without clashing.
-  reg        align_valid1;
-  reg        align_valid2;
-  reg        align_valid3;
-  reg [72:0] align_word1;
-  reg [72:0] align_word2;
-  reg [72:0] align_word3;
-
-  wire [72:0] align_word0 = {tag2_reseed, tag2_index, store_rdata, spec_rdata};
-
-  always @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      align_valid1 <= 1'b0;
-      align_valid2 <= 1'b0;
-      align_valid3 <= 1'b0;
-    end else begin
-      align_valid1 <= tag2_valid;
-      align_valid2 <= align_valid1;
-      align_valid3 <= align_valid2;
-    end
-  end
-
-  always @(posedge lane_clk) begin
-    align_word1 <= align_word0;
-    align_word2 <= align_word1;
-    align_word3 <= align_word2;
-  end
-
-  wire align_hit0 = tag2_valid   && (align_word0[65:64] == phase);
-  wire align_hit1 = align_valid1 && (align_word1[65:64] == phase);
-  wire align_hit2 = align_valid2 && (align_word2[65:64] == phase);
-  wire align_hit3 = align_valid3 && (align_word3[65:64] == phase);
-
-  wire [72:0] aligned = ({73{align_hit0}} & align_word0)
-                      | ({73{align_hit1}} & align_word1)
-                      | ({73{align_hit2}} & align_word2)
-                      | ({73{align_hit3}} & align_word3);
-
-  wire        aligned_valid   = align_hit0 || align_hit1 || align_hit2 || align_hit3;
+  wire [72:0] aligned       = {tag2_reseed, tag2_index, store_rdata, spec_rdata};
+  wire        aligned_valid = tag2_valid;
   wire        aligned_reseed  = aligned[72];
   wire [5:0]  aligned_channel = aligned[71:66];
   wire [31:0] aligned_phasor  = aligned[63:32];
@@ -355,7 +330,7 @@ module okbf_partition (
       slot_valid2 <= 1'b0;
       slot_valid3 <= 1'b0;
       slot_valid4 <= 1'b0;
-    end else if (phase == 2'd0) begin
+    end else if (phase_hot[0]) begin
       slot_valid0 <= aligned_valid;
       slot_valid1 <= slot_valid0;
       slot_valid2 <= slot_valid1;
@@ -365,7 +340,7 @@ module okbf_partition (
   end
 
   always @(posedge lane_clk) begin
-    if (phase == 2'd0) begin
+    if (phase_hot[0]) begin
       slot_reseed0  <= aligned_reseed;
       slot_reseed1  <= slot_reseed0;
       slot_reseed2  <= slot_reseed1;
@@ -411,14 +386,14 @@ module okbf_partition (
   // phase 0 of the next slot, where its two products are issued.
 
   always @(posedge lane_clk) begin
-    if (phase == 2'd0) begin
+    if (phase_hot[0]) begin
       start_phasor    <= {aligned_phasor, aligned_sum};
       bin_column_step <= {bin_column_raw, raw_re + raw_im};
     end
-    if (phase == 2'd2) begin
+    if (phase_hot[2]) begin
       start_column_step <= {aligned_phasor[31:16], aligned_diff, aligned_sum};
     end
-    if (phase == 2'd3) begin
+    if (phase_hot[3]) begin
       bin_column_raw <= aligned_phasor;
     end
   end
@@ -449,60 +424,44 @@ module okbf_partition (
   reg  [31:0] lane1_spec;
 
   always @(*) begin
-    case (phase)
-      2'd1:    lane0_spec = spec_delay1;
-      2'd0:    lane0_spec = spec_delay3;
-      2'd3:    lane0_spec = spec_delay5;
-      default: lane0_spec = spec_delay7;
-    endcase
+    lane0_spec = ({32{phase_hot[1]}} & spec_delay1)
+               | ({32{phase_hot[0]}} & spec_delay3)
+               | ({32{phase_hot[3]}} & spec_delay5)
+               | ({32{phase_hot[2]}} & spec_delay7);
   end
 
   always @(*) begin
-    case (phase)
-      2'd0:    lane1_spec = spec_delay8;
-      2'd3:    lane1_spec = spec_delay10;
-      2'd2:    lane1_spec = spec_delay12;
-      default: lane1_spec = spec_delay14;
-    endcase
+    lane1_spec = ({32{phase_hot[0]}} & spec_delay8)
+               | ({32{phase_hot[3]}} & spec_delay10)
+               | ({32{phase_hot[2]}} & spec_delay12)
+               | ({32{phase_hot[1]}} & spec_delay14);
   end
 
   // ===========================================================================
   // Step multiplier
   // ===========================================================================
-  // Phase 3 A*Sa, phase 1 Se*E, phase 2 (A*Sa)*Sa, phase 0 Se*(Se*E).
+  // Phase 3 A*Sa, phase 1 Se*E, phase 2 (A*Sa)*Sa, phase 0 Se*(Se*E). The
+  // operands are selected into registers one phase ahead, from the values
+  // that the source registers hold in the phase of use.
   wire [49:0] lane0_step;
   wire [15:0] step_re_sat;
   wire [15:0] step_im_sat;
+  wire [16:0] step_sum_next  = {step_re_sat[15], step_re_sat} + {step_im_sat[15], step_im_sat};
+  wire [16:0] step_diff_next = {step_im_sat[15], step_im_sat} - {step_re_sat[15], step_re_sat};
   reg  [15:0] step_re;
   reg  [15:0] step_im;
-  reg  [16:0] step_sum;
-  reg  [16:0] step_diff;
-
-  wire [48:0] step_out_a = {step_re, step_im, step_sum};
-  wire [49:0] step_out_c = {step_re, step_diff, step_sum};
-
   reg  [48:0] step_a;
   reg  [49:0] step_c;
 
-  always @(*) begin
-    case (phase)
-      2'd3: begin
-        step_a = start_phasor;
-        step_c = start_column_step;
-      end
-      2'd1: begin
-        step_a = bin_column_step;
-        step_c = lane0_step;
-      end
-      2'd2: begin
-        step_a = step_out_a;
-        step_c = start_column_step;
-      end
-      default: begin
-        step_a = bin_column_step;
-        step_c = step_out_c;
-      end
-    endcase
+  always @(posedge lane_clk) begin
+    step_a <= ({49{phase_hot[2]}} & start_phasor)
+            | ({49{phase_hot[0]}} & {bin_column_raw, raw_re + raw_im})
+            | ({49{phase_hot[1]}} & {step_re_sat, step_im_sat, step_sum_next})
+            | ({49{phase_hot[3]}} & bin_column_step);
+    step_c <= ({50{phase_hot[2]}} & bin_step_word)
+            | ({50{phase_hot[0]}} & lane0_step)
+            | ({50{phase_hot[1]}} & start_column_step)
+            | ({50{phase_hot[3]}} & {step_re_sat, step_diff_next, step_sum_next});
   end
 
   okbf_complex_mult #(
@@ -521,11 +480,10 @@ module okbf_partition (
     .p_im_sat (step_im_sat)
   );
 
+  // Write-back words
   always @(posedge lane_clk) begin
-    step_re   <= step_re_sat;
-    step_im   <= step_im_sat;
-    step_sum  <= {step_re_sat[15], step_re_sat} + {step_im_sat[15], step_im_sat};
-    step_diff <= {step_im_sat[15], step_im_sat} - {step_re_sat[15], step_re_sat};
+    step_re <= step_re_sat;
+    step_im <= step_im_sat;
   end
 
   // ===========================================================================
@@ -539,25 +497,15 @@ module okbf_partition (
   reg         lane0_first;
   reg         lane0_last;
 
-  always @(*) begin
-    case (phase)
-      2'd0: begin
-        lane0_first = first0;
-        lane0_last  = last0;
-      end
-      2'd3: begin
-        lane0_first = first1;
-        lane0_last  = last1;
-      end
-      2'd2: begin
-        lane0_first = first2;
-        lane0_last  = last2;
-      end
-      default: begin
-        lane0_first = first3;
-        lane0_last  = last3;
-      end
-    endcase
+  // Registered one phase ahead. The slot tags shift at the end of phase 0,
+  // so phase 1 takes slot 2 before the shift.
+  always @(posedge lane_clk) begin
+    lane0_first <= (phase_hot[3] && first0)
+                || (phase_hot[2] && first1)
+                || ((phase_hot[1] || phase_hot[0]) && first2);
+    lane0_last  <= (phase_hot[3] && last0)
+                || (phase_hot[2] && last1)
+                || ((phase_hot[1] || phase_hot[0]) && last2);
   end
 
   okbf_lane #(
@@ -566,6 +514,7 @@ module okbf_partition (
     .clk               (lane_clk),
     .rst_n             (rst_n),
     .phase             (phase),
+    .phase_hot         (phase_hot),
     .seed_phasor       (start_phasor),
     .step_phasor       (bin_step_word),
     .x_word            (lane0_spec),
@@ -584,27 +533,20 @@ module okbf_partition (
       reg         lane1_first;
       reg         lane1_last;
 
+      // Phase 2 holds A*Sa in the step a operand, phase 0 Se*E in the c operand
       always @(posedge lane_clk) begin
-        if (phase == 2'd2) begin
-          lane1_phasor <= step_out_a;
+        if (phase_hot[2]) begin
+          lane1_phasor <= step_a;
         end
       end
 
-      always @(*) begin
-        case (phase)
-          2'd3: begin
-            lane1_first = first2;
-            lane1_last  = last2;
-          end
-          2'd2: begin
-            lane1_first = first3;
-            lane1_last  = last3;
-          end
-          default: begin
-            lane1_first = first4;
-            lane1_last  = last4;
-          end
-        endcase
+      always @(posedge lane_clk) begin
+        lane1_first <= (phase_hot[2] && first2)
+                    || ((phase_hot[1] || phase_hot[0]) && first3)
+                    || (phase_hot[3] && first4);
+        lane1_last  <= (phase_hot[2] && last2)
+                    || ((phase_hot[1] || phase_hot[0]) && last3)
+                    || (phase_hot[3] && last4);
       end
 
       okbf_lane #(
@@ -613,8 +555,9 @@ module okbf_partition (
         .clk               (lane_clk),
         .rst_n             (rst_n),
         .phase             (phase),
+        .phase_hot         (phase_hot),
         .seed_phasor       (lane1_phasor),
-        .step_phasor       (step_out_c),
+        .step_phasor       (step_c),
         .x_word            (lane1_spec),
         .first             (lane1_first),
         .last              (lane1_last),
@@ -641,9 +584,9 @@ module okbf_partition (
   wire        write_slot_reseed  = (LANES == 2) ? slot_reseed2 : slot_reseed1;
   wire [5:0]  write_slot_channel = (LANES == 2) ? slot_channel2 : slot_channel1;
 
-  wire        write_phase = (phase == WRITE_A_PHASE) || (phase == WRITE_E_PHASE);
+  wire        write_e     = phase_hot[WRITE_E_PHASE];
+  wire        write_phase = phase_hot[WRITE_A_PHASE] || write_e;
   wire        write_back  = write_slot_valid && !write_slot_reseed && write_phase;
-  wire        write_e     = (phase == WRITE_E_PHASE);
 
   wire        seed_ready;
   wire [39:0] seed_head;
@@ -688,15 +631,18 @@ module okbf_partition (
   always @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_active <= 1'b0;
-      square_count  <= 6'd0;
     end else if (lane0_capture_first) begin
       square_active <= 1'b1;
-      square_count  <= 6'd0;
+    end else if (square_count == SQUARE_LAST) begin
+      square_active <= 1'b0;
+    end
+  end
+
+  always @(posedge lane_clk) begin
+    if (lane0_capture_first) begin
+      square_count <= 6'd0;
     end else if (square_active) begin
       square_count <= square_count + 6'd1;
-      if (square_count == SQUARE_LAST) begin
-        square_active <= 1'b0;
-      end
     end
   end
 

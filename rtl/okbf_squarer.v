@@ -29,10 +29,11 @@ module okbf_squarer (
   reg         magnitude_lane;
 
   wire [38:0] negated = 39'd0 - value;
+  wire [36:0] magnitude_next = value[38] ? negated[36:0] : value[36:0];
 
   always @(posedge clk) begin
     if (load) begin
-      magnitude <= value[38] ? negated[36:0] : value[36:0];
+      magnitude <= magnitude_next;
       magnitude_first <= load_first;
       magnitude_last  <= load_last;
       magnitude_lane  <= load_lane;
@@ -65,10 +66,27 @@ module okbf_squarer (
   reg         product_last;
   reg         product_lane;
 
-  wire [12:0] mult0_b = magnitude_cross ? limb1 : limb0;
-  wire [12:0] mult1_a = magnitude_cross ? limb0 : limb1;
-  wire [12:0] mult1_b = magnitude_cross ? limb2 : limb1;
-  wire [12:0] mult2_a = magnitude_cross ? limb1 : limb2;
+  // Operands that differ between squares and cross products are registered
+  // beside the magnitude, loaded with the squares and then swapped to the
+  // cross products, so that no select sits in front of the multipliers.
+  reg  [12:0] mult0_b;
+  reg  [12:0] mult1_a;
+  reg  [12:0] mult1_b;
+  reg  [12:0] mult2_a;
+
+  always @(posedge clk) begin
+    if (load) begin
+      mult0_b <= magnitude_next[12:0];
+      mult1_a <= magnitude_next[25:13];
+      mult1_b <= magnitude_next[25:13];
+      mult2_a <= {2'b00, magnitude_next[36:26]};
+    end else if (magnitude_diag) begin
+      mult0_b <= limb1;
+      mult1_a <= limb0;
+      mult1_b <= limb2;
+      mult2_a <= limb1;
+    end
+  end
 
   always @(posedge clk) begin
     product0  <= limb0 * mult0_b;
