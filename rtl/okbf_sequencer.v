@@ -141,16 +141,21 @@ module okbf_sequencer (
   // Control state
   // ==========================================================================
 
+  reg drain_done;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= ST_IDLE;
       frontend_run   <= 1'b0;
       frontend_start <= 1'b0;
+      drain_done     <= 1'b0;
       seed_start     <= 1'b0;
       seed_steps     <= 1'b0;
       seed_row       <= 5'd0;
     end else begin
-      frontend_start <= 1'b0;
+      // The front end takes its start with run already high
+      frontend_start <= drain_done & run & ~start;
+      drain_done     <= 1'b0;
       seed_start     <= 1'b0;
 
       if (start) begin
@@ -161,7 +166,7 @@ module okbf_sequencer (
         case (state)
           ST_DRAIN: begin
             if (init_done) begin
-              frontend_start <= 1'b1;
+              drain_done     <= 1'b1;
               seed_start     <= 1'b1;
               seed_steps     <= 1'b0;
               seed_row       <= 5'd0;
@@ -217,8 +222,9 @@ module okbf_sequencer (
       outstanding <= 2'd0;
       reserved    <= 4'd0;
     end else begin
+      // gap counts cycles since the last start, so pairs go every 256
       if (launch) begin
-        gap <= 9'd0;
+        gap <= 9'd1;
       end else if ((state == ST_INIT_STEPS) && seed_done) begin
         // first pair waits for the last step words to settle in the store
         gap <= INIT_GUARD;
