@@ -274,6 +274,20 @@ module okbf_reg_core (
   end
 
   // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  // No reset: a read that the clk side finished just before a core reset
+  // still returns its data, since the acknowledge may already be on its way.
+  always @(posedge clk) begin
+    if (new_request) begin
+      xfer_rdata <= (xfer_write | coord_word) ? 32'd0 : read_value;
+    end else if ((state == ST_COORD) && coord_ack && !coord_write) begin
+      xfer_rdata <= coord_rdata;
+    end
+  end
+
+  // ==========================================================================
   // Transfer sequence
   // ==========================================================================
 
@@ -282,7 +296,6 @@ module okbf_reg_core (
       state       <= ST_IDLE;
       xfer_ack    <= 1'b0;
       cancelled   <= 1'b0;
-      xfer_rdata  <= 32'd0;
       coord_req   <= 1'b0;
       coord_write <= 1'b0;
       coord_addr  <= 6'd0;
@@ -299,7 +312,6 @@ module okbf_reg_core (
             xfer_ack <= 1'b0;
           end else if (new_request) begin
             cancelled  <= 1'b0;
-            xfer_rdata <= 32'd0;
             if (coord_word && !write_ignored) begin
               coord_req   <= 1'b1;
               coord_write <= xfer_write;
@@ -308,9 +320,6 @@ module okbf_reg_core (
               coord_wdata <= xfer_wdata;
               state       <= ST_COORD;
             end else begin
-              if (!xfer_write) begin
-                xfer_rdata <= read_value;
-              end
               if (xfer_write && (xfer_addr == WORD_CONTROL)) begin
                 run   <= xfer_wdata[0];
                 start <= xfer_wdata[0] & ~run;
@@ -326,9 +335,6 @@ module okbf_reg_core (
           end
           if (coord_ack) begin
             coord_req <= 1'b0;
-            if (!coord_write) begin
-              xfer_rdata <= coord_rdata;
-            end
             state <= ST_ACK;
           end
         end
