@@ -5,7 +5,7 @@
 """Writes rtl/okbf_hann_rom.v and rtl/okbf_sine_rom.v.
 
 Both files are generated; edit this script and run it again instead.
-The same tables are computed by model/okbf_tables.py for the reference model.
+The reference model (model/okbf_model.py) computes the same tables.
 """
 
 import math
