@@ -38,12 +38,13 @@ def hann_table():
     return [half[n] if n <= 64 else half[128 - n] for n in range(SAMPLES)]
 
 
-def quarter_sine_table():
-    return [rounded(32767 * math.sin(2 * math.pi * i / 1024)) for i in range(257)]
+def quarter_sine_table(points=1024):
+    return [rounded(32767 * math.sin(2 * math.pi * i / points)) for i in range(points // 4 + 1)]
 
 
 HANN = np.array(hann_table(), dtype=np.int64)
 QSINE = quarter_sine_table()
+QSINE_SEED = quarter_sine_table(4096)
 
 
 def cis(phase):
@@ -60,17 +61,31 @@ def cis(phase):
     return (QSINE[j], -QSINE[256 - j])
 
 
-CIS_TABLE = np.array([cis(i << 22) for i in range(1024)], dtype=np.int64)
-
-
-def cis_array(phase):
-    """cis() over an integer array of phases, returns (re, im) arrays."""
-    index = (np.asarray(phase, dtype=np.int64) & MASK32) >> 22
-    return CIS_TABLE[index, 0], CIS_TABLE[index, 1]
-
-
 TWIDDLE_C = np.array([cis((8 * k) << 22)[0] for k in range(64)], dtype=np.int64)
 TWIDDLE_S = np.array([cis((8 * k) << 22)[1] for k in range(64)], dtype=np.int64)
+
+
+def cis12(phase):
+    """Seed phasor (re, im) of a 32-bit phase, rounded to 4096 points per turn."""
+    index = (((phase & MASK32) + (1 << 19)) >> 20) & 4095
+    quadrant = index >> 10
+    j = index & 1023
+    if quadrant == 0:
+        return (QSINE_SEED[1024 - j], QSINE_SEED[j])
+    if quadrant == 1:
+        return (-QSINE_SEED[j], QSINE_SEED[1024 - j])
+    if quadrant == 2:
+        return (-QSINE_SEED[1024 - j], -QSINE_SEED[j])
+    return (QSINE_SEED[j], -QSINE_SEED[1024 - j])
+
+
+CIS12_TABLE = np.array([cis12(i << 20) for i in range(4096)], dtype=np.int64)
+
+
+def cis12_array(phase):
+    """cis12() over an integer array of phases, returns (re, im) arrays."""
+    index = (((np.asarray(phase, dtype=np.int64) & MASK32) + (1 << 19)) >> 20) & 4095
+    return CIS12_TABLE[index, 0], CIS12_TABLE[index, 1]
 
 
 # ----------------------------------------------------------------------------
@@ -266,10 +281,10 @@ def seeds(config):
     phase = row_phase(config)
     step = column_step(config)
     k0 = np.array([FIRST_BIN + 4 * p for p in range(PARTITIONS)], dtype=np.int64)
-    seed_a = cis_array((k0[:, None, None] * phase[None, :, :]) & MASK32)
-    seed_e = cis_array(phase)
-    step_a = cis_array((k0[:, None] * step[None, :]) & MASK32)
-    step_e = cis_array(step)
+    seed_a = cis12_array((k0[:, None, None] * phase[None, :, :]) & MASK32)
+    seed_e = cis12_array(phase)
+    step_a = cis12_array((k0[:, None] * step[None, :]) & MASK32)
+    step_e = cis12_array(step)
     return seed_a, seed_e, step_a, step_e
 
 
@@ -416,6 +431,16 @@ def self_test():
     print("cis against cos/sin: worst error %.3f LSB" % worst)
     failures += worst > 0.5
 
+    # cis12 against cos and sin, and its rounding
+    worst = 0
+    for index in range(4096):
+        for offset in (-(1 << 19), 0, (1 << 19) - 1):
+            re, im = cis12(((index << 20) + offset) & MASK32)
+            angle = 2 * math.pi * index / 4096
+            worst = max(worst, abs(re - 32767 * math.cos(angle)), abs(im - 32767 * math.sin(angle)))
+    print("cis12 against cos/sin: worst error %.3f LSB" % worst)
+    failures += worst > 0.5
+
     # FFT path against numpy
     windowed = rng.integers(-20000, 20000, size=(CHANNELS, SAMPLES))
     fft_real, fft_imag = fft_pairs(np.asarray(windowed, dtype=np.int64))
@@ -463,6 +488,19 @@ def self_test():
                     worst = max(worst, np.max(np.abs(got - reference)))
     print("phasor recursion against floating-point seed products: worst error %.1f LSB" % worst)
     failures += worst > 64
+
+    # steering phase against exact phasors of (k0 + b) * (phi + c*g)
+    phase = row_phase(config).astype(np.float64)
+    step = column_step(config).astype(np.float64)
+    worst = 0.0
+    for p in range(PARTITIONS):
+        for b in range(BINS_PER_PARTITION):
+            for c in range(COLUMNS):
+                turns = (FIRST_BIN + 4 * p + b) * (phase + c * step) / 2.0 ** 32
+                got = phase_real[p, :, c, :, b] + 1j * phase_imag[p, :, c, :, b]
+                worst = max(worst, np.max(np.abs(np.angle(got * np.exp(-2j * np.pi * turns)))))
+    print("steering phase against exact phasors: worst error %.3f rad" % worst)
+    failures += worst > 0.15
 
     # plane wave peaks at its pixel
     xs = [((m % 8) * 2 - 7) * 4096 for m in range(CHANNELS)]

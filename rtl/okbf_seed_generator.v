@@ -218,17 +218,22 @@ module okbf_seed_generator (
   // Phase to unit phasor
   // ==========================================================================
 
-  reg [8:0]  index_sin;
-  reg [8:0]  index_cos;
+  // Phase rounded to 4096 points per turn
+  wire [11:0] phase_round;
+
+  assign phase_round = phase[31:20] + {11'd0, phase[19]};
+
+  reg [10:0] index_sin;
+  reg [10:0] index_cos;
   reg [1:0]  quadrant;
   reg        table_valid;
   reg [2:0]  table_index;
   reg [5:0]  table_channel;
 
   always @(posedge clk) begin
-    index_sin     <= {1'b0, phase[29:22]};
-    index_cos     <= 9'd256 - {1'b0, phase[29:22]};
-    quadrant      <= phase[31:30];
+    index_sin     <= {1'b0, phase_round[9:0]};
+    index_cos     <= 11'd1024 - {1'b0, phase_round[9:0]};
+    quadrant      <= phase_round[11:10];
     table_index   <= phase_index;
     table_channel <= phase_channel;
   end
@@ -236,12 +241,12 @@ module okbf_seed_generator (
   wire [15:0] rom_sin;
   wire [15:0] rom_cos;
 
-  okbf_sine_rom u_rom_sin (
+  okbf_cis_rom u_rom_sin (
     .index (index_sin),
     .value (rom_sin)
   );
 
-  okbf_sine_rom u_rom_cos (
+  okbf_cis_rom u_rom_cos (
     .index (index_cos),
     .value (rom_cos)
   );

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# gen_tables.py  Writes the Hann and sine ROM modules
+# gen_tables.py  Writes the Hann, sine and seed phasor ROM modules
 # ============================================================================
-"""Writes rtl/okbf_hann_rom.v and rtl/okbf_sine_rom.v.
+"""Writes rtl/okbf_hann_rom.v, rtl/okbf_sine_rom.v and rtl/okbf_cis_rom.v.
 
-Both files are generated; edit this script and run it again instead.
+The files are generated; edit this script and run it again instead.
 The reference model (model/okbf_model.py) computes the same tables.
 """
 
@@ -25,6 +25,10 @@ def hann_table():
 
 def sine_table():
     return [rounded(32767 * math.sin(2 * math.pi * i / 1024)) for i in range(257)]
+
+
+def cis_table():
+    return [rounded(32767 * math.sin(2 * math.pi * j / 4096)) for j in range(1025)]
 
 
 def write_rom(path, module, comment, index_bits, data_bits, values):
@@ -60,6 +64,8 @@ def main():
               "Hann window, first half of 128 points", 7, 17, hann_table())
     write_rom(os.path.join(rtl, "okbf_sine_rom.v"), "okbf_sine_rom",
               "Quarter-wave sine, 1024 points per turn", 9, 16, sine_table())
+    write_rom(os.path.join(rtl, "okbf_cis_rom.v"), "okbf_cis_rom",
+              "Seed phasor quarter-wave sine, 4096 points per turn", 11, 16, cis_table())
     return 0
 
 
