@@ -1,0 +1,1063 @@
+==========================
+Okotoks-BF specification
+==========================
+
+1 Design
+========
+
+Okotoks-BF is the frequency-domain beamformer of a handheld ultrasonic leak
+imager. It turns 64 microphone channels into a 32 x 32 map of acoustic power in
+the 21 to 44 kHz band. A capture neighbour sends each snapshot as 128-sample
+frames, one channel after another. The top windows each frame, transforms the
+channels in pairs with a 128-point complex FFT, separates the two real spectra
+and keeps bins 14 to 29 (21.0 to 43.5 kHz at 1.5 kHz spacing). It scales each
+channel by its shading weight and writes the bins into four instances of one
+beamforming partition. Partition p holds bins 14 + 4p to 17 + 4p of all 64
+channels.
+
+Each partition runs LANES pixel lanes (2 in the planned build, 1 accepted). A
+lane generates its steering phasors by recursive complex rotation from
+per-channel seeds, forms the weighted sum of each of its four bins over the 64
+channels, squares the sums and adds its bins. The top adds the four partial
+powers of a pixel and integrates the map over a programmed number of
+snapshots. During the first pass of each integration the map of the previous
+integration streams out on the pixel port.
+
+The core runs on clk at 135.168 MHz, which is 704 times the 192 kS/s sample
+rate. The register port has its own asynchronous clock, reg_clk.
+
+1.1 Data flow
+-------------
+
+The units are listed below in the order of the data flow, from the west edge to
+the east edge.
+
+==================  =========  =================================================
+Unit                Level      Function
+==================  =========  =================================================
+Frame input         Top        Takes frame words, checks channel and sample order
+Window              Top        Hann coefficient from a 65-entry table, one
+                               16 x 16 product per sample
+FFT                 Top        Two channels per 128-point complex transform, one
+                               radix-2 butterfly per cycle
+Bin writer          Top        Bin separation, shading, spectrum writes into an
+                               empty bank of the partitions
+Sequencer           Top        Bank queue, passes, pair starts in lockstep
+Seed generator      Top        Row phases from coordinates and geometry, one
+                               unit phasor per cycle
+Lanes               Partition  Bin rotation, step multiplier,
+                               multiply-accumulate, squarer, lane power
+Combiner            Top        Sum of the four partial powers per lane
+Map integrator      Top        Saturating read-modify-write of the power map
+Pixel output        Top        Eight-word FIFO and the pixel handshake
+Register block      Top        reg_clk port, handshake into clk, control,
+                               status, geometry and coordinate access
+==================  =========  =================================================
+
+1.2 Throughput
+--------------
+
+A pass computes each pixel once for one snapshot. That is 1,024 pixels x 64
+channels x 16 bins, or 1,048,576 complex multiply-accumulates. With LANES = 2
+the eight lanes do one each per cycle, and a pass takes 512 pairs of 256 cycles.
+The pass time is therefore 262,144 / LANES cycles.
+
+The following figures set the rates of the block.
+
+==================================  ===============  ===========================
+Quantity                            Cycles           Rate
+==================================  ===============  ===========================
+Pass, LANES = 2                     131,072          1,031.25 per second
+Pass, LANES = 1                     262,144          515.6 per second
+Snapshot from the neighbour         90,112           1,500 per second
+Snapshot into a bank (estimate)     about 26,000     32 channel pairs of about
+                                                     800 cycles
+==================================  ===============  ===========================
+
+A bank that is freed at the start of a pass is full again at most about
+90,112 + 26,000 = 116,000 cycles later, provided the neighbour begins a
+snapshot with channel 0 at least once every 90,112 cycles. That is about 15,000 cycles before
+the pass ends. In steady state a pass does not wait for a bank, and the pass
+time stays at 131,072 cycles. The block uses about 1,031 of the 1,500 snapshots
+per second, and frame_ready holds the neighbour off for the rest.
+
+1.3 Levels and memories
+-----------------------
+
+The design has two levels, named as below in the RTL, the flow and the sign-off
+configuration.
+
+=========  ===============  ====================  ==================  ======
+Level      Module           Instances             Cells (estimate)    SRAMs
+=========  ===============  ====================  ==================  ======
+Top        okotoks_bf       1                     14,000              5
+Partition  okbf_partition   u_part0 to u_part3    19,000 each         3 each
+=========  ===============  ====================  ==================  ======
+
+The partition figure is the target for the first synthesis, which sets LANES
+(section 10.1). The synthesized cell counts of both levels will replace these
+estimates.
+
+Each SRAM is an IHP SG13G2 macro behind a wrapper, listed in the following
+table. The wrappers tie the BIST inputs inactive and the DLY inputs to 1.
+
+====================  ======================  ========================  =========  ==========================================
+Memory                Wrapper                 Macro                     Level      Contents
+====================  ======================  ========================  =========  ==========================================
+Spectrum bank 0, 1    okbf_sram_1p_256x32     RM_IHPSG13_1P_256x32      Partition  Address {bin[1:0], channel[5:0]}, data
+                                                                                   {I[15:0], Q[15:0]} with I in [31:16]
+Phasor store          okbf_sram_2p_256x32     RM_IHPSG13_2P_256x32      Partition  Word 4m + w, data {re[15:0], im[15:0]}
+FFT working store     okbf_sram_2p_256x32     RM_IHPSG13_2P_256x32      Top        Radix-2 in place, bank = XOR of the
+0, 1                                                                               address bits
+Coordinate store      okbf_sram_1p_64x64      RM_IHPSG13_1P_64x64       Top        Word m: [15:0] x, [31:16] y,
+                                                                                   [47:32] weight, [63:48] spare
+Power map store 0, 1  okbf_sram_1p_256x64     RM_IHPSG13_1P_256x64      Top        Store r[4], address {r[3:0], pair[3:0]},
+                                                                                   {pixel 2c+1 [63:32], pixel 2c [31:0]}
+====================  ======================  ========================  =========  ==========================================
+
+All macro names end in _c2_bm_bist, and the macro instance inside each wrapper
+is u_macro. The wrapper instances are u_spec_bank0, u_spec_bank1 and
+u_phasor_store in the partition, and u_fft_store0, u_fft_store1,
+u_coord_store, u_map_store0 and u_map_store1 at the top.
+
+Each wrapper captures the read data in a register beside the macro, because
+the macro's read takes about 5.3 ns of the 7.398 ns period at the slow corner.
+An access whose enable and address are sampled at edge t returns data after
+edge t + 1, for logic clocked at edge t + 2. Mask bits at 1 are written.
+
+2 Front end
+===========
+
+2.1 Frame input
+---------------
+
+The frame input registers frame_valid and frame_data at the pin and takes a
+word at each edge where frame_valid and frame_ready are both 1. A frame word
+holds one sample with its channel and sample index (Okotoks-BF interface,
+section 3). A snapshot is channel 0 samples 0 to 127, then channel 1, and so on
+to channel 63, 8,192 words in all. The input works in three states.
+
+- HUNT. A word with channel 0 and sample 0 claims the bank at the write pointer
+  and starts a snapshot. Any other word is taken and dropped. frame_ready is 1
+  only while the bank at the write pointer is EMPTY.
+- LOAD. Words must follow in channel and sample order. A word out of order,
+  which includes a new channel 0 sample 0 that cuts the current frame, sets
+  FRAME_ERROR and discards the snapshot. Its bank returns to EMPTY, the write
+  pointer stays, and the same word is then handled as in HUNT.
+- TRANSFORM. After sample 127 of channel 2i + 1, frame_ready is low while the
+  pair is transformed and its bins are written (about 550 cycles). The input
+  then returns to LOAD. After channel 63 the bank is FULL, the write pointer
+  toggles and the input returns to HUNT.
+
+frame_ready is also low while CONTROL.RUN is 0, while a start is pending
+(section 7.1) and during a core reset. A stop or a start returns the input to
+HUNT and abandons a transform in progress. No further bins are written into
+that bank, it stays EMPTY, and FRAME_ERROR is not set.
+
+2.2 Window and FFT
+------------------
+
+The window multiplies each sample by the Hann coefficient of its sample index
+(section 6.3). Channel 2i and channel 2i + 1 form the real and imaginary parts
+of one 128-point complex sequence. Channel 2i is written first into the real
+halves of the working stores at bit-reversed addresses, and channel 2i + 1 into
+the imaginary halves under the write mask.
+
+The transform is radix-2 decimation in time, seven stages of 64 butterflies at
+one butterfly per cycle, and each stage scales by one half. A point lies in
+working store 0 or 1 according to the XOR of its seven address bits. The two
+points of a butterfly differ in one address bit and therefore lie in
+different stores. Each store then reads one operand on port A and writes one
+result on port B per cycle.
+
+2.3 Bin separation, shading and bin writer
+------------------------------------------
+
+After stage 6 the front end separates bins 14 to 29 of both channels, 32 words
+per pair, and scales each by its channel's shading weight (section 6.3). It
+asks the back end for the weight with weight_req and weight_channel, holds both
+until the one-cycle weight_ack, and takes weight_data in the cycle of the
+acknowledge. The request waits while the seed generator uses the coordinate
+store (section 5.6).
+
+The bin writer sends the spectrum word of channel m and bin k to partition
+(k - 14) >> 2 at address {b, m}, with b = (k - 14) & 3, in the bank that the
+snapshot claimed. spec_valid has one bit per partition. spec_bank, spec_addr
+and spec_data are common to all four partitions.
+
+3 Spectrum banks
+================
+
+The two spectrum banks form a queue of two snapshots. The top keeps one state
+for bank 0 and one for bank 1, each of which covers that bank in all four
+partitions. A write pointer and a read pointer select the bank for the next
+snapshot and for the next pass. Start sets both banks EMPTY and both pointers
+to 0.
+
+The states and their changes are given in the following table.
+
+=========  ==========================================  ==========================================
+State      Entered when                                Left when
+=========  ==========================================  ==========================================
+EMPTY      Start, discard of its snapshot, or end of   A snapshot claims it (write pointer)
+           the pass that read it
+FILLING    A snapshot claims it                        Channel 63 is written (FULL, the write
+                                                       pointer toggles) or the snapshot is
+                                                       discarded (EMPTY, the pointer stays)
+FULL       Its snapshot is complete                    A pass begins on it (read pointer)
+READING    A pass begins on it                         The last pair of the pass has made its
+                                                       last spectrum read (EMPTY, the read
+                                                       pointer toggles)
+=========  ==========================================  ==========================================
+
+A pass waits until the bank at the read pointer is FULL. A pass therefore
+always reads a complete snapshot that no other pass has read, and each snapshot
+is used by one pass only. A late snapshot delays the next pass. It is never
+replaced by a second reading of the previous bank.
+
+The front end writes only into a FILLING bank and cannot reach a bank that a
+pair in flight reads. The last pair of a pass makes its last read of the bank
+at E0 + 258 (section 4.1), and the next pass may start its first pair 256
+cycles after that pair on the other bank. STATUS.BANK0_FULL and
+STATUS.BANK1_FULL read 1 while the bank is in state FULL.
+
+4 Partition
+===========
+
+4.1 Pairs and slots
+-------------------
+
+The top starts a pair of pixels with a one-cycle pulse on ctl_start, with
+ctl_bank naming the spectrum bank that the pair reads. Lane 0 works on column
+2c and lane 1 on column 2c + 1 of row r. Let E0 be the clock edge at which the
+partition's pin flop samples ctl_start = 1. The pair then takes 64 channel
+slots of four cycles, and slot m starts at S = E0 + 3 + 4m.
+
+In slot m, port A of the phasor store reads word 4m + w at edge S + w, and the
+spectrum bank reads word {b, m} at edge S + b. Both lanes use the same spectrum
+word, which is one spectrum read per cycle for the two lanes. The phasor store
+holds four words per channel, listed in the following table.
+
+=======  ======  ===========================================================
+Word     Name    Contents
+=======  ======  ===========================================================
+4m + 0   A       Lane-0 phasor of the partition's first bin k0 = 14 + 4p
+4m + 1   E       Bin-to-bin phasor
+4m + 2   Sa      Column step of A
+4m + 3   Se      Column step of E
+=======  ======  ===========================================================
+
+The phasor of bin k0 + b is A·E^b. A lane gets its four bin phasors by
+recursive rotation, ph(b + 1) = ph(b)·E, in its own complex multiplier. Lane 1
+uses A·Sa and E·Se in place of A and E. A step multiplier shared by the lanes
+forms A·Sa and E·Se, and the write-back words A·Sa^2 and E·Se^2 that move the
+pair two columns on. With one lane it forms A·Sa and E·Se only, which are then
+the write-back words. Each complex multiplier is a three-stage pipeline. A
+product issued at edge t can be used by a product issued at edge t + 3.
+
+4.2 Lane schedule
+-----------------
+
+The partition keeps a free-running slot phase. A pair may start in any cycle,
+and its read data are delayed by zero to three cycles, so that word w of each
+channel reaches the lanes in phase w. The schedule below is counted from the
+aligned slot start S', which is S plus that delay, and the phase is the issue
+time modulo 4.
+
+==================================  ==================  =======  ========  ==========
+Operation                           Unit                Issue    Result    Phase
+==================================  ==================  =======  ========  ==========
+A, E, Sa, Se aligned                Phasor port A                2 to 5
+Bins 0 to 3 aligned                 Spectrum bank                2 to 5
+A·Sa                                Step multiplier     4        7         0
+E·Se                                Step multiplier     5        8         1
+(A·Sa)·Sa                           Step multiplier     7        10        3
+(E·Se)·Se                           Step multiplier     10       13        2
+ph1 = A·E                           Lane 0 rotation     3        6         3
+ph2 = ph1·E                         Lane 0 rotation     6        9         2
+ph3 = ph2·E                         Lane 0 rotation     9        12        1
+ph1 = (A·Sa)·(E·Se)                 Lane 1 rotation     8        11        0
+ph2                                 Lane 1 rotation     11       14        3
+ph3                                 Lane 1 rotation     14       17        2
+Write back A·Sa^2                   Phasor port B       10                 2
+Write back E·Se^2                   Phasor port B       13                 1
+Term of bin b, lane 0               Lane 0 MAC          12 + b             0 to 3
+Term of bin b, lane 1               Lane 1 MAC          17 + b             1, 2, 3, 0
+==================================  ==================  =======  ========  ==========
+
+Each unit issues at most once per phase, which lets consecutive slots overlap
+without conflict. In this schedule the step multiplier is busy in all four
+phases, the lane 0 rotation multiplier is idle in phase 0 and the lane 1
+multiplier in phase 1. Port B carries write-back in phases 1 and 2 and is free
+for seeds in the other two. Spectrum words and early phasors wait in alignment
+registers until their multiply-accumulate. With LANES = 1 the step multiplier
+issues A·Sa at 4 and E·Se at 5, and port B writes them back at 7 and 8.
+
+The table shows that the products fit. The RTL may assign them to other phases
+under the same rule, because only the read edges, the write-back window and
+PWR_LATENCY are seen at the ports.
+
+The alignment is needed because pairs are not always 256 cycles apart. With a
+schedule fixed to S, a start 257 cycles after the previous one would ask the
+step multiplier for two products at E0 + 265, and a start 258 cycles after it
+would collide in all three multipliers (in the lane 0 multiplier with one
+lane). After the alignment the slot starts of consecutive pairs are always a
+multiple of four cycles apart, and the schedule repeats without collision. At
+256 cycles the first term of bin b of the new pair comes four
+cycles after the last term of the old one. Each bin sum is copied to the
+squarer stage in the cycle in which the new pair's first term loads the
+accumulator.
+
+4.3 Multiply-accumulate and lane power
+--------------------------------------
+
+Each lane keeps four complex accumulators, one per bin, at 39 bits per
+component, which holds the sum of 64 full-scale terms without loss. A bin
+receives a term once in four cycles, and its accumulate loop may therefore hold
+up to four pipeline registers. The first term of a pair loads the accumulator
+instead of adding.
+
+After channel 63 a squarer shared by both lanes forms Yr^2 + Yi^2 for the eight
+bin sums. Each lane adds its four bin powers, shifts the sum right by ctl_shift
+and saturates it to 32 bits (section 6.5). The partition presents the two lane
+powers on pwr_data as {lane 1, lane 0} with a one-cycle pwr_valid at E0 +
+PWR_LATENCY. PWR_LATENCY is a localparam of okbf_partition with 256 <
+PWR_LATENCY <= 320, and the RTL fixes its value. The last term of a pair is
+issued at E0 + 275 plus the alignment delay (lane 1, channel 63, bin 3), at
+E0 + 278 at the latest. The squarer, the adders, the shift, the saturation and
+the output register must fit in the 42 cycles that follow.
+
+4.4 Port B, write-back and seeds
+--------------------------------
+
+Port B of the phasor store writes the write-back words and the seeds. In a pair
+started without ctl_reseed, A and E of channel m are written back at two edges
+within S + 4 to S + 24 (at S' + 10 and S' + 13 in the schedule above), with at
+most two port-B writes in any four consecutive cycles. A pair started with
+ctl_reseed writes nothing back. It is the last pair of a row, and the seeds of
+the next row take its place.
+
+A seed sampled at the pin at edge Es is written on port B at an edge from Es +
+2 to Es + 8. The partition queues at least four seeds and gives write-back
+priority on port B. The seed windows of section 5.2 and the write-back window
+keep port A and port B on different words in each cycle. The design does not
+rely on the macro's behaviour for a read and a write to one address.
+
+4.5 Partition timing rules
+--------------------------
+
+The top relies on the timing rules in the following table, with E0 the edge at
+which the pin flop samples ctl_start = 1.
+
+=======================  ==========================================================
+Item                     Rule
+=======================  ==========================================================
+Pair starts              At most one per 256 cycles, in any phase
+                         (section 4.2).
+Phasor reads             Word 4m + w is read at edge E0 + 3 + 4m + w.
+Spectrum reads           Word {b, m} of bank ctl_bank is read at edge
+                         E0 + 3 + 4m + b.
+Lane powers              pwr_valid at the pin at E0 + PWR_LATENCY,
+                         256 < PWR_LATENCY <= 320.
+Write-back               A and E of channel m at two edges within
+                         E0 + 3 + 4m + 4 to E0 + 3 + 4m + 24, at most two port-B
+                         writes in any four consecutive cycles. None with
+                         ctl_reseed.
+Spectrum writes          A write sampled at the pin at edge E is in the bank by
+                         edge E + 3. The top never writes a bank that a pair in
+                         flight reads, and starts no pair on a bank within 4
+                         cycles after its last write to that bank.
+Seed writes              A seed sampled at edge Es is written at an edge from
+                         Es + 2 to Es + 8. The partition queues at least 4 seeds.
+Seeds, no pair running   With no pair started in the last 320 cycles, up to one
+                         seed per cycle.
+Seeds, reseed pair       Seeds A (word 4m) and E (word 4m + 1) of channel m at
+                         edges from E0 + 4m + 8 to E0 + 256 + 4m - 12, at most two
+                         in any five consecutive cycles.
+ctl_shift                Changes only while no pair is in flight.
+=======================  ==========================================================
+
+5 Back end
+==========
+
+5.1 Sequencer
+-------------
+
+A pass is 512 pairs with LANES = 2, or 1,024 single pixels with LANES = 1, in
+raster order. All four partitions run in lockstep. The sequencer drives
+ctl_start, ctl_bank and ctl_reseed through register stages of equal depth to
+the four partitions, and all of them sample these signals at the same edge E0.
+An integration is SNAPSHOTS + 1 passes. A pair is in flight from its start
+until its pixels are written to the map store and, while the map streams, its
+old values are in the pixel FIFO.
+
+A pair starts when all of the following hold.
+
+- CONTROL.RUN is 1 and the start sequence has finished (section 7.1).
+- The current pass holds a READING bank. A pass begins only when the bank at
+  the read pointer is FULL.
+- The previous start was at least 256 cycles ago.
+- The pixel FIFO has room for the pixels of the pairs in flight and of the new
+  pair (section 5.5).
+- The bank has had no spectrum write in the last 4 cycles.
+
+The last pair of a row (column pair 15, or column 31 with one lane) carries
+ctl_reseed and starts the seed generator for row (r + 1) mod 32. The last pair
+of row 31 therefore seeds row 0 of the next pass.
+
+5.2 Seed generator
+------------------
+
+The seed generator reads x and y of channel m from the coordinate store,
+computes the row phase from the geometry registers (section 6.4) and looks up
+one unit phasor per cycle in the seed phasor table (section 6.2). For a row it
+makes five phasors per channel in five consecutive cycles. E comes first and is
+written into all four partitions, followed by A for partitions 0 to 3. In the
+start sequence it also makes Se and the four values of Sa, ten phasors per
+channel, and writes them with the seeds of row 0 while no pair has started for
+320 cycles.
+
+In a reseed pair started at E0, the two seeds of channel m must reach the
+partition pins at edges from E0 + 4m + 8 to E0 + 256 + 4m - 12. The lower bound
+places the write after the channel's last read in the reseed pair, at
+E0 + 4m + 4. The upper bound, with the partition's eight cycles to write a seed, places
+it before the channel's first read in the next pair, at E0 + 259 + 4m at the
+earliest.
+
+Let G be the delay from E0 to the edge at which the partitions sample E of
+channel 0. Channel m then occupies the edges E0 + G + 5m to E0 + G + 5m + 4.
+Channel 0 needs G >= 8, and channel 63 needs G + 319 <= 496. The generator's
+start offset plus its latency through the coordinate read, the phase
+arithmetic, the table and the register stages to the pins must therefore lie
+between 8 and 177 cycles. The generator has the first call on the coordinate
+store, and G does not depend on other traffic. Each partition receives two seeds
+in five cycles, within the rate limit of section 4.5.
+
+5.3 Combiner and map integrator
+-------------------------------
+
+The combiner registers the partial powers of each partition next to that
+partition's pins and adds the four partial powers of each lane in a pipelined
+tree at 34 bits. The sum is saturated to 32 bits, and a clip sets OVERFLOW.
+
+The map integrator reads the map word of the pair from store r[4] at address
+{r[3:0], pair[3:0]}, which holds pixel 2c in bits [31:0] and pixel 2c + 1 in
+bits [63:32]. In the first pass of an integration it writes the new pixels. In
+later passes it writes the saturating sum of the old value and the new pixel,
+and a clip sets OVERFLOW. With LANES = 1 each pair updates one half of the word
+under the write mask. A map word is read and written once per pair, and the map
+stores are idle in most cycles.
+
+5.4 Map-valid and streaming
+---------------------------
+
+MAP_VALID is cleared by a core reset and by start. When the first pair of the
+first pass of an integration starts, a stream enable for that pass takes the
+value of MAP_VALID and MAP_VALID is cleared. MAP_VALID is set when the last pair
+of the last pass of an integration starts. While the stream enable is 1, the
+integrator pushes the old values that each pair reads into the pixel FIFO,
+pixel 2c before pixel 2c + 1. The map of integration n therefore streams during
+the first pass of integration n + 1, in raster order, and the word of pixel
+(0, 0) carries the first-pixel marker.
+
+The following outcomes follow from this rule.
+
+- After a core reset or a start, nothing streams until one full integration
+  has been written.
+- A stop in any pass of an integration, followed by a start, streams nothing.
+  A map that holds only some of its snapshots, or pixels of two integrations,
+  is never sent.
+- A stop or a core reset in mid-map ends the stream early. The next map begins
+  with the marker, by which a receiver finds its start.
+
+Since MAP_VALID is set when the last pair starts, STATUS.MAP_VALID can read 1
+up to PWR_LATENCY plus the top's latency before the final pixel is in the
+store. The stream does not depend on this, because the last pair always
+completes, also across a stop.
+
+5.5 Pixel FIFO and pair-start rule
+----------------------------------
+
+The pixel FIFO holds eight words. A pair starts only when the FIFO has room for
+the pixels of the pairs in flight and of the new pair. This matters only while
+the map streams, since nothing is pushed otherwise.
+
+The delay from a pair's start to its pixels entering the FIFO is PWR_LATENCY
+plus the combiner and integrator pipelines. It must stay below 512 cycles, so
+that at most one earlier pair is in flight at any start. The rule then asks for
+at most 2 x LANES free words, and the other 8 - 2 x LANES words hold pixels
+that the receiver has not yet taken. With
+pix_ready at 1 the FIFO drains a word per cycle against two words per 256
+cycles, and the rule never delays a pair. When pix_ready stays at 0 the FIFO
+fills and pair starts stop until words drain. No pixel is dropped, and the map
+is the same as without back-pressure.
+
+5.6 Coordinate store arbitration
+--------------------------------
+
+Three requesters share the single-port coordinate store, in the priority order
+of the following table.
+
+========  ======================  ====================  ===================================
+Priority  Requester               Access                Active
+========  ======================  ====================  ===================================
+1         Seed generator          Read x, y             Start sequence and reseed pairs
+2         Front-end shading       Read weight           Transform of a channel pair
+3         Register port           Read or masked write  COORD access, one at a time
+========  ======================  ====================  ===================================
+
+A register write to COORD while CONTROL.RUN is 1 is ignored (section 7.3), so
+while running only register reads wait behind the other two. A waiting register
+read is served at the latest when the current seed generator run and one
+shading read have finished. The seed generator never waits.
+
+5.7 Register block
+------------------
+
+The register block has a reg_clk side at the port and a clk side that holds the
+registers. A transfer crosses with a four-phase level handshake.
+
+1. The reg_clk side captures reg_write, reg_addr and reg_wdata and raises a
+   level request, which okbf_sync_bit brings into clk.
+2. The clk side copies the address, the write flag and the data when it takes
+   the request, performs the access once and raises a level acknowledge, with
+   the read data held.
+3. The reg_clk side sees the acknowledge through okbf_sync_bit, captures the
+   read data, drops its request and raises reg_ack.
+4. The clk side drops its acknowledge when the request falls.
+
+Only the request, the acknowledge and the core reset cross as single bits. The
+address, data and read data are held stable while they are read in the other
+domain.
+
+A third okbf_sync_bit brings rst_n into reg_clk. While it shows the core in
+reset, the reg_clk side raises no new request. A transfer that is outstanding
+when it sees the core reset is completed with reg_ack and read data 0, sets
+PORT_STATUS.ABORTED and is never repeated. PORT_STATUS is held on the reg_clk
+side and is served at once, also during a core reset.
+
+The clk side watches the request during an access. If the request falls before
+the access has finished, which happens only at a register port reset, the clk
+side completes the access and raises no acknowledge for it. It then serves the
+next request as a new one. This keeps a late acknowledge from completing the
+first transfer after a register port reset.
+
+6 Arithmetic
+============
+
+6.1 Formats
+-----------
+
+The model and the RTL agree bit for bit. The notation is as follows. ">>" is an
+arithmetic shift of a signed integer (floor). sat16(v) clamps to the 16-bit
+range from -32768 to 32767. round(x) is floor(x + 0.5). "mod 2^32" keeps the low 32 bits.
+
+The numbers along the data path have the formats of the following table.
+
+====================  ==========================  ====================================
+Quantity              Format                      Rounding and limits
+====================  ==========================  ====================================
+Sample                16-bit signed
+Hann coefficient      17-bit unsigned, 1.0 =      Table
+                      32768
+Windowed sample       16-bit signed               Round half up, always fits
+FFT point             16 + 16 bits signed         Halved per stage, rounded, sat16
+Separated bin         17 + 17 bits signed         Exact
+Shading weight        16-bit unsigned, 1.0 =
+                      65536
+Spectrum word         16 + 16 bits signed         Rounded, sat16
+Phasor                16 + 16 bits signed         Table value at most 32767,
+                                                  products rounded, sat16
+Bin sum Y             39 + 39 bits signed         Exact
+Lane power before     up to 80 bits unsigned      Exact
+shift
+Lane power            32-bit unsigned             Shift 0 to 63, clamp to 2^32 - 1
+Combiner sum          34-bit unsigned             Exact, clamp to 2^32 - 1, OVERFLOW
+Map value             32-bit unsigned             Clamp to 2^32 - 1, OVERFLOW
+Stream value          31-bit unsigned             Clamp to 2^31 - 1, no flag
+====================  ==========================  ====================================
+
+OVERFLOW is set only by the combiner and the map add. A lane power that
+saturates and a map value clamped to 31 bits for the stream set no flag.
+
+6.2 Tables
+----------
+
+scripts/gen_tables.py writes the three tables (rtl/okbf_hann_rom.v,
+rtl/okbf_sine_rom.v and rtl/okbf_cis_rom.v)::
+
+  h[n]  = round(32768 * 0.5 * (1 - cos(2*pi*n/128)))   n = 0..64, h[64] = 32768
+  h[n]  = h[128 - n]                                   n = 65..127
+  q[i]  = round(32767 * sin(2*pi*i/1024))              i = 0..256, q[256] = 32767
+  qs[j] = round(32767 * sin(2*pi*j/4096))              j = 0..1024, qs[1024] = 32767
+
+cis(t) takes a 32-bit phase t in turns (2^32 is one turn) and returns a 16-bit
+(re, im) pair. With i = t[31:22], quadrant = i[9:8] and j = i[7:0]::
+
+  quadrant 0:  ( q[256-j],  q[j]     )
+  quadrant 1:  (-q[j],      q[256-j] )
+  quadrant 2:  (-q[256-j], -q[j]     )
+  quadrant 3:  ( q[j],     -q[256-j] )
+
+FFT twiddle k (k = 0..63) is (C, S) = cis(8k << 22), and W^k = C - jS.
+
+The seed phasors use cis12(t), which rounds t to 4096 points per turn. With i =
+((t + 2^19) >> 20) mod 4096, quadrant = i[11:10] and j = i[9:0]::
+
+  quadrant 0:  ( qs[1024-j],  qs[j]      )
+  quadrant 1:  (-qs[j],       qs[1024-j] )
+  quadrant 2:  (-qs[1024-j], -qs[j]      )
+  quadrant 3:  ( qs[j],      -qs[1024-j] )
+
+The finer table is needed because the partitions raise Sa and Se to the 31st
+power, so the table error of one column step grows with the column. Against
+exact phasors, the worst steering phase error of a bin phasor is about 0.09 rad
+with cis12, against 0.78 rad with cis.
+
+6.3 Front end
+-------------
+
+For sample x with sample index n, channel pair i and the FFT of section 2.2::
+
+  xw    = (x * h[n] + 2^14) >> 15
+  x[n]  = xw(channel 2i, n) + j * xw(channel 2i+1, n)
+  a[bitrev7(n)] = x[n]
+
+  for stage s = 0..6, half = 2^s, group g = 0, 2*half, ..., j = 0..half-1:
+    p = g + j,  q = p + half,  k = j << (6 - s)
+    (br, bi) = a[q],  (ar, ai) = a[p],  (C, S) = twiddle k
+    tr = br*C + bi*S,  ti = bi*C - br*S                              (exact)
+    a[p] = (sat16((ar*2^15 + tr + 2^15) >> 16), sat16((ai*2^15 + ti + 2^15) >> 16))
+    a[q] = (sat16((ar*2^15 - tr + 2^15) >> 16), sat16((ai*2^15 - ti + 2^15) >> 16))
+  Z[k] = a[k] after stage 6
+
+For k = 14..29, with Zk = Z[k] and Zn = Z[128 - k], the bins and the spectrum
+words with the channel's weight w (coordinate word [47:32]) are::
+
+  channel 2i:    Xr = Zk.r + Zn.r    Xi = Zk.i - Zn.i
+  channel 2i+1:  Xr = Zk.i + Zn.i    Xi = Zn.r - Zk.r
+  Sr = sat16((Xr * w + 2^15) >> 16)
+  Si = sat16((Xi * w + 2^15) >> 16)
+
+Spectrum word {Sr, Si} of channel m and bin k goes to partition p = (k - 14)
+>> 2 at address {b, m}, b = (k - 14) & 3.
+
+6.4 Phases and seeds
+--------------------
+
+Coordinates x_m, y_m and the geometry U0, DU, V0, DV are signed 16-bit. For row
+r = 0..31 and partition p with k0 = 14 + 4p::
+
+  phi(m, r)   = (x_m*U0 + y_m*(V0 + r*DV)) mod 2^32
+  g(m)        = (x_m*DU) mod 2^32
+  A(p, m, r)  = cis12((k0 * phi) mod 2^32)
+  E(m, r)     = cis12(phi)
+  Sa(p, m)    = cis12((k0 * g) mod 2^32)
+  Se(m)       = cis12(g)
+
+6.5 Phasors, lanes and lane power
+---------------------------------
+
+The phasor product is exact before its rounding, whatever product form the RTL
+uses (three real products are allowed)::
+
+  pm(a, b) = (sat16((ar*br - ai*bi + 2^14) >> 15), sat16((ar*bi + ai*br + 2^14) >> 15))
+
+For a pair in row r with column pair c2 = 0..15 (LANES = 2)::
+
+  lane 0:  P = A,           F = E
+  lane 1:  P = pm(A, Sa),   F = pm(E, Se)
+  ph[0] = P,  ph[b+1] = pm(ph[b], F)                 b = 0..2
+  write-back (not in a reseed pair):
+    A <- pm(pm(A, Sa), Sa),  E <- pm(pm(E, Se), Se)
+
+With LANES = 1 a pair is one pixel (r, c), c = 0..31, the write-back is A <-
+pm(A, Sa) and E <- pm(E, Se), and the reseed pair is c = 31. With two lanes it
+is c2 = 15. The reseed pair writes the seeds of row (r + 1) mod 32 instead of
+a write-back.
+
+For bin b with spectrum (Xr, Xi) of channel m and shift = SHIFT::
+
+  Y[b]        = sum over m of (Xr*pr - Xi*pi, Xr*pi + Xi*pr)     (exact, 39 bits)
+  Pw          = sum over b of (Yr[b]^2 + Yi[b]^2)                (exact)
+  lane_power  = min(Pw >> shift, 2^32 - 1)
+
+6.6 Combiner, map and stream
+----------------------------
+
+::
+
+  total  = sum of the four partitions' lane powers of the pixel   (34 bits)
+  pixel  = min(total, 2^32 - 1)                OVERFLOW if total > 2^32 - 1
+  M      = pixel                               first pass of an integration
+  M      = min(M + pixel, 2^32 - 1)            later passes, OVERFLOW if clipped
+  word   = {first, min(M, 2^31 - 1)[30:0]}     first = 1 only for pixel (0, 0)
+
+A partial power of 0x5000_0000 from each partition, for example, gives a pixel
+of 0xFFFF_FFFF with OVERFLOW set.
+
+7 Operation
+===========
+
+7.1 Start
+---------
+
+A write of CONTROL.RUN = 1 while RUN is 0 starts the beamformer. The start is
+pending while the block carries out the following steps in order.
+
+1. Wait until no pair is in flight and no pair has started in the last 320
+   cycles.
+2. Mark both spectrum banks EMPTY, set both pointers to 0, clear MAP_VALID and
+   the pass and integration counters, and set the frame input to HUNT.
+3. Write Sa, Se and the seeds of row 0 into all four partitions.
+4. Begin passes. The first pair starts at least 8 cycles after the last seed
+   of step 3 was sampled at the partition pins, which places each seed write
+   before the seed's first read.
+
+The start is pending from the write until step 2 is taken, and frame_ready is
+low during that time. Frames that arrive before the start reach no bank. The
+320-cycle wait in step 1 matters after a stop, while the last pair's
+write-backs may still be under way.
+
+A write of RUN = 1 while RUN is already 1 changes nothing. A write of RUN = 0
+while the start is pending cancels it. A write of RUN = 0 during steps 3 and 4
+is a stop, and the seed writes may end at any point. In both cases the next
+start carries out all four steps again.
+
+7.2 Stop
+--------
+
+A write of CONTROL.RUN = 0 stops the beamformer. No new pair starts. Pairs in
+flight complete, write the map and stream their old values if the pass is
+streaming. frame_ready goes low, a snapshot being written is discarded and its
+bank stays EMPTY. A FULL bank keeps its state until the next start empties it.
+
+7.3 Configuration only while stopped
+------------------------------------
+
+SNAPSHOTS, SHIFT, GEOM_U, GEOM_V and the coordinate store can change only while
+CONTROL.RUN is 0. A write to any of them while RUN is 1, which includes a
+pending start, is acknowledged, ignored and sets CONFIG_IGNORED. A start
+rewrites the phasor stores from the current configuration, which keeps the
+step words and the row seeds in agreement. RUN changes only by a register
+write, and register accesses are performed one at a time. Each access
+therefore sees a settled RUN.
+
+The top's copy of SHIFT on ctl_shift follows the register only while no pair
+is in flight or starting. A SHIFT write accepted after a stop, while the last
+pairs are still in flight, reaches the partitions after the last of them has
+completed, and never changes the shift of a pair in flight.
+
+7.4 Frames only while running
+-----------------------------
+
+frame_ready is low while RUN is 0 and while a start is pending. No frame is
+taken while the weights can change. After a start the frame input accepts
+frames only from the next channel 0 sample 0, and each snapshot that reaches a
+pass was shaded with the configuration of that start. The coordinate store is
+not cleared by any reset and holds unknown data after power-up. Software must
+write the weights before the first start.
+
+8 Resets
+========
+
+rst_n resets the clk domain, and reg_rst_n resets the reg_clk side of the
+register port. Both are active low, assert asynchronously and release through
+okbf_reset_sync. The partitions receive the top's synchronized clk reset. In
+scan_mode each synchronizer passes its port reset straight through.
+
+8.1 Core reset alone
+--------------------
+
+While rst_n is asserted the clk domain, including the four partitions, is held
+in reset, and the following happens.
+
+- CONTROL, STATUS, SNAPSHOTS, SHIFT and the geometry return to 0. The block is
+  stopped, both banks are EMPTY, MAP_VALID is 0 and the FIFO is empty.
+- frame_ready is 0. A snapshot in progress is lost, and after a start the frame
+  input hunts for channel 0 sample 0.
+- pix_valid is 0. A word offered and not yet taken is withdrawn, and the map
+  in progress ends early.
+- A register transfer outstanding when the reg_clk side sees the core reset is
+  completed with reg_ack, read data 0 and ABORTED, and is never repeated. A
+  transfer whose acknowledge had already crossed completes normally. New
+  requests wait until the core is out of reset, except for PORT_STATUS.
+- The coordinate store keeps its contents. A coordinate write cut by the reset
+  may or may not have been written. The other SRAMs keep data that the next
+  start makes irrelevant.
+
+8.2 Register port reset alone
+-----------------------------
+
+While reg_rst_n is asserted the reg_clk side is idle with reg_ack at 0, and no
+request is taken. PORT_STATUS.ABORTED is cleared. The core keeps running, and
+the configuration, frames and pixels are not affected. A clk-side access that
+had started completes once and is not repeated, and a write that had not
+reached the clk side is not performed. After the release, a request is served
+once the reg_clk side's own synchronizer has released it.
+
+8.3 Minimum reset length
+------------------------
+
+Both resets must be held for at least 100 ns, which is five reg_clk periods
+and more than 13 clk periods. The asynchronous assertion clears the flops, the
+pipelines and the partitions at once. The length is set by the handshakes that
+cross between the clocks. The two cases are derived in the following
+table.
+
+===========  ===========================================================  =================
+Reset        Handshake to clear                                           Needed
+===========  ===========================================================  =================
+rst_n        The reg_clk side sees the core reset after at most three     80 ns, plus the
+             reg_clk edges (60 ns) and drops its request at the next      two clk edges of
+             edge (80 ns). The clk side must not see the old request      the release
+             when it leaves reset.
+reg_rst_n    The request falls at assertion. The clk side sees the fall   about 30 ns
+             within three clk edges (22.2 ns) and drops its acknowledge
+             or marks its access, before the reg_clk side can raise a
+             new request.
+===========  ===========================================================  =================
+
+The 100 ns length leaves at least 20 ns beyond the core reset case. A reset of
+both domains together clears both sides and needs no more.
+
+9 Clocks and modes
+==================
+
+The block has two clocks and two sign-off modes, listed in the following
+table.
+
+=========  =========  =========  ========  ==============================================
+Clock      Port       func       shift     Relation
+=========  =========  =========  ========  ==============================================
+clk        clk        7.398 ns   40 ns     Core clock, 135.168 MHz
+reg_clk    reg_clk    20 ns      40 ns     Register port, asynchronous to clk
+=========  =========  =========  ========  ==============================================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both modes. Mode
+func holds scan_mode and scan_en at 0. Mode shift holds both at 1 and shifts
+all chains at 25 MHz. All flip-flops are scan flip-flops, and the flow inserts
+the chains. Chains 0 to 7 are the two chains of each partition
+(scan_in[2p + 1:2p] of u_part<p>), chains 8 and 9 are top clk chains and chain
+10 is the reg_clk chain. No chain mixes clocks.
+
+Clock gates are okbf_clock_gate, a wrapper of sg13g2_slgcp_1 whose test enable
+is scan_en. They are used only where a unit idles for long stretches. The FFT
+works about 26,000 cycles in a pass of 131,072, and the lanes stop whenever a
+pass waits for a bank or for the pixel FIFO.
+
+The clock-domain crossings are the register request, the register
+acknowledge, the core reset into reg_clk, and the two reset synchronizers, each
+through okbf_sync_bit or okbf_reset_sync. Multi-bit values cross only as held
+values read under the handshake.
+
+10 Floorplan
+============
+
+10.1 Partition
+--------------
+
+The partition outline is a rectangle with width to height of 1.2 to 1 at 52%
+starting utilization. Utilization is standard-cell and macro area over core
+area at the first synthesis. The macro areas come from the kit's abstracts
+(spectrum bank 416.64 x 118.78 um, phasor store 702.83 x 136.97 um), and the
+cell area is estimated at 17 um² per cell. The outline for several cell counts
+is given in the following table.
+
+================  ============  ============  ======================
+Cells             Cell area     Macro area    Outline (estimate)
+================  ============  ============  ======================
+19,000            0.323 mm²     0.195 mm²     1,094 x 911 um
+21,000            0.357 mm²     0.195 mm²     1,129 x 941 um
+28,000            0.476 mm²     0.195 mm²     1,245 x 1,037 um
+================  ============  ============  ======================
+
+Five complex multipliers of four real products come to about 28,000 cells with
+two lanes, and the three-product form to about 21,000. The first synthesis sets
+LANES to the value that comes nearest 19,000 cells and fixes the outline.
+
+The pins lie on the north edge toward the east end. The phasor store sits on
+the north edge west of the pins in R0, with its pins facing south. The two
+spectrum banks sit on the south edge in MX, with their pins facing north. The
+lanes fill the rows between them, about 650 um high at the estimated outline.
+The north edge east of the phasor store is about 390 um long. The 165 pins (133
+with one lane) fit in its east 350 um at more than four Metal4 tracks per pin.
+
+The spectrum write pipeline runs from the pin corner to the banks, about 1.5 mm
+to the far bank (estimate). The three edges from the pin flop to the write
+(section 4.5) give it two register stages in between.
+
+Partitions route signals on Metal1 to Metal5. They carry Metal5 straps over
+their SRAMs and TopMetal1 straps as their supply pins, and leave TopMetal1
+outside their straps free for the top.
+
+10.2 Top
+--------
+
+The top is 1.3 to 1 height to width. Two partitions sit below and two above a
+horizontal band that holds all top logic, with a 30 um channel between the two
+partitions of each pair and a 20 um margin to the die edge for the power ring.
+The instances are placed as in the following table.
+
+========  ==========  ===========  ==========================================
+Instance  Position    Orientation  Pins
+========  ==========  ===========  ==========================================
+u_part0   South-west  R0           North edge, east end
+u_part1   South-east  MY           North edge, west end
+u_part2   North-west  MX           South edge, east end
+u_part3   North-east  R180         South edge, west end
+========  ==========  ===========  ==========================================
+
+All four pin groups face the band within about 350 um of the vertical centre
+line. The die and band follow from the partition outline as shown in the
+following table.
+
+============  ====================  ============  ===============
+Partition     Die (estimate)        Band height   Top utilization
+cells                                             in the band
+============  ====================  ============  ===============
+19,000        2,257 x 2,934 um      1,072 um      28%
+28,000        2,559 x 3,327 um      1,213 um      22%
+============  ====================  ============  ===============
+
+The die width is twice the partition width plus the channel and the margins,
+the height is 1.3 times the width, and the band takes what remains. The band
+height is therefore set by the aspect ratio, not by the top's 14,000 cells and
+five SRAMs.
+
+The FFT working stores sit at the west end of the band, the power map stores at
+the east end and the coordinate store on the south side of the centre beside
+the register block. The three macro groups are 703, 784 and 784 um wide, 2,271
+um together against 2,217 um of core width. The coordinate store therefore
+overlaps one end group in x and sits south of it. The sequencer, seed
+generator, bin writer and combiner sit at the centre.
+
+The 160 x 160 um keep-out for the chip's process and temperature monitor is
+centred on the vertical centre line, a quarter of the band height north of the
+die centre (about 1,735 um from the south edge at the estimated outline). It
+sits in front of the north pin groups, where the partitions' port logic and the
+top's centre logic run hottest, and leaves about 188 um to the north
+partitions. It holds placement blockage and routing blockage on Metal1 to
+Metal5. Spectrum, seed and control nets to u_part2 and u_part3 detour around
+it, up to about 1.1 mm from the centre logic (estimate).
+
+The top routes signals on Metal1 to TopMetal1 and feeds its grid and the
+partitions from TopMetal2 straps. The 85 register port pins sit on TopMetal1 on
+the south edge, centred on the south channel. At the TopMetal1 pitch of 3.28 um
+they need about 280 um of free tracks between the south partitions' supply
+straps. Each net rises straight north over u_part0 or u_part1 to the register
+block, which keeps the channel free for clocks, resets and repeaters.
+
+Static IR drop is at most 3% per rail, shared as 1.5% inside a partition and
+1.5% at the top, because the drops of the two levels add.
+
+11 Clocking and hold
+====================
+
+The clk tree root is at the band centre. A balanced trunk reaches the four
+partition clock pins, and each partition's own tree drives its flops and
+SRAMs. The top tree builds its own sinks out to the partitions' insertion taken
+from their timing views. The clock limits and their margins are given in the
+following table.
+
+==================================  ==========  ====================  ============
+Item                                Limit       Estimate              Margin
+==================================  ==========  ====================  ============
+Insertion, clk pin to each flop     5.1 ns      3.6 to 4.0 ns         1.1 to 1.5 ns
+and SRAM clock pin
+Skew across all five blocks, flat   0.7 ns
+SRAM clock lead                     0.3 ns                            within skew
+SRAM read path at the slow corner   7.178 ns    6.1 ns                about 1.1 ns
+Hold buffer area, each level        10% of      1 to 4% for SRAM
+                                    cells       inputs
+==================================  ==========  ====================  ============
+
+The SRAM read path runs from the macro clock through the 5.3 ns access to the
+capture flop beside the macro, against the period less the setup uncertainty.
+SRAM clock pins may lead the flops by up to 0.3 ns, which adds to this margin
+and takes the same amount from the paths into the macro. Hold is repaired at
+the fast corner with minimum RC, and the hold paths between the top and the
+partitions are checked in the flat run. The figures marked as estimates are
+replaced by the clock tree reports.
+
+12 Partition ports and budgets
+==============================
+
+12.1 Port list
+--------------
+
+Each spec, seed and ctl input of okbf_partition is captured by a flop at its
+pin, rst_n passes through a pin flop with asynchronous clear, and each output
+comes from a flop. The ports are listed in the following table.
+
+============  ===  ===========  ==================================================
+Port          Dir  Width        Use
+============  ===  ===========  ==================================================
+clk           in   1            Core clock
+rst_n         in   1            Top's synchronized clk reset
+scan_mode     in   1            Static in each mode
+scan_en       in   1            Static in each mode
+scan_in       in   2            Two scan chains
+scan_out      out  2            Two scan chains (tied 0 in RTL)
+spec_valid    in   1            Write a spectrum word
+spec_bank     in   1            Bank written
+spec_addr     in   8            {bin[1:0], channel[5:0]}
+spec_data     in   32           {I, Q}
+seed_valid    in   1            Write a phasor store word
+seed_addr     in   8            4m + word
+seed_data     in   32           {re, im}
+ctl_start     in   1            One-cycle pulse, start a pair
+ctl_bank      in   1            Spectrum bank read by the pair
+ctl_reseed    in   1            With ctl_start, the pair writes no write-back
+ctl_shift     in   6            Lane power right shift
+pwr_valid     out  1            One-cycle pulse
+pwr_data      out  32 x LANES   {lane 1, lane 0} lane powers
+============  ===  ===========  ==================================================
+
+The partition has 165 signal pins with LANES = 2 and 133 with LANES = 1.
+ctl_shift carries the lane power shift into the partition because the shift
+and the saturation happen in the lane. Moving them to the top would need the
+full 80-bit lane power at the boundary, 160 pins per partition instead of 64.
+
+12.2 Budgets
+------------
+
+Each partition port path is a pin-to-flop or flop-to-pin path of under 1 ns
+inside the partition. The rest of the period goes to the top and to the clock
+allowances, as derived for a top-to-partition path in the following table.
+
+====================================================  ============
+Share of the clk period (setup)                        ns
+====================================================  ============
+Period                                                 7.398
+Setup uncertainty                                      0.220
+Top share (flop, wire, detour and repeaters)           4.400
+Partition share (pin to flop or flop to pin)           1.000
+Flat clock skew allowance                              0.700
+Left for on-chip variation on the clock paths          1.078
+====================================================  ============
+
+One set of budgets serves all four instances, and the longest placed context
+sets it. That is the route to u_part2 or u_part3 around the keep-out. The
+budgets are referred to the mean clock arrival at the partition's flops, so
+the partition's own insertion does not enter them. The values are given in the
+following table.
+
+=================================  ==========  ==========  ====================================
+Ports                              Max         Min         Reason
+=================================  ==========  ==========  ====================================
+spec_*, seed_*, ctl_* inputs       6.178 ns    0 ns        Holds the partition's part to 1.0 ns
+pwr_valid, pwr_data outputs        6.178 ns    0 ns        Same split in the other direction
+rst_n release                      6.178 ns    0 ns        Timed like a data input
+scan_in, scan_out (mode shift)     38.78 ns    0 ns        Same 1.0 ns share of the 40 ns period
+scan_mode, scan_en                 none        none        Static in each mode
+=================================  ==========  ==========  ====================================
+
+The maximum is the external share (7.398 - 0.22 - 1.0 ns), which leaves the
+partition 1.0 ns after uncertainty. The minimum of 0 ns makes each partition
+hold its pin flops against a change at the clock edge. The clock skew between a
+top flop and a partition flop is taken on the top side, where the top owns the
+wire, and is checked in the flat hold run. rst_n asserts asynchronously. Its
+release enters the partition through a flop at the pin with asynchronous clear,
+so the recovery paths into the partition's reset tree start at that flop and
+the pin carries the same budget as a data input.
