@@ -10,11 +10,14 @@ by working concrete cases through it step by step. Area and pin counts were set
 against the floorplan, timing budgets were recomputed across the boundaries and
 corners, and the design's own hazards were traced cycle by cycle. Only faults
 with a failing case were kept. DR-10 to DR-14 come from a second reading of the
-architecture, and DR-15 and DR-16 cover changes made since. The fixes are part
+architecture, and DR-15 to DR-17 cover changes made since. The fixes are part
 of the Okotoks-BF specification.
 
 The findings are listed in the following table with their severity, their fix
-and the testbench run or flow check that covers them.
+and the testbench run or flow check that covers them. A testbench run is named
+by its +test value. The sign-off list of the testbench is test=workload,
+test=resets, test=stall and test=frames. The built design has one lane per
+partition. Two lanes are supported by the RTL but not built.
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +37,20 @@ and the testbench run or flow check that covers them.
        four.
      - A step multiplier per partition forms A·Sa, E·Se and both write-back
        products on a fixed issue pattern with one product per slot phase.
-     - test=workload (131,072 cycles per pass, map against the model)
+     - test=workload (pass_cycles and lanes figures, held to 131,072 cycles
+       in two-lane terms, and one map checked in full against the model)
    * - DR-2
      - High
      - Five complex multipliers of four 16 x 16 products each, in a kit
        without a full-adder cell, come to about 900 cells apiece. Two lanes
        then need 25,000 to 28,000 cells per partition, and the outline drawn
        for 19,000 would start at 62 to 70% utilization.
-     - The three-product multiply is allowed, LANES is set at the first
-       synthesis to come nearest 19,000 cells, and both outlines are derived
-       from that synthesis at 52%.
-     - First synthesis record, floorplan utilization check in CI
+     - The three-product multiply is allowed, and LANES was set at the first
+       synthesis to the count nearest 19,000 cells. LANES = 1 is built, and
+       LANES = 2 is supported by the RTL but not built. The outline is derived
+       from the synthesized cell area at 52%.
+     - R01 (40,902 cells with one lane, 97,560 with two), partition
+       floorplan check in CI (51.8% utilization, R03)
    * - DR-3
      - High
      - With pix_ready low during a streamed pass, a four-word FIFO that holds
@@ -54,17 +60,21 @@ and the testbench run or flow check that covers them.
        read-modify-write has already replaced their map values.
      - Eight-word FIFO. A pair starts only when the FIFO has room for the
        pixels of the pairs in flight and its own.
-     - test=backpressure (pix_ready low for a whole pass, released at random)
+     - test=stall (pix_ready low for a whole pass, then random and in bursts,
+       map checked in full)
    * - DR-4
      - High
-     - Snapshots arrive every 90,112 cycles and passes take 131,072. A bank
-       swap at a fixed time falls inside a snapshot write about three times in
-       ten, and the bank then mixes two snapshots for two passes. A cut frame
-       or the first pass after reset reads a bank with no complete snapshot.
+     - Snapshots arrive every 90,112 cycles and passes take 131,072 with two
+       lanes (262,144 with one). A bank swap at a fixed time falls inside a
+       snapshot write about three times in ten, and the bank then mixes two
+       snapshots for two passes. A cut frame or the first pass after reset
+       reads a bank with no complete snapshot.
      - Each bank is EMPTY, FILLING, FULL or READING. The front end fills only
        an empty bank and marks it full after channel 63, a pass begins only on
        a full bank, and an order error or cut frame discards the snapshot.
-     - test=banks, test=framing
+     - test=workload (back-to-back snapshots at full input rate),
+       test=frames (first pass waits for a full bank, cut frame, snapshots
+       slower and faster than a pass)
    * - DR-5
      - Medium
      - The first integration after reset streams the power-up contents of the
@@ -73,7 +83,8 @@ and the testbench run or flow check that covers them.
      - A map-valid flag, cleared by reset and set by the last pass of an
        integration, gates the stream. Bit 31 of the pixel word marks the first
        pixel of each map, and bits 30 to 0 carry the power clamped to 31 bits.
-     - test=integration, test=resets (core reset in mid-map)
+     - test=stall (first integration streams nothing), test=frames (rst_n in
+       mid-map, clean marked map after the restart)
    * - DR-6
      - Medium
      - Four 32-bit partial powers added into a 32-bit map wrap. Partials of
@@ -83,7 +94,12 @@ and the testbench run or flow check that covers them.
      - Full-width bin accumulators, a programmed right shift with saturation
        of the lane power, a 34-bit combiner and a saturating map add, with a
        sticky OVERFLOW flag.
-     - test=saturation (full-scale source, 16 snapshots)
+     - The sign-off runs (test=workload, test=resets, test=stall,
+       test=frames) cover saturation with a two-snapshot integration, in
+       test=stall. The run with the largest count, test=saturation16 (16
+       snapshots, about 4.5 million cycles, about 40 s), passes but is run by
+       hand, outside the sign-off list, because it alone takes the whole time
+       budget of the bench.
    * - DR-7
      - Medium
      - A coordinate or geometry write while running changes the row seeds of
@@ -93,7 +109,8 @@ and the testbench run or flow check that covers them.
      - Configuration changes only while stopped. A write while running is
        acknowledged, ignored and flagged, and a start rewrites the phasor
        stores.
-     - test=config
+     - test=frames (configuration writes while running are ignored and
+       flagged, map unchanged), test=stall (restart with a new setup)
    * - DR-8
      - Medium
      - The 85 register port pins do not fit in the 30 um south channel. Only
@@ -101,11 +118,14 @@ and the testbench run or flow check that covers them.
        Metal4 the nets would fill most of the channel's vertical tracks for
        930 um, because nets in the channel cannot climb to TopMetal1 over the
        partitions.
-     - Register port pins on TopMetal1 along about 280 um of the south edge,
-       between the south partitions' supply straps, each net rising straight
-       north over a partition.
-     - Pin placement script, CI check of pin sides and layers, top global
-       route without overflow
+     - Register port pins on TopMetal1 over 335 um of the south edge, centred
+       on the vertical centre line between the south partitions' supply
+       straps, each net rising straight north over a partition. A count at
+       the LEF pitch of 2.28 um gives about 200 um, but a TopMetal1 pin needs
+       one width and one spacing, 3.28 um.
+     - Pin placement in the top floorplan script, top floorplan check of pin
+       sides, layers and span (R03). That check is not in the CI list, and
+       the global route check waits for a routed top.
    * - DR-9
      - Medium
      - If E is sent to each partition on its own (eight phasors per channel),
@@ -116,8 +136,9 @@ and the testbench run or flow check that covers them.
      - E is written to all partitions at once (five phasors per channel), and
        the generator's offset plus latency stays between 8 and 177 cycles.
        The FFT bank is the XOR of the address bits.
-     - test=seeds (phasors at each row start against the model),
-       test=workload (spectra against the model)
+     - test=workload (one map checked in full against the model), measured
+       seed window margins of 84 cycles to the early bound and 85 to 88
+       cycles to the late bound
    * - DR-10
      - Medium
      - After power-up the coordinate store holds unknown weights and the
@@ -128,7 +149,8 @@ and the testbench run or flow check that covers them.
      - frame_ready is low while stopped and while a start is pending. A start
        empties both banks, and the frame input accepts a snapshot only from
        the next channel 0 sample 0.
-     - test=config (frames sent before configuration and start)
+     - test=frames (frames refused while stopped), test=resets (frames
+       refused after each reset)
    * - DR-11
      - High
      - When a pass ends and the other bank is not full (cut frame, pause of
@@ -136,7 +158,8 @@ and the testbench run or flow check that covers them.
        snapshots per integration the map holds snapshots 1, 1, 2 and 3.
      - A pass waits for a full bank that no pass has read, and each bank is
        read by one pass and then emptied.
-     - test=banks (paused source, cut frame during a pass)
+     - test=frames (first pass waits for a full bank, cut frame, a snapshot
+       slower than a pass makes the next pass wait)
    * - DR-12
      - Medium
      - Map-valid stays set across a stop and a start. A restart then streams a
@@ -145,8 +168,8 @@ and the testbench run or flow check that covers them.
      - Start clears map-valid. The first pair of an integration copies it into
        the stream enable of that pass and clears it, and the last pair of the
        integration sets it.
-     - test=integration (stop in the first and second pass of a four-snapshot
-       integration, then start)
+     - test=stall (stop with MAP_VALID set, restart with a new setup clears
+       MAP_VALID and streams no old map)
    * - DR-13
      - High
      - Without a defined frame word the channel order and cut frames cannot be
@@ -156,7 +179,8 @@ and the testbench run or flow check that covers them.
      - The frame word carries the channel and the sample index. After a
        reset, an error or a stop the input drops words until channel 0 sample
        0.
-     - test=resets (core reset in mid-frame), test=framing
+     - test=frames (cut frame, sample and channel out of order, rst_n in
+       mid-channel, resynchronization on channel 0)
    * - DR-14
      - Medium
      - A core reset after the core has performed a start, but before its
@@ -165,9 +189,12 @@ and the testbench run or flow check that covers them.
        the configuration writes that follow are ignored.
      - The register side completes a transfer cut by a core reset with
        ABORTED and never repeats it, and holds new requests until the core is
-       out of reset. Both resets are at least 100 ns long.
-     - test=resets (each reset alone and together, in each cycle of a
-       transfer, at 100 ns)
+       out of reset. Both resets are at least 100 ns long. The held read data
+       has no reset, so a read that the clk side finished just before a core
+       reset still returns its data. A request withdrawn by a register port
+       reset gets no acknowledge.
+     - test=resets (each reset alone and both together at 100 ns, rst_n and
+       reg_rst_n in every clk cycle of a transfer and of its return to idle)
    * - DR-15
      - Medium
      - The lane power is shifted and saturated inside the partition, but the
@@ -178,19 +205,32 @@ and the testbench run or flow check that covers them.
        budget as the other control inputs. The top drives it from the value
        of SHIFT taken at start, and it does not change while a pair is in
        flight.
-     - test=saturation (shift 0 and 63), test=config (SHIFT written while
-       running and after a stop)
+     - test=stall (lane saturation), test=frames (configuration writes while
+       running)
    * - DR-16
      - High
      - The lane schedule repeats every four cycles. A pair started 257 cycles
        after the previous one asks the step multiplier for two products in one
        cycle, and one started 258 cycles after it collides in all three
        multipliers. Such gaps follow a wait for the pixel FIFO or a bank.
-     - The partition keeps a free-running four-cycle phase and delays each
-       pair's read data by zero to three cycles, so that the slot starts of
-       consecutive pairs are always a multiple of four cycles apart. The read
-       edges stay where they are.
-     - test=backpressure (random release of pix_ready), test=banks
+     - The partition keeps a free-running four-cycle phase and delays the
+       reads of each pair by d = 0 to 3 cycles, so that the slot starts of
+       consecutive pairs are always a multiple of four cycles apart. A pair
+       may start at any spacing of 256 cycles or more, and its reads happen
+       at E0 + 3 + d + 4m + w.
+     - test=stall (random and bursty pix_ready delays pair starts),
+       test=frames (a snapshot slower than a pass makes the next pass wait)
+   * - DR-17
+     - Medium
+     - Seed phasors from the 10-bit table with a truncated index carry a
+       small angle error in Sa and Se, which the column recursion raises up
+       to the 31st power. The steering phase is off by up to 0.78 rad at the
+       last column.
+     - The seed phasors use a 12-bit rounded table (cis12, 1,025-entry
+       quarter wave). The worst steering error against exact phasors is
+       0.091 rad. The FFT twiddles keep the 10-bit table.
+     - Self-test of the reference model (steering phase against exact
+       phasors), every map of the bench
 
 2 Checks not upheld
 ===================

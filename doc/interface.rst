@@ -43,10 +43,12 @@ scan_out     out  11     W     both      0 to 3.0 ns
 
 The reset of frame_ready, pix_valid and pix_data is rst_n, and that of reg_ack
 and reg_rdata is reg_rst_n. clk and rst_n enter on the west edge at the height
-of the centre of the band that holds the top logic. The 85 register port pins are on TopMetal1 along about 280 um of
-the south edge, centred on the channel between the south partitions. The scan
-budgets apply in mode shift, against clk for chains 0 to 9 and against reg_clk
-for chain 10. The frame, pixel and register budgets apply in mode func.
+of the centre of the band that holds the top logic. The 85 register port pins
+are on TopMetal1 along 335 um of the south edge, centred on the vertical centre
+line, on the free tracks between the supply straps of the south partitions.
+The scan budgets apply in mode shift, against clk for chains 0 to 9 and
+against reg_clk for chain 10. The frame, pixel and register budgets apply in
+mode func.
 
 2 Clocks and resets
 ===================
@@ -144,8 +146,10 @@ snapshot. A word that breaks the order of section 3.2, including a new channel
 That word is then handled as a possible start. A snapshot cut by a stop is
 discarded without FRAME_ERROR.
 
-The block uses one complete snapshot per pass, about 1,031 per second with two
-lanes. The neighbour produces 1,500 per second and is held off for the others.
+The block uses one complete snapshot per pass, about 515 per second in the
+built design with one lane per partition (about 1,031 with two lanes, which the
+RTL supports but which is not built). The neighbour produces 1,500 per second
+and is held off for the others.
 
 4 Pixel stream
 ==============
@@ -154,10 +158,12 @@ lanes. The neighbour produces 1,500 per second and is held off for the others.
 -------------
 
 A pixel word is taken at each rising edge of clk at which pix_valid and
-pix_ready are both 1. Once pix_valid is 1, it stays 1 and pix_data stays
-unchanged until the word is taken. A core reset is the only exception, and it
-withdraws the word. pix_ready can change in any cycle. pix_data is defined only
-while pix_valid is 1.
+pix_ready are both 1. pix_valid and pix_data come from flops. Once pix_valid is
+1, it stays 1 and pix_data stays unchanged until the word is taken. A core
+reset is the only exception, and it withdraws the word. pix_ready enables the
+output register directly, as in a standard register slice, so back-to-back
+words transfer at one per cycle while pix_ready is 1. pix_ready can change in
+any cycle. pix_data is defined only while pix_valid is 1.
 
 4.2 Pixel word
 --------------
@@ -176,8 +182,8 @@ Bits      Field                 Values
 
 A map is 1,024 words in raster order, row 0 columns 0 to 31, then row 1, and
 so on to row 31. The map of one integration streams during the first pass of
-the next integration, at two words per 256 cycles with two lanes and one word
-with one lane. Nothing streams during the first integration after a start.
+the next integration, at one word per 256 cycles in the built design (two with
+two lanes). Nothing streams during the first integration after a start.
 After a core reset, or a stop and a new start, the first map therefore streams
 during the second integration.
 
@@ -222,10 +228,12 @@ The outcomes of a reset during a transfer are given in the following table.
 Event                           Outcome
 ==============================  ==========================================================
 rst_n during a transfer         If the acknowledge has already crossed to reg_clk, the
-                                transfer completes normally. Otherwise it completes with
-                                reg_ack, reg_rdata = 0 and PORT_STATUS.ABORTED = 1. It is
-                                never repeated. A register write is undone by the reset.
-                                A coordinate write may or may not be in the store.
+                                transfer completes normally, and a read returns its data,
+                                because the held read data has no reset. Otherwise it
+                                completes with reg_ack, reg_rdata = 0 and
+                                PORT_STATUS.ABORTED = 1. It is never repeated. A register
+                                write is undone by the reset. A coordinate write may or
+                                may not be in the store.
 Request raised during rst_n     Held without reg_ack until the block sees the core out of
                                 reset, then performed once. A request raised within three
                                 reg_clk cycles after rst_n is asserted may instead be
@@ -233,8 +241,9 @@ Request raised during rst_n     Held without reg_ack until the block sees the co
 Request to PORT_STATUS during   Served at once
 rst_n
 reg_rst_n during a transfer     reg_ack goes to 0 and the transfer ends at the port. An
-                                access that the core had started completes once, and one
-                                that it had not started is never performed. A write may
+                                access that the core had started completes once and raises
+                                no acknowledge once the request has fallen, and one that
+                                it had not started is never performed. A write may
                                 therefore be performed or not.
 Request held high through the   Taken as a new request after the release. A requester
 release of reg_rst_n            reset with the port drops reg_req and avoids this.
@@ -273,8 +282,9 @@ Address         Name          Access       Reset        Fields
 0xFFFC          PORT_STATUS   RO, W1C      0            [0] ABORTED, [1] CORE_RESET
 ==============  ============  ===========  ===========  ====================================
 
-CAPS reads 0x000E1042 with two lanes and 0x000E1041 with one. m runs from 0 to
-63, and the coordinate registers occupy 0x1000 to 0x11FC. COORD_XY[m] is bits
+CAPS reads 0x000E1041 in the built design with one lane, and 0x000E1042 in a
+two-lane build. m runs from 0 to 63, and the coordinate registers occupy
+0x1000 to 0x11FC. COORD_XY[m] is bits
 [31:0] and COORD_WS[m] bits [63:32] of coordinate store word m. Their contents
 are not changed by either reset and are unknown after power-up. x, y, U0, DU, V0
 and DV are signed 16-bit. The weight is unsigned, with a scale of 65536 for

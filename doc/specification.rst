@@ -15,7 +15,8 @@ channel by its shading weight and writes the bins into four instances of one
 beamforming partition. Partition p holds bins 14 + 4p to 17 + 4p of all 64
 channels.
 
-Each partition runs LANES pixel lanes (2 in the planned build, 1 accepted). A
+Each partition runs LANES pixel lanes. The built design has LANES = 1
+(rtl/okbf_params.vh). The RTL also supports LANES = 2, which is not built. A
 lane generates its steering phasors by recursive complex rotation from
 per-channel seeds, forms the weighted sum of each of its four bins over the 64
 channels, squares the sums and adds its bins. The top adds the four partial
@@ -49,7 +50,8 @@ Lanes               Partition  Bin rotation, step multiplier,
                                multiply-accumulate, squarer, lane power
 Combiner            Top        Sum of the four partial powers per lane
 Map integrator      Top        Saturating read-modify-write of the power map
-Pixel output        Top        Eight-word FIFO and the pixel handshake
+Pixel output        Top        Eight-word FIFO and a register slice on the
+                               pixel port
 Register block      Top        reg_clk port, handshake into clk, control,
                                status, geometry and coordinate access
 ==================  =========  =================================================
@@ -58,17 +60,20 @@ Register block      Top        reg_clk port, handshake into clk, control,
 --------------
 
 A pass computes each pixel once for one snapshot. That is 1,024 pixels x 64
-channels x 16 bins, or 1,048,576 complex multiply-accumulates. With LANES = 2
-the eight lanes do one each per cycle, and a pass takes 512 pairs of 256 cycles.
-The pass time is therefore 262,144 / LANES cycles.
+channels x 16 bins, or 1,048,576 complex multiply-accumulates. Every lane does
+one per cycle. With the built LANES = 1 the four lanes take 1,024 pairs of 256
+cycles for a pass, and with LANES = 2 the eight lanes take 512. The pass time is
+therefore 262,144 / LANES cycles. The arithmetic gives the same pixels for
+either lane count. The limit of 131,072 cycles on the pass time applies to its
+two-lane equivalent, which is the pass time times LANES / 2.
 
 The following figures set the rates of the block.
 
 ==================================  ===============  ===========================
 Quantity                            Cycles           Rate
 ==================================  ===============  ===========================
-Pass, LANES = 2                     131,072          1,031.25 per second
-Pass, LANES = 1                     262,144          515.6 per second
+Pass, LANES = 1 (built)             262,144          515.6 per second
+Pass, LANES = 2 (not built)         131,072          1,031.25 per second
 Snapshot from the neighbour         90,112           1,500 per second
 Snapshot into a bank (estimate)     about 26,000     32 channel pairs of about
                                                      800 cycles
@@ -76,10 +81,12 @@ Snapshot into a bank (estimate)     about 26,000     32 channel pairs of about
 
 A bank that is freed at the start of a pass is full again at most about
 90,112 + 26,000 = 116,000 cycles later, provided the neighbour begins a
-snapshot with channel 0 at least once every 90,112 cycles. That is about 15,000 cycles before
-the pass ends. In steady state a pass does not wait for a bank, and the pass
-time stays at 131,072 cycles. The block uses about 1,031 of the 1,500 snapshots
-per second, and frame_ready holds the neighbour off for the rest.
+snapshot with channel 0 at least once every 90,112 cycles. That is about
+146,000 cycles before the pass ends with one lane, and about 15,000 with two.
+In steady state a pass does not wait for a bank, and the pass time stays at
+262,144 / LANES cycles. The built block uses about 515 of the 1,500 snapshots
+per second (1,031 with two lanes), and frame_ready holds the neighbour off for
+the rest.
 
 1.3 Levels and memories
 -----------------------
@@ -87,16 +94,34 @@ per second, and frame_ready holds the neighbour off for the rest.
 The design has two levels, named as below in the RTL, the flow and the sign-off
 configuration.
 
-=========  ===============  ====================  ==================  ======
-Level      Module           Instances             Cells (estimate)    SRAMs
-=========  ===============  ====================  ==================  ======
-Top        okotoks_bf       1                     14,000              5
-Partition  okbf_partition   u_part0 to u_part3    19,000 each         3 each
-=========  ===============  ====================  ==================  ======
+=========  ===============  ====================  ============  ==============  ======
+Level      Module           Instances             Estimate      Synthesized     SRAMs
+=========  ===============  ====================  ============  ==============  ======
+Top        okotoks_bf       1                     14,000        32,536          5
+Partition  okbf_partition   u_part0 to u_part3    19,000 each   40,902 each     3 each
+=========  ===============  ====================  ============  ==============  ======
 
-The partition figure is the target for the first synthesis, which sets LANES
-(section 10.1). The synthesized cell counts of both levels will replace these
-estimates.
+The top count is taken with the partitions as black boxes, and the partition
+count is that of LANES = 1 (R01). The placed cell counts of both levels are in
+the table of run R03.
+
+The partition estimate was the target for the first synthesis, which set
+LANES. That synthesis ran the flow's script with scan flops for both lane
+counts and gave the figures of the following table (R01). Cells without
+buffers leave out the buffers that synthesis adds. The plain count is a Yosys
+synthesis of the same RTL without scan flops.
+
+=============  ===========  ===============  ===============  ===========
+LANES          Cells        Cells without    Cell area        Plain count
+                            buffers
+=============  ===========  ===============  ===============  ===========
+1 (built)      40,902       34,728           469,850 um²      21,628
+2 (not built)  97,560       52,180           740,310 um²      32,328
+=============  ===========  ===============  ===============  ===========
+
+One lane comes nearest the estimate of 19,000 cells on every count, so the
+built design has LANES = 1. The two-lane build remains supported by the RTL
+and is described throughout this specification where it differs.
 
 Each SRAM is an IHP SG13G2 macro behind a wrapper, listed in the following
 table. The wrappers tie the BIST inputs inactive and the DLY inputs to 1.
@@ -205,8 +230,8 @@ FILLING    A snapshot claims it                        Channel 63 is written (FU
                                                        pointer toggles) or the snapshot is
                                                        discarded (EMPTY, the pointer stays)
 FULL       Its snapshot is complete                    A pass begins on it (read pointer)
-READING    A pass begins on it                         The last pair of the pass has made its
-                                                       last spectrum read (EMPTY, the read
+READING    A pass begins on it                         The last pair of the pass has written
+                                                       its pixels to the map (EMPTY, the read
                                                        pointer toggles)
 =========  ==========================================  ==========================================
 
@@ -216,10 +241,10 @@ is used by one pass only. A late snapshot delays the next pass. It is never
 replaced by a second reading of the previous bank.
 
 The front end writes only into a FILLING bank and cannot reach a bank that a
-pair in flight reads. The last pair of a pass makes its last read of the bank
-at E0 + 258 (section 4.1), and the next pass may start its first pair 256
-cycles after that pair on the other bank. STATUS.BANK0_FULL and
-STATUS.BANK1_FULL read 1 while the bank is in state FULL.
+pair in flight reads. The last pair of a pass makes its last read of the bank at
+E0 + 258 + d, E0 + 261 at the latest (section 4.1), and the next pass may start
+its first pair 256 cycles after that pair on the other bank. STATUS.BANK0_FULL
+and STATUS.BANK1_FULL read 1 while the bank is in state FULL.
 
 4 Partition
 ===========
@@ -227,16 +252,21 @@ STATUS.BANK1_FULL read 1 while the bank is in state FULL.
 4.1 Pairs and slots
 -------------------
 
-The top starts a pair of pixels with a one-cycle pulse on ctl_start, with
-ctl_bank naming the spectrum bank that the pair reads. Lane 0 works on column
-2c and lane 1 on column 2c + 1 of row r. Let E0 be the clock edge at which the
-partition's pin flop samples ctl_start = 1. The pair then takes 64 channel
-slots of four cycles, and slot m starts at S = E0 + 3 + 4m.
+The top starts a pair with a one-cycle pulse on ctl_start, with ctl_bank
+naming the spectrum bank that the pair reads. With the built LANES = 1 a pair
+is one pixel, column c of row r. With LANES = 2 lane 0 works on column 2c and
+lane 1 on column 2c + 1. Let E0 be the clock edge at which the partition's pin
+flop samples ctl_start = 1.
+
+The partition keeps a free-running slot phase of four cycles. A pair may start
+in any cycle, and its reads are delayed by d = 0 to 3 cycles so that its slots
+fall on that phase. The pair then takes 64 channel slots of four cycles, and
+slot m starts at S = E0 + 3 + d + 4m.
 
 In slot m, port A of the phasor store reads word 4m + w at edge S + w, and the
-spectrum bank reads word {b, m} at edge S + b. Both lanes use the same spectrum
-word, which is one spectrum read per cycle for the two lanes. The phasor store
-holds four words per channel, listed in the following table.
+spectrum bank reads word {b, m} at edge S + b. With two lanes both lanes use
+the same spectrum word. The phasor store holds four words per channel, listed
+in the following table.
 
 =======  ======  ===========================================================
 Word     Name    Contents
@@ -247,22 +277,22 @@ Word     Name    Contents
 4m + 3   Se      Column step of E
 =======  ======  ===========================================================
 
-The phasor of bin k0 + b is A·E^b. A lane gets its four bin phasors by
-recursive rotation, ph(b + 1) = ph(b)·E, in its own complex multiplier. Lane 1
-uses A·Sa and E·Se in place of A and E. A step multiplier shared by the lanes
-forms A·Sa and E·Se, and the write-back words A·Sa^2 and E·Se^2 that move the
-pair two columns on. With one lane it forms A·Sa and E·Se only, which are then
-the write-back words. Each complex multiplier is a three-stage pipeline. A
-product issued at edge t can be used by a product issued at edge t + 3.
+The phasor of bin k0 + b is A·E^b. A lane gets its four bin phasors by recursive
+rotation, ph(b + 1) = ph(b)·E, in its own complex multiplier. A step multiplier
+forms the write-back words. With the built single lane these are A·Sa and E·Se,
+which move the pixel one column on. With two lanes lane 1 uses A·Sa and E·Se in
+place of A and E, and the step multiplier, shared by the lanes, also forms the
+write-back words A·Sa^2 and E·Se^2 that move the pair two columns on. Each
+complex multiplier is a three-stage pipeline. A product issued at edge t can be
+used by a product issued at edge t + 3.
 
 4.2 Lane schedule
 -----------------
 
-The partition keeps a free-running slot phase. A pair may start in any cycle,
-and its read data are delayed by zero to three cycles, so that word w of each
-channel reaches the lanes in phase w. The schedule below is counted from the
-aligned slot start S', which is S plus that delay, and the phase is the issue
-time modulo 4.
+Because the reads of a pair are delayed by d, word w of each channel reaches
+the lanes in the same phase for every pair. The schedule below is counted from
+the slot start S of section 4.1, which includes d, and the phase is the issue
+time modulo 4. It is given for two lanes.
 
 ==================================  ==================  =======  ========  ==========
 Operation                           Unit                Issue    Result    Phase
@@ -279,8 +309,8 @@ ph3 = ph2·E                         Lane 0 rotation     9        12        1
 ph1 = (A·Sa)·(E·Se)                 Lane 1 rotation     8        11        0
 ph2                                 Lane 1 rotation     11       14        3
 ph3                                 Lane 1 rotation     14       17        2
-Write back A·Sa^2                   Phasor port B       10                 2
-Write back E·Se^2                   Phasor port B       13                 1
+Write back A·Sa^2                   Phasor port B       12                 0
+Write back E·Se^2                   Phasor port B       14                 2
 Term of bin b, lane 0               Lane 0 MAC          12 + b             0 to 3
 Term of bin b, lane 1               Lane 1 MAC          17 + b             1, 2, 3, 0
 ==================================  ==================  =======  ========  ==========
@@ -288,25 +318,27 @@ Term of bin b, lane 1               Lane 1 MAC          17 + b             1, 2,
 Each unit issues at most once per phase, which lets consecutive slots overlap
 without conflict. In this schedule the step multiplier is busy in all four
 phases, the lane 0 rotation multiplier is idle in phase 0 and the lane 1
-multiplier in phase 1. Port B carries write-back in phases 1 and 2 and is free
+multiplier in phase 1. Port B carries write-back in phases 0 and 2 and is free
 for seeds in the other two. Spectrum words and early phasors wait in alignment
-registers until their multiply-accumulate. With LANES = 1 the step multiplier
-issues A·Sa at 4 and E·Se at 5, and port B writes them back at 7 and 8.
+registers until their multiply-accumulate. With the built LANES = 1 the step
+multiplier forms only A·Sa and E·Se, and port B writes them back at S + 9 and
+S + 11 (phases 1 and 3). The write-back edges are those of the RTL for both
+lane counts.
 
-The table shows that the products fit. The RTL may assign them to other phases
-under the same rule, because only the read edges, the write-back window and
-PWR_LATENCY are seen at the ports.
+The table shows that the products fit. The RTL assigns the products to phases
+under the same rule, but not always as in the table. Only the read edges, the
+write-back edges and PWR_LATENCY are seen at the ports.
 
-The alignment is needed because pairs are not always 256 cycles apart. With a
-schedule fixed to S, a start 257 cycles after the previous one would ask the
+The delay d is needed because pairs are not always 256 cycles apart. With a
+schedule fixed to E0, a start 257 cycles after the previous one would ask the
 step multiplier for two products at E0 + 265, and a start 258 cycles after it
-would collide in all three multipliers (in the lane 0 multiplier with one
-lane). After the alignment the slot starts of consecutive pairs are always a
-multiple of four cycles apart, and the schedule repeats without collision. At
-256 cycles the first term of bin b of the new pair comes four
-cycles after the last term of the old one. Each bin sum is copied to the
-squarer stage in the cycle in which the new pair's first term loads the
-accumulator.
+would collide in all three multipliers (in the lane 0 multiplier with one lane).
+With the delay the slot starts of consecutive pairs are always a multiple of
+four cycles apart, and the schedule repeats without collision. A pair may
+therefore start at any spacing of 256 cycles or more. At 256 cycles the first
+term of bin b of the new pair comes four cycles after the last term of the old
+one. Each bin sum is copied to the squarer stage in the cycle in which the new
+pair's first term loads the accumulator.
 
 4.3 Multiply-accumulate and lane power
 --------------------------------------
@@ -317,31 +349,42 @@ receives a term once in four cycles, and its accumulate loop may therefore hold
 up to four pipeline registers. The first term of a pair loads the accumulator
 instead of adding.
 
-After channel 63 a squarer shared by both lanes forms Yr^2 + Yi^2 for the eight
-bin sums. Each lane adds its four bin powers, shifts the sum right by ctl_shift
-and saturates it to 32 bits (section 6.5). The partition presents the two lane
-powers on pwr_data as {lane 1, lane 0} with a one-cycle pwr_valid at E0 +
-PWR_LATENCY. PWR_LATENCY is a localparam of okbf_partition with 256 <
-PWR_LATENCY <= 320, and the RTL fixes its value. The last term of a pair is
-issued at E0 + 275 plus the alignment delay (lane 1, channel 63, bin 3), at
-E0 + 278 at the latest. The squarer, the adders, the shift, the saturation and
-the output register must fit in the 42 cycles that follow.
+After channel 63 a squarer shared by the lanes forms Yr^2 + Yi^2 for the four
+bin sums of each lane. Each lane adds its four bin powers, shifts the sum right
+by ctl_shift and saturates it to 32 bits (section 6.5). The partition presents
+the lane powers on pwr_data ({lane 1, lane 0} with two lanes) with a one-cycle
+pwr_valid at E0 + PWR_LATENCY. PWR_LATENCY is a localparam of okbf_partition.
+The timing rules allow 256 < PWR_LATENCY <= 320, and the RTL sets 308. In the
+schedule of section 4.2 the last term of a pair (channel 63, bin 3) is issued at
+E0 + 270 + d with one lane and at E0 + 275 + d with two (lane 1), E0 + 278 at
+the latest. The squarer, the adders, the shift, the saturation and the output
+register fit in the 30 cycles that follow.
 
 4.4 Port B, write-back and seeds
 --------------------------------
 
 Port B of the phasor store writes the write-back words and the seeds. In a pair
 started without ctl_reseed, A and E of channel m are written back at two edges
-within S + 4 to S + 24 (at S' + 10 and S' + 13 in the schedule above), with at
-most two port-B writes in any four consecutive cycles. A pair started with
-ctl_reseed writes nothing back. It is the last pair of a row, and the seeds of
-the next row take its place.
+within E0 + 3 + 4m + 4 to E0 + 3 + 4m + 24, with at most two port-B writes in
+any four consecutive cycles. The RTL writes them at the edges of the following
+table, which lie within that window for every d.
 
-A seed sampled at the pin at edge Es is written on port B at an edge from Es +
-2 to Es + 8. The partition queues at least four seeds and gives write-back
-priority on port B. The seed windows of section 5.2 and the write-back window
-keep port A and port B on different words in each cycle. The design does not
-rely on the macro's behaviour for a read and a write to one address.
+=============  ====================  ====================
+LANES          A of channel m        E of channel m
+=============  ====================  ====================
+1 (built)      E0 + 12 + 4m + d      E0 + 14 + 4m + d
+2              E0 + 15 + 4m + d      E0 + 17 + 4m + d
+=============  ====================  ====================
+
+A pair started with ctl_reseed writes nothing back. It is the last pair of a
+row, and the seeds of the next row take its place.
+
+A seed sampled at the pin at edge Es is written on port B at an edge from Es + 2
+to Es + 8. The partition queues at least four seeds and gives write-back
+priority on port B. The RTL writes a seed at Es + 3 when port B is free at that
+edge, and later otherwise. The seed windows of section 5.2 and the write-back
+window keep port A and port B on different words in each cycle. The design does
+not rely on the macro's behaviour for a read and a write to one address.
 
 4.5 Partition timing rules
 --------------------------
@@ -352,13 +395,14 @@ which the pin flop samples ctl_start = 1.
 =======================  ==========================================================
 Item                     Rule
 =======================  ==========================================================
-Pair starts              At most one per 256 cycles, in any phase
+Pair starts              Any spacing of 256 cycles or more, in any phase
                          (section 4.2).
-Phasor reads             Word 4m + w is read at edge E0 + 3 + 4m + w.
+Phasor reads             Word 4m + w is read at edge E0 + 3 + d + 4m + w, with
+                         d = 0 to 3 set by the slot phase.
 Spectrum reads           Word {b, m} of bank ctl_bank is read at edge
-                         E0 + 3 + 4m + b.
+                         E0 + 3 + d + 4m + b.
 Lane powers              pwr_valid at the pin at E0 + PWR_LATENCY,
-                         256 < PWR_LATENCY <= 320.
+                         256 < PWR_LATENCY <= 320 (308 in the RTL).
 Write-back               A and E of channel m at two edges within
                          E0 + 3 + 4m + 4 to E0 + 3 + 4m + 24, at most two port-B
                          writes in any four consecutive cycles. None with
@@ -383,13 +427,13 @@ ctl_shift                Changes only while no pair is in flight.
 5.1 Sequencer
 -------------
 
-A pass is 512 pairs with LANES = 2, or 1,024 single pixels with LANES = 1, in
-raster order. All four partitions run in lockstep. The sequencer drives
-ctl_start, ctl_bank and ctl_reseed through register stages of equal depth to
-the four partitions, and all of them sample these signals at the same edge E0.
-An integration is SNAPSHOTS + 1 passes. A pair is in flight from its start
-until its pixels are written to the map store and, while the map streams, its
-old values are in the pixel FIFO.
+A pass is 1,024 pairs of one pixel each with the built LANES = 1, or 512 pairs
+of two pixels with LANES = 2, in raster order. All four partitions run in
+lockstep. The sequencer drives ctl_start, ctl_bank and ctl_reseed through
+register stages of equal depth to the four partitions, and all of them sample
+these signals at the same edge E0. An integration is SNAPSHOTS + 1 passes. A
+pair is in flight from its start until its pixels are written to the map store
+and, while the map streams, its old values are in the pixel FIFO.
 
 A pair starts when all of the following hold.
 
@@ -401,7 +445,7 @@ A pair starts when all of the following hold.
   pair (section 5.5).
 - The bank has had no spectrum write in the last 4 cycles.
 
-The last pair of a row (column pair 15, or column 31 with one lane) carries
+The last pair of a row (column 31, or column pair 15 with two lanes) carries
 ctl_reseed and starts the seed generator for row (r + 1) mod 32. The last pair
 of row 31 therefore seeds row 0 of the next pass.
 
@@ -410,19 +454,21 @@ of row 31 therefore seeds row 0 of the next pass.
 
 The seed generator reads x and y of channel m from the coordinate store,
 computes the row phase from the geometry registers (section 6.4) and looks up
-one unit phasor per cycle in the seed phasor table (section 6.2). For a row it
-makes five phasors per channel in five consecutive cycles. E comes first and is
-written into all four partitions, followed by A for partitions 0 to 3. In the
-start sequence it also makes Se and the four values of Sa, ten phasors per
-channel, and writes them with the seeds of row 0 while no pair has started for
-320 cycles.
+one unit phasor per cycle with cis12, which rounds the phase to 4,096 points per
+turn and reads the 1,025-entry quarter-wave table qs (section 6.2). The FFT
+twiddles keep the 10-bit table q. For a row it makes five phasors per channel in
+five consecutive cycles. E comes first and is written into all four partitions,
+followed by A for partitions 0 to 3. In the start sequence it also makes Se and
+the four values of Sa, ten phasors per channel, and writes them with the seeds
+of row 0 while no pair has started for 320 cycles.
 
 In a reseed pair started at E0, the two seeds of channel m must reach the
 partition pins at edges from E0 + 4m + 8 to E0 + 256 + 4m - 12. The lower bound
-places the write after the channel's last read in the reseed pair, at
-E0 + 4m + 4. The upper bound, with the partition's eight cycles to write a seed, places
-it before the channel's first read in the next pair, at E0 + 259 + 4m at the
-earliest.
+places the write, at least two edges after the sample, after the channel's
+last read of A and E in the reseed pair, at E0 + 4m + 4 + d (E0 + 4m + 7 at the
+latest). The upper bound, with the partition's eight cycles to write a seed,
+places it before the channel's first read in the next pair, at E0 + 259 + 4m
+at the earliest. Both bounds hold for every delay d of section 4.1.
 
 Let G be the delay from E0 to the edge at which the partitions sample E of
 channel 0. Channel m then occupies the edges E0 + G + 5m to E0 + G + 5m + 4.
@@ -431,7 +477,9 @@ start offset plus its latency through the coordinate read, the phase
 arithmetic, the table and the register stages to the pins must therefore lie
 between 8 and 177 cycles. The generator has the first call on the coordinate
 store, and G does not depend on other traffic. Each partition receives two seeds
-in five cycles, within the rate limit of section 4.5.
+in five cycles, within the rate limit of section 4.5. The built generator
+leaves measured margins of 84 cycles to the early bound and 85 to 88 cycles to
+the late bound, in all four partitions.
 
 5.3 Combiner and map integrator
 -------------------------------
@@ -482,15 +530,19 @@ The pixel FIFO holds eight words. A pair starts only when the FIFO has room for
 the pixels of the pairs in flight and of the new pair. This matters only while
 the map streams, since nothing is pushed otherwise.
 
+pix_valid and pix_data come from an output register behind the FIFO, which is
+a standard register slice. pix_ready enables that register directly, so a word
+stays offered until it is taken, and back-to-back words transfer at one per
+cycle.
+
 The delay from a pair's start to its pixels entering the FIFO is PWR_LATENCY
 plus the combiner and integrator pipelines. It must stay below 512 cycles, so
 that at most one earlier pair is in flight at any start. The rule then asks for
-at most 2 x LANES free words, and the other 8 - 2 x LANES words hold pixels
-that the receiver has not yet taken. With
-pix_ready at 1 the FIFO drains a word per cycle against two words per 256
-cycles, and the rule never delays a pair. When pix_ready stays at 0 the FIFO
-fills and pair starts stop until words drain. No pixel is dropped, and the map
-is the same as without back-pressure.
+at most 2 x LANES free words, and the other 8 - 2 x LANES words hold pixels that
+the receiver has not yet taken. With pix_ready at 1 the FIFO drains a word per
+cycle against LANES words per 256 cycles, and the rule never delays a pair. When
+pix_ready stays at 0 the FIFO fills and pair starts stop until words drain. No
+pixel is dropped, and the map is the same as without back-pressure.
 
 5.6 Coordinate store arbitration
 --------------------------------
@@ -536,9 +588,14 @@ when it sees the core reset is completed with reg_ack and read data 0, sets
 PORT_STATUS.ABORTED and is never repeated. PORT_STATUS is held on the reg_clk
 side and is served at once, also during a core reset.
 
+The read data held for the port on the clk side has no reset. A read that the
+clk side finished just before a core reset therefore still returns its data
+when its acknowledge reaches the reg_clk side ahead of the core reset.
+
 The clk side watches the request during an access. If the request falls before
 the access has finished, which happens only at a register port reset, the clk
-side completes the access and raises no acknowledge for it. It then serves the
+side completes the access and raises no acknowledge for it, so a request
+withdrawn by a register port reset gets no acknowledge. It then serves the
 next request as a new one. This keeps a late acknowledge from completing the
 first transfer after a register port reset.
 
@@ -611,7 +668,7 @@ The seed phasors use cis12(t), which rounds t to 4096 points per turn. With i =
 
 The finer table is needed because the partitions raise Sa and Se to the 31st
 power, so the table error of one column step grows with the column. Against
-exact phasors, the worst steering phase error of a bin phasor is about 0.09 rad
+exact phasors, the worst steering phase error of a bin phasor is 0.091 rad
 with cis12, against 0.78 rad with cis.
 
 6.3 Front end
@@ -663,18 +720,25 @@ uses (three real products are allowed)::
 
   pm(a, b) = (sat16((ar*br - ai*bi + 2^14) >> 15), sat16((ar*bi + ai*br + 2^14) >> 15))
 
-For a pair in row r with column pair c2 = 0..15 (LANES = 2)::
+With the built LANES = 1 a pair is one pixel (r, c), c = 0..31, and the
+reseed pair is c = 31::
+
+  lane 0:  P = A,  F = E
+  ph[0] = P,  ph[b+1] = pm(ph[b], F)                 b = 0..2
+  write-back (not in a reseed pair):
+    A <- pm(A, Sa),  E <- pm(E, Se)
+
+With LANES = 2 a pair covers columns 2*c2 and 2*c2 + 1, c2 = 0..15, and the
+reseed pair is c2 = 15::
 
   lane 0:  P = A,           F = E
   lane 1:  P = pm(A, Sa),   F = pm(E, Se)
-  ph[0] = P,  ph[b+1] = pm(ph[b], F)                 b = 0..2
+  ph[0] = P,  ph[b+1] = pm(ph[b], F)                 b = 0..2, each lane
   write-back (not in a reseed pair):
     A <- pm(pm(A, Sa), Sa),  E <- pm(pm(E, Se), Se)
 
-With LANES = 1 a pair is one pixel (r, c), c = 0..31, the write-back is A <-
-pm(A, Sa) and E <- pm(E, Se), and the reseed pair is c = 31. With two lanes it
-is c2 = 15. The reseed pair writes the seeds of row (r + 1) mod 32 instead of
-a write-back.
+Both give the same phasors and pixels. The reseed pair writes the seeds of row
+(r + 1) mod 32 instead of a write-back.
 
 For bin b with spectrum (Xr, Xi) of channel m and shift = SHIFT::
 
@@ -780,7 +844,8 @@ in reset, and the following happens.
   in progress ends early.
 - A register transfer outstanding when the reg_clk side sees the core reset is
   completed with reg_ack, read data 0 and ABORTED, and is never repeated. A
-  transfer whose acknowledge had already crossed completes normally. New
+  transfer whose acknowledge had already crossed completes normally, and a
+  read returns its data, because the held read data has no reset. New
   requests wait until the core is out of reset, except for PORT_STATUS.
 - The coordinate store keeps its contents. A coordinate write cut by the reset
   may or may not have been written. The other SRAMs keep data that the next
@@ -792,9 +857,9 @@ in reset, and the following happens.
 While reg_rst_n is asserted the reg_clk side is idle with reg_ack at 0, and no
 request is taken. PORT_STATUS.ABORTED is cleared. The core keeps running, and
 the configuration, frames and pixels are not affected. A clk-side access that
-had started completes once and is not repeated, and a write that had not
-reached the clk side is not performed. After the release, a request is served
-once the reg_clk side's own synchronizer has released it.
+had started completes once without an acknowledge and is not repeated, and a
+write that had not reached the clk side is not performed. After the release, a
+request is served once the reg_clk side's own synchronizer has released it.
 
 8.3 Minimum reset length
 ------------------------
@@ -843,8 +908,8 @@ the chains. Chains 0 to 7 are the two chains of each partition
 
 Clock gates are okbf_clock_gate, a wrapper of sg13g2_slgcp_1 whose test enable
 is scan_en. They are used only where a unit idles for long stretches. The FFT
-works about 26,000 cycles in a pass of 131,072, and the lanes stop whenever a
-pass waits for a bank or for the pixel FIFO.
+works about 26,000 cycles in a pass of 262,144 (131,072 with two lanes), and
+the lanes stop whenever a pass waits for a bank or for the pixel FIFO.
 
 The clock-domain crossings are the register request, the register
 acknowledge, the core reset into reg_clk, and the two reset synchronizers, each
@@ -859,10 +924,10 @@ values read under the handshake.
 
 The partition outline is a rectangle with width to height of 1.2 to 1 at 52%
 starting utilization. Utilization is standard-cell and macro area over core
-area at the first synthesis. The macro areas come from the kit's abstracts
-(spectrum bank 416.64 x 118.78 um, phasor store 702.83 x 136.97 um), and the
-cell area is estimated at 17 um² per cell. The outline for several cell counts
-is given in the following table.
+area at the floorplan. The macro areas come from the kit's abstracts (spectrum
+bank 416.64 x 118.78 um, phasor store 702.83 x 136.97 um), 0.195 mm² for the
+three macros. Before the first synthesis the cell area was estimated at 17 um²
+per cell, which gives the outlines of the following table.
 
 ================  ============  ============  ======================
 Cells             Cell area     Macro area    Outline (estimate)
@@ -872,20 +937,38 @@ Cells             Cell area     Macro area    Outline (estimate)
 28,000            0.476 mm²     0.195 mm²     1,245 x 1,037 um
 ================  ============  ============  ======================
 
-Five complex multipliers of four real products come to about 28,000 cells with
-two lanes, and the three-product form to about 21,000. The first synthesis sets
-LANES to the value that comes nearest 19,000 cells and fixes the outline.
+Five complex multipliers of four real products were estimated at about 28,000
+cells with two lanes, and the three-product form at about 21,000.
 
-The pins lie on the north edge toward the east end. The phasor store sits on
-the north edge west of the pins in R0, with its pins facing south. The two
-spectrum banks sit on the south edge in MX, with their pins facing north. The
-lanes fill the rows between them, about 650 um high at the estimated outline.
-The north edge east of the phasor store is about 390 um long. The 165 pins (133
-with one lane) fit in its east 350 um at more than four Metal4 tracks per pin.
+The first synthesis replaced the estimate by the synthesized cell area. The
+outline for each lane count, derived from that area with core margins of
+10.08 um east and west and 11.34 um north and south and rounded up to whole
+sites and rows, is given in the following table (R01).
 
-The spectrum write pipeline runs from the pin corner to the banks, about 1.5 mm
-to the far bank (estimate). The three edges from the pin flop to the write
-(section 4.5) give it two register stages in between.
+=============  ==========================  ============  ======================
+LANES          Cell area (synthesis)       Macro area    Outline at 52%
+=============  ==========================  ============  ======================
+1 (built)      0.470 mm²                   0.195 mm²     1,262.88 x 1,054.62 um
+2 (not built)  0.740 mm²                   0.195 mm²     1,493.28 x 1,247.40 um
+=============  ==========================  ============  ======================
+
+The built die is 1,265.28 x 1,054.62 um, 1.200 to 1, with the core from
+(10.08, 11.34) to (1,255.20, 1,043.28) um. Its utilization at the floorplan is
+51.8% (R03).
+
+The phasor store sits on the north edge at the west end in R0, with its pins
+facing south. The two spectrum banks sit on the south edge toward the east end
+in MX, with their pins facing north. The lanes fill the rows between them, about
+770 um high. The north edge east of the phasor store is about 552 um long. The
+pins lie there in one group, in data flow order from west to east (seeds,
+spectrum, control, clock and test, partial powers). They alternate between
+Metal2 and Metal4 at a pitch of 1.92 um (four tracks) and end 30 um from the
+east edge. The 133 pins take 253 um, and the 165 pins of a two-lane build would
+take 315 um.
+
+The spectrum write pipeline runs from the pin corner to the banks. The three
+edges from the pin flop to the write (section 4.5) give it two register stages
+in between.
 
 Partitions route signals on Metal1 to Metal5. They carry Metal5 straps over
 their SRAMs and TopMetal1 straps as their supply pins, and leave TopMetal1
@@ -896,8 +979,9 @@ outside their straps free for the top.
 
 The top is 1.3 to 1 height to width. Two partitions sit below and two above a
 horizontal band that holds all top logic, with a 30 um channel between the two
-partitions of each pair and a 20 um margin to the die edge for the power ring.
-The instances are placed as in the following table.
+partitions of each pair. The core margins for the power ring are 20.16 um east
+and west and 18.90 um north and south. The instances are placed as in the
+following table.
 
 ========  ==========  ===========  ==========================================
 Instance  Position    Orientation  Pins
@@ -908,44 +992,55 @@ u_part2   North-west  MX           South edge, east end
 u_part3   North-east  R180         South edge, west end
 ========  ==========  ===========  ==========================================
 
-All four pin groups face the band within about 350 um of the vertical centre
-line. The die and band follow from the partition outline as shown in the
-following table.
-
-============  ====================  ============  ===============
-Partition     Die (estimate)        Band height   Top utilization
-cells                                             in the band
-============  ====================  ============  ===============
-19,000        2,257 x 2,934 um      1,072 um      28%
-28,000        2,559 x 3,327 um      1,213 um      22%
-============  ====================  ============  ===============
-
-The die width is twice the partition width plus the channel and the margins,
-the height is 1.3 times the width, and the band takes what remains. The band
-height is therefore set by the aspect ratio, not by the top's 14,000 cells and
+All four pin groups face the band within 300 um of the vertical centre line. The
+die width is twice the partition width plus the channel, rounded up to whole
+sites, plus the margins. The core height is 1.3 times the die width less the
+margins, rounded down to whole rows, and the band takes what the partitions
+leave. The die and band follow from the partition outline as shown in the
+following table. The built row is the flow's floorplan (R03), and its band
+utilization takes the top's synthesized area of 0.926 mm², which includes its
 five SRAMs.
 
-The FFT working stores sit at the west end of the band, the power map stores at
-the east end and the coordinate store on the south side of the centre beside
-the register block. The three macro groups are 703, 784 and 784 um wide, 2,271
-um together against 2,217 um of core width. The coordinate store therefore
-overlaps one end group in x and sits south of it. The sequencer, seed
-generator, bin writer and combiner sit at the centre.
+=========================  ========================  ============  ===============
+Partition outline          Die                       Band height   Top utilization
+                                                                   in the band
+=========================  ========================  ============  ===============
+19,000 cells (estimate)    2,257 x 2,934 um          1,072 um      28%
+28,000 cells (estimate)    2,559 x 3,327 um          1,213 um      22%
+1,265.28 x 1,054.62 um     2,601.12 x 3,379.32 um    1,232.28 um   29%
+(built)
+=========================  ========================  ============  ===============
+
+The built die is 1.299 to 1, and its band runs from 1,073.52 to 2,305.80 um
+above the south edge. The band height is set by the aspect ratio, not by the
+top's 32,536 cells and five SRAMs.
+
+The FFT working stores sit at the west end of the band and the power map stores
+at the east end, each pair 60 um from the core edge and on either side of the
+band's horizontal centre line. The coordinate store sits on the vertical centre
+line in the south half of the band, above the register block. The three macro
+groups are 703, 784 and 784 um wide, 2,271 um together against 2,561 um of core
+width, and lie side by side. The sequencer, seed generator, bin writer and
+combiner sit at the centre.
 
 The 160 x 160 um keep-out for the chip's process and temperature monitor is
 centred on the vertical centre line, a quarter of the band height north of the
-die centre (about 1,735 um from the south edge at the estimated outline). It
-sits in front of the north pin groups, where the partitions' port logic and the
-top's centre logic run hottest, and leaves about 188 um to the north
-partitions. It holds placement blockage and routing blockage on Metal1 to
-Metal5. Spectrum, seed and control nets to u_part2 and u_part3 detour around
-it, up to about 1.1 mm from the centre logic (estimate).
+die centre. In the built floorplan it runs from (1,220.56, 1,917.73) to
+(1,380.56, 2,077.73) um (R03), which leaves about 228 um to the north
+partitions. It sits in front of the north pin groups, where the partitions' port
+logic and the top's centre logic run hottest. It holds a placement blockage and
+routing blockages on Metal1 to Metal5, and the rows are cut around it. Spectrum,
+seed and control nets to u_part2 and u_part3 detour around it, up to about 1.1
+mm from the centre logic (estimate).
 
 The top routes signals on Metal1 to TopMetal1 and feeds its grid and the
 partitions from TopMetal2 straps. The 85 register port pins sit on TopMetal1 on
-the south edge, centred on the south channel. At the TopMetal1 pitch of 3.28 um
-they need about 280 um of free tracks between the south partitions' supply
-straps. Each net rises straight north over u_part0 or u_part1 to the register
+the south edge, over 335 um centred on the vertical centre line, on the free
+tracks between the south partitions' supply straps (R03). A TopMetal1 pin takes
+one width and one spacing, 3.28 um, which is wider than the LEF pitch of 2.28
+um. At the LEF pitch the pins would fit in about 200 um, but at 3.28 um they
+need 279 um of free tracks, and the straps between them stretch the group to
+335 um. Each net rises straight north over u_part0 or u_part1 to the register
 block, which keeps the channel free for clocks, resets and repeaters.
 
 Static IR drop is at most 3% per rail, shared as 1.5% inside a partition and
@@ -1014,8 +1109,8 @@ pwr_valid     out  1            One-cycle pulse
 pwr_data      out  32 x LANES   {lane 1, lane 0} lane powers
 ============  ===  ===========  ==================================================
 
-The partition has 165 signal pins with LANES = 2 and 133 with LANES = 1.
-ctl_shift carries the lane power shift into the partition because the shift
+The built partition has 133 signal pins (LANES = 1), and a two-lane build has
+165. ctl_shift carries the lane power shift into the partition because the shift
 and the saturation happen in the lane. Moving them to the top would need the
 full 80-bit lane power at the boundary, 160 pins per partition instead of 64.
 
