@@ -1,0 +1,13 @@
+# ============================================================================
+# clock.tcl  Constraints and repair after the partition tree
+# ============================================================================
+
+# Port budgets count from the mean arrival at the registers, which exists only
+# now: read the constraints again with the tree marked as built
+set ::clock_tree_built 1
+read_sdc $::env(OKBF_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

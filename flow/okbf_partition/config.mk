@@ -1,0 +1,44 @@
+# ============================================================================
+# config.mk  Partition settings for the OpenROAD flow scripts
+# ============================================================================
+
+include $(OKBF_ROOT)/flow/common.mk
+
+export DESIGN_NAME          = okbf_partition
+export DESIGN_NICKNAME      = okbf_partition
+
+PARTITION_MACROS            = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SDC_FILE             = $(OKBF_ROOT)/constraints/okbf_partition.func.sdc
+
+export ADDITIONAL_LEFS      = $(foreach m,$(PARTITION_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(PARTITION_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(PARTITION_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(PARTITION_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(PARTITION_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# From flow/outline.tcl on the first synthesis: 1.2 to 1 at 52% utilization
+export DIE_AREA             = 0 0 1265.28 1054.62
+export CORE_AREA            = 10.08 11.34 1255.20 1043.28
+
+export MAKE_TRACKS          = $(OKBF_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL        = $(OKBF_ROOT)/flow/okbf_partition/setup.tcl
+export FOOTPRINT_TCL        = $(OKBF_ROOT)/flow/okbf_partition/floorplan.tcl
+export PDN_TCL              = $(OKBF_ROOT)/flow/okbf_partition/pdn.tcl
+export MAX_ROUTING_LAYER    = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.62
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,12 @@
+# ============================================================================
+# setup.tcl  Partition routing layers and global route capacity
+# ============================================================================
+
+# TopMetal1 stays free for the supply straps and the top's nets over the partition
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Lower layers carry the rails' via stacks and the pin access
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,57 @@
+# ============================================================================
+# config.mk  Top settings for the OpenROAD flow scripts
+# ============================================================================
+
+include $(OKBF_ROOT)/flow/common.mk
+
+export DESIGN_NAME          = okotoks_bf
+export DESIGN_NICKNAME      = okotoks_bf
+
+TOP_MACROS                  = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+                              RM_IHPSG13_1P_256x64_c2_bm_bist
+PARTITION_VIEWS             = $(OKBF_BUILD)/okbf_partition/abstract
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+export SDC_FILE             = $(OKBF_ROOT)/constraints/okotoks_bf.func.sdc
+
+# The partition enters as its abstract from the placed partition database
+export ADDITIONAL_LEFS      = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+                              $(PARTITION_VIEWS)/okbf_partition.lef
+export ADDITIONAL_GDS       = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(PARTITION_VIEWS)/okbf_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(PARTITION_VIEWS)/okbf_partition_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                              $(PARTITION_VIEWS)/okbf_partition_typ.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Two partitions wide with a 30 um channel, rounded up to whole sites, with
+# margins of 20.16 um by 18.90 um, and 1.3 times as tall in whole rows
+PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PARTITION_VIEWS)/okbf_partition.lef 2>/dev/null)
+TOP_OUTLINE    := $(shell echo $(PARTITION_SIZE) | awk '{mx = 20.16; my = 18.90; \
+  cw = 2 * $$1 + 30; cw = (cw / 0.48 == int(cw / 0.48)) ? cw : (int(cw / 0.48) + 1) * 0.48; \
+  w = cw + 2 * mx; core = int((1.3 * w - 2 * my) / 3.78) * 3.78; \
+  printf "%.2f %.2f %.2f %.2f %.2f %.2f", w, core + 2 * my, mx, my, w - mx, my + core}')
+export DIE_AREA             = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA            = $(wordlist 3,6,$(TOP_OUTLINE))
+
+export MAKE_TRACKS          = $(OKBF_ROOT)/flow/okotoks_bf/tracks.tcl
+export FASTROUTE_TCL        = $(OKBF_ROOT)/flow/okotoks_bf/setup.tcl
+export FOOTPRINT_TCL        = $(OKBF_ROOT)/flow/okotoks_bf/floorplan.tcl
+export PDN_TCL              = $(OKBF_ROOT)/flow/okotoks_bf/pdn.tcl
+export MAX_ROUTING_LAYER    = TopMetal1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.50
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,142 @@
+# ============================================================================
+# okotoks_bf.toml  Sign-off configuration of the top
+# ============================================================================
+
+include = "signoff/okotoks_bf.limits.toml"
+design  = "designs/okotoks_bf.json"
+
+[files]
+synth = "build/flow/okotoks_bf/synth/synth.v"
+odb   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/base/6_final.odb"
+gds   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/okotoks_bf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/okotoks_bf.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories and the hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Inside each partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "okbf_partition"
+lef  = "build/flow/okbf_partition/abstract/okbf_partition.lef"
+gds  = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/base/6_final.gds"
+lib  = { slow = "build/flow/okbf_partition/abstract/okbf_partition_slow.lib", typical = "build/flow/okbf_partition/abstract/okbf_partition_typ.lib", fast = "build/flow/okbf_partition/abstract/okbf_partition_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name      = ["frame_ready"]
+modes     = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name     = ["pix_ready"]
+modes    = ["func"]
+input_ns = [0.0, 3.3]
+
+# Scan ports sit on the west edge with the frame input and take its budget,
+# the reg_clk chain the register port's
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.0]
+
+# In shift mode every port keeps its functional budget against the 40 ns clocks
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "synthesis gives every flop its scan twin with the scan input on its own output, and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# A handshake register keeps its RTL name but may take either module's prefix
+# after flattening, from the port name that its net also carries
+
+# In shift mode scan_mode bypasses both synchronizers and the tester holds
+# both resets off
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "held inactive while the chains shift, the synchronizers are bypassed by scan_mode"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_rst_sync_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+modes  = ["func"]
+reason = "register port reset pin, asserted asynchronously and released through u_rst_sync_port"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_*.xfer_req"]
+reason = "register request level into clk through u_reg_core.u_sync_req"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_*.xfer_ack"]
+reason = "register acknowledge level into reg_clk through u_reg_port.u_sync_ack"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_sync_core.stage2"]
+reason = "core reset state into reg_clk through u_reg_port.u_sync_core, so that a transfer cut by a core reset is finished on the register side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_*.xfer_write", "u_reg_*.xfer_addr", "u_reg_*.xfer_wdata"]
+reason = "transfer words held stable while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_*.xfer_rdata"]
+reason = "read data held stable while the synchronized acknowledge is up"
