@@ -2,18 +2,7 @@
 # pdn.tcl  Partition supply grid with TopMetal1 pins
 # ============================================================================
 
-# ----------------------------------------------------------------------------
-# Supply nets
-# ----------------------------------------------------------------------------
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
+source [file join [file dirname [info script]] .. supply_nets.tcl]
 
 # ----------------------------------------------------------------------------
 # Standard cell grid
