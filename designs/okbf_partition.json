@@ -33,7 +33,7 @@
       "rtl/okbf_sram_1p_64x64.v",
       "rtl/okbf_sram_1p_256x64.v",
       "rtl/okbf_hann_rom.v",
-      "rtl/okbf_sine_rom.v",
+      "rtl/okbf_twiddle_rom.v",
       "rtl/okbf_cis_rom.v",
       "rtl/okbf_frame_input.v",
       "rtl/okbf_window.v",

@@ -641,24 +641,20 @@ saturates and a map value clamped to 31 bits for the stream set no flag.
 ----------
 
 scripts/gen_tables.py writes the three tables (rtl/okbf_hann_rom.v,
-rtl/okbf_sine_rom.v and rtl/okbf_cis_rom.v)::
+rtl/okbf_twiddle_rom.v and rtl/okbf_cis_rom.v)::
 
   h[n]  = round(32768 * 0.5 * (1 - cos(2*pi*n/128)))   n = 0..64, h[64] = 32768
   h[n]  = h[128 - n]                                   n = 65..127
-  q[i]  = round(32767 * sin(2*pi*i/1024))              i = 0..256, q[256] = 32767
+  w[k]  = round(32767 * sin(2*pi*k/128))               k = 0..32, w[32] = 32767
   qs[j] = round(32767 * sin(2*pi*j/4096))              j = 0..1024, qs[1024] = 32767
 
-cis(t) takes a 32-bit phase t in turns (2^32 is one turn) and returns a 16-bit
-(re, im) pair. With i = t[31:22], quadrant = i[9:8] and j = i[7:0]::
+FFT twiddle k (k = 0..63) is W^k = C - jS with::
 
-  quadrant 0:  ( q[256-j],  q[j]     )
-  quadrant 1:  (-q[j],      q[256-j] )
-  quadrant 2:  (-q[256-j], -q[j]     )
-  quadrant 3:  ( q[j],     -q[256-j] )
+  k = 0..32:   C =  w[32-k],  S = w[k]
+  k = 33..63:  C = -w[k-32],  S = w[64-k]
 
-FFT twiddle k (k = 0..63) is (C, S) = cis(8k << 22), and W^k = C - jS.
-
-The seed phasors use cis12(t), which rounds t to 4096 points per turn. With i =
+The seed phasors use cis12(t), which takes a 32-bit phase t in turns (2^32 is
+one turn), rounds it to 4096 points per turn and returns a 16-bit (re, im) pair. With i =
 ((t + 2^19) >> 20) mod 4096, quadrant = i[11:10] and j = i[9:0]::
 
   quadrant 0:  ( qs[1024-j],  qs[j]      )
@@ -669,7 +665,7 @@ The seed phasors use cis12(t), which rounds t to 4096 points per turn. With i =
 The finer table is needed because the partitions raise Sa and Se to the 31st
 power, so the table error of one column step grows with the column. Against
 exact phasors, the worst steering phase error of a bin phasor is 0.091 rad
-with cis12, against 0.78 rad with cis.
+with cis12, against 0.78 rad with a 10-bit truncated phase.
 
 6.3 Front end
 -------------

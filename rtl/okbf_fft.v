@@ -429,18 +429,18 @@ module okbf_fft (
   // Twiddle
   // --------------------------------------------------------------------------
 
-  // cis(8k) lies in the first two quadrants, sine index 8 * k[4:0]
-  wire [8:0]  sine_index   = {1'b0, fly_k2[4:0], 3'd0};
-  wire [8:0]  cosine_index = 9'd256 - sine_index;
+  // W^k lies in the first two quadrants, sine index k[4:0]
+  wire [5:0]  sine_index   = {1'b0, fly_k2[4:0]};
+  wire [5:0]  cosine_index = 6'd32 - sine_index;
   wire [15:0] sine_value;
   wire [15:0] cosine_value;
 
-  okbf_sine_rom u_sine_rom (
+  okbf_twiddle_rom u_sine_rom (
     .index (sine_index),
     .value (sine_value)
   );
 
-  okbf_sine_rom u_cosine_rom (
+  okbf_twiddle_rom u_cosine_rom (
     .index (cosine_index),
     .value (cosine_value)
   );

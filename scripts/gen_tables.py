@@ -2,7 +2,7 @@
 # ============================================================================
 # gen_tables.py  Writes the Hann, sine and seed phasor ROM modules
 # ============================================================================
-"""Writes rtl/okbf_hann_rom.v, rtl/okbf_sine_rom.v and rtl/okbf_cis_rom.v.
+"""Writes rtl/okbf_hann_rom.v, rtl/okbf_twiddle_rom.v and rtl/okbf_cis_rom.v.
 
 The files are generated; edit this script and run it again instead.
 The reference model (model/okbf_model.py) computes the same tables.
@@ -23,8 +23,8 @@ def hann_table():
     return [rounded(32768 * 0.5 * (1 - math.cos(2 * math.pi * n / 128))) for n in range(65)]
 
 
-def sine_table():
-    return [rounded(32767 * math.sin(2 * math.pi * i / 1024)) for i in range(257)]
+def twiddle_table():
+    return [rounded(32767 * math.sin(2 * math.pi * i / 128)) for i in range(33)]
 
 
 def cis_table():
@@ -62,8 +62,8 @@ def main():
     rtl = os.path.join(ROOT, "rtl")
     write_rom(os.path.join(rtl, "okbf_hann_rom.v"), "okbf_hann_rom",
               "Hann window, first half of 128 points", 7, 17, hann_table())
-    write_rom(os.path.join(rtl, "okbf_sine_rom.v"), "okbf_sine_rom",
-              "Quarter-wave sine, 1024 points per turn", 9, 16, sine_table())
+    write_rom(os.path.join(rtl, "okbf_twiddle_rom.v"), "okbf_twiddle_rom",
+              "Quarter-wave sine, 128 points per turn", 6, 16, twiddle_table())
     write_rom(os.path.join(rtl, "okbf_cis_rom.v"), "okbf_cis_rom",
               "Seed phasor quarter-wave sine, 4096 points per turn", 11, 16, cis_table())
     return 0
