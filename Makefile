@@ -107,7 +107,8 @@ partition-outline: $(OUTLINE_NETLIST)
 # steps unconditionally once its inputs here have changed, and saves a database.
 define stages
 $(1)_RESULTS := $$(call results,$(1))
-$(1)_HOOKS   := flow/common.tcl flow/common.mk flow/connect.tcl flow/make_tracks.tcl $$(wildcard flow/$(1)/*) constraints/$(1).func.sdc
+$(1)_HOOKS   := flow/common.tcl flow/common.mk flow/connect.tcl flow/make_tracks.tcl flow/scan_stitch.tcl \
+  $$(wildcard flow/$(1)/*) constraints/$(1).func.sdc
 
 $$($(1)_RESULTS)/1_synth.odb: $(BUILD)/$(1)/synth/synth.v $$($(1)_HOOKS) $(2)
 	mkdir -p $$($(1)_RESULTS)
@@ -124,10 +125,36 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 	@$$(call timed,$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(1)-place)
 
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+	@$$(call timed,$$(call orfs,$(1)) do-cts,$(1)-cts)
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	@$$(call timed,$$(call orfs,$(1)) do-5_1_grt,$(1)-global-route)
+
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	@$$(call timed,$$(call orfs,$(1)) do-5_2_route,$(1)-detail-route)
+
+$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/5_2_route.odb $$($(1)_FILL_CONFIG)
+	@$$(call timed,$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc,$(1)-fill)
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb
+	@$$(call timed,$$(call orfs,$(1)) do-6_final.sdc do-6_report,$(1)-final)
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	@$$(call timed,$$(call orfs,$(1)) do-gds,$(1)-gds)
+
 .PHONY: $(1)-floorplan $(1)-global-place $(1)-place $(1)-timing $(1)-picture
 $(1)-floorplan:    $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
 $(1)-place:        $$($(1)_RESULTS)/3_place.odb
+
+.PHONY: $(1)-cts $(1)-global-route $(1)-detail-route $(1)-fill $(1)-final $(1)-gds
+$(1)-cts:          $$($(1)_RESULTS)/4_cts.odb
+$(1)-global-route: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-detail-route: $$($(1)_RESULTS)/5_2_route.odb
+$(1)-fill:         $$($(1)_RESULTS)/6_1_fill.odb
+$(1)-final:        $$($(1)_RESULTS)/6_final.odb
+$(1)-gds:          $$($(1)_RESULTS)/6_final.gds
 
 $(1)-timing: $$($(1)_RESULTS)/3_place.odb
 	$$(call report_timing,$(1),3_place.odb)
@@ -135,6 +162,16 @@ $(1)-timing: $$($(1)_RESULTS)/3_place.odb
 $(1)-picture: $$($(1)_RESULTS)/3_place.odb
 	$$(call picture,$(1),3_place,$$(word 1,$$($(1)_PICTURE_SIZE)),$$(word 2,$$($(1)_PICTURE_SIZE)))
 endef
+
+# Metal fill in a partition stays below TopMetal1, which carries its supply
+# pins and the top's own wires over it
+$(PARTITION)_FILL_CONFIG = $(BUILD)/$(PARTITION)/fill.json
+
+$(BUILD)/$(PARTITION)/fill.json: $(PLATFORM_DIR)/fill.json
+	mkdir -p $(dir $@)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	  [rules["layers"].pop(layer) for layer in ("TopMetal1", "TopMetal2")]; \
+	  json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
 
 $(PARTITION)_PICTURE_SIZE = 1200 1000
 $(TOP)_PICTURE_SIZE       = 800 1040
@@ -167,6 +204,19 @@ $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef: $(PARTITION_VIEW_DB) flow/abstr
 .PHONY: partition-views
 partition-views: $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef
 
+# The flow's own rule deck on the final GDS, with the number of markers
+.PHONY: partition-drc
+partition-drc: $(call results,$(PARTITION))/6_final.gds
+	mkdir -p $(BUILD)/$(PARTITION)/drc
+	klayout -zz -rd in_gds=$< -rd threads=$(NUM_CORES) -rd report_file=$(BUILD)/$(PARTITION)/drc/6_drc.lyrdb \
+	  -r $(PLATFORM_DIR)/drc/sg13g2_minimal.lydrc > $(BUILD)/$(PARTITION)/drc/6_drc.log 2>&1
+	echo "drc markers $$(grep -c '<value>' $(BUILD)/$(PARTITION)/drc/6_drc.lyrdb)"
+
+# Figures of every partition stage whose database exists
+.PHONY: partition-figures
+partition-figures:
+	$(call report_stages,$(PARTITION))
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -179,6 +229,24 @@ report_timing = for mode in func shift; do \
   openroad -exit -no_init -threads $(NUM_CORES) flow/report_timing.tcl \
     > $(BUILD)/$(1)/timing_$(basename $(2))_$$mode.log 2>&1 || exit 1; \
   head -12 $(BUILD)/$(1)/timing_$(basename $(2))_$$mode.txt; done
+
+# Slack, area, hold buffers and clock arrivals of each saved stage, one
+# session per mode and corner
+STAGE_DBS = 3_place 4_cts 5_1_grt 6_final
+report_stages = mkdir -p $(BUILD)/$(1)/figures; \
+  for stage in $(STAGE_DBS); do \
+    [ -f $(call results,$(1))/$$stage.odb ] || continue; \
+    for view in "slow slow_1p08V_125C slow_1p08V_125C" "fast fast_1p32V_m40C fast_1p32V_m55C"; do set -- $$view; \
+      for mode in func shift; do \
+        OKBF_DB=$(call results,$(1))/$$stage.odb OKBF_STAGE=$$stage OKBF_CORNER=$$1 \
+        OKBF_SDC=$(ROOT)/constraints/$(1).$$mode.sdc OKBF_LIBS="$(call view_libs,$$2,$$3)" \
+        OKBF_REPORT=$(BUILD)/$(1)/figures/$${stage}_$${mode}_$$1.txt \
+        openroad -exit -no_init -threads $(NUM_CORES) flow/report_stage.tcl \
+          > $(BUILD)/$(1)/figures/$${stage}_$${mode}_$$1.log 2>&1 || exit 1; \
+      done; \
+    done; \
+    grep -H "^figure" $(BUILD)/$(1)/figures/$${stage}_*.txt | sed 's|.*/||'; \
+  done
 
 # A PNG of the placed level: outline, cells, macros, keep-out, straps and pins
 picture = OKBF_DB=$(call results,$(1))/$(2).odb OKBF_BOXES=$(BUILD)/$(1)/$(2).boxes \
@@ -239,7 +307,7 @@ early-top: $(BUILD)/$(TOP)/synth/synth.v
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS  ?= lock,design,bench,mutants
+CI_CHECKS  ?= lock,design,bench,coverage,mutants
 CI_TARGETS := ci-signoff-partition ci-signoff-top check-place check-floorplan \
               check-floorplan-bad early-partition early-top
 

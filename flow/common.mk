@@ -36,3 +36,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(OKBF_ROOT)/flow/$(DESIGN_NAME)/clock.tcl
 export OKBF_SDC_FILE          = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# Decap cells are left out of the fill, only the plain fillers go in after
+# detailed routing without disturbing its wires
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

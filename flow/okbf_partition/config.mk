@@ -42,3 +42,22 @@ export MAX_ROUTING_LAYER    = Metal5
 export PLACE_DENSITY        = 0.62
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Both chains are stitched by location once the flops are placed
+export POST_GLOBAL_PLACE_TCL = $(OKBF_ROOT)/flow/okbf_partition/global_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Hold at the input ports came out 9 ps short at the fast corner on the
+# extracted layout, timed one corner a session, after repair to 0.05 ns on
+# estimated wires with both corners loaded, so the margin is doubled
+export HOLD_SLACK_MARGIN    = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+export USE_FILL             = 1
+export FILL_CONFIG          = $(OKBF_BUILD)/okbf_partition/fill.json
