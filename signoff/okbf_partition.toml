@@ -62,3 +62,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "synthesis gives every flop its scan twin with the scan input on its own output, and the two chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition's reset comes from the top's synchronizer, which the top bypasses in scan mode, so the partition itself needs no scan_mode; the pin keeps the test interface of the plan"
