@@ -108,7 +108,7 @@ partition-outline: $(OUTLINE_NETLIST)
 define stages
 $(1)_RESULTS := $$(call results,$(1))
 $(1)_HOOKS   := flow/common.tcl flow/common.mk flow/connect.tcl flow/make_tracks.tcl flow/scan_stitch.tcl \
-  $$(wildcard flow/$(1)/*) constraints/$(1).func.sdc
+  $$(filter-out flow/$(1)/eco.tcl,$$(wildcard flow/$(1)/*)) constraints/$(1).func.sdc
 
 $$($(1)_RESULTS)/1_synth.odb: $(BUILD)/$(1)/synth/synth.v $$($(1)_HOOKS) $(2)
 	mkdir -p $$($(1)_RESULTS)
@@ -181,6 +181,33 @@ $(eval $(call stages,$(TOP),$(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef))
 
 partition: $(PARTITION)-timing $(PARTITION)-picture
 top:       $(TOP)-timing $(TOP)-picture
+
+# ----------------------------------------------------------------------------
+# Partition ECO
+# ----------------------------------------------------------------------------
+
+# Edits the routed database into a variant of its own, so the base results
+# stay as they are. The base database is not a prerequisite, because eco.tcl
+# sits among the stage hooks and would make every base stage look stale. The
+# flow's run target pipes through tee and loses the exit status, so the new
+# database is checked instead.
+ECO_RESULTS := $(BUILD)/$(PARTITION)/results/ihp-sg13g2/$(PARTITION)/eco
+eco_orfs     = $(call orfs,$(PARTITION)) FLOW_VARIANT=eco
+
+$(ECO_RESULTS)/6_1_fill.odb: flow/$(PARTITION)/eco.tcl
+	test -f $($(PARTITION)_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	rm -f $@
+	cp $($(PARTITION)_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $($(PARTITION)_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	@$(call timed,$(eco_orfs) run RUN_SCRIPT=$(ROOT)/flow/$(PARTITION)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  > $(BUILD)/$(PARTITION)/eco.log 2>&1 && test -f $@,$(PARTITION)-eco)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	@$(call timed,$(eco_orfs) do-6_final.sdc do-6_report do-gds,$(PARTITION)-eco-final)
+
+.PHONY: $(PARTITION)-eco
+$(PARTITION)-eco: $(ECO_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

@@ -7,8 +7,8 @@ design  = "designs/okbf_partition.json"
 
 [files]
 synth = "build/flow/okbf_partition/synth/synth.v"
-odb   = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/base/6_final.odb"
-gds   = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/base/6_final.gds"
+odb   = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/eco/6_final.odb"
+gds   = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
