@@ -9,16 +9,17 @@ shows the work left for hold repair, not a result. Overflow and DRC counts
 exist only after global and detailed routing. From R04 on, hold is at the fast
 corner after repair.
 
-====  =======  ==============  ==================  =========  =======  ===========  ========  =====  =================  ====================
-Run   Commit   Level           Stage reached       WNS (ns)   TNS      Hold         Overflow  DRC    Cells              Cell area (um2)
-====  =======  ==============  ==================  =========  =======  ===========  ========  =====  =================  ====================
-R01   7d436ad  okbf_partition  synthesis, 1 lane   n/a        n/a      n/a          n/a       n/a    40,902 (synth)     469,850
-R01   7d436ad  okbf_partition  synthesis, 2 lanes  n/a        n/a      n/a          n/a       n/a    97,560 (synth)     740,310
-R02   7d436ad  okbf_partition  placement           -0.606     not kept n/a          n/a       n/a    not kept           not kept
-R03   bd13780  okbf_partition  placement           +0.169     0.000    -0.636       n/a       n/a    37,325 placed      489,734 (53.3%)
-R03   bd13780  okotoks_bf      placement           +0.339     0.000    -0.629       n/a       n/a    34,250 placed      488,881
-R04   3f5716d  okbf_partition  GDS                 +0.458     0.000    +0.023       0         0      38,816 routed      532,648
-====  =======  ==============  ==================  =========  =======  ===========  ========  =====  =================  ====================
+===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
+Run  Commit   Level           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells           Cell area (um2)
+===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
+R01  7d436ad  okbf_partition  synthesis, 1 lane   n/a       n/a       n/a        n/a       n/a  40,902 (synth)  469,850
+R01  7d436ad  okbf_partition  synthesis, 2 lanes  n/a       n/a       n/a        n/a       n/a  97,560 (synth)  740,310
+R02  7d436ad  okbf_partition  placement           -0.606    not kept  n/a        n/a       n/a  not kept        not kept
+R03  bd13780  okbf_partition  placement           +0.169    0.000     -0.636     n/a       n/a  37,325 placed   489,734 (53.3%)
+R03  bd13780  okotoks_bf      placement           +0.339    0.000     -0.629     n/a       n/a  34,250 placed   488,881
+R04  3f5716d  okbf_partition  GDS                 +0.458    0.000     +0.023     0         0    38,816 routed   532,648
+R05  29bcf40  okbf_partition  ECO, sign-off       +0.250    0.000     +0.016     0         0    38,818 routed   n/a
+===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
 
@@ -26,3 +27,4 @@ Records:
 - r02_partition_placement.rst: the first placed partition, its phase-select paths and the RTL fix.
 - r03_placement.rst: both levels placed on the designed floorplans at the same commit.
 - r04_partition_route.rst: the partition through scan, clock tree, routing and GDS, and its hold margin.
+- r05_partition_signoff.rst: the whole sign-off run of the partition, its two electrical misses and the ECO that fixed them.

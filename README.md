@@ -23,7 +23,7 @@ partition has been taken to GDS and the top through placement.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 7.398 ns | partition routed and extracted: setup +0.458 ns, hold +0.023 ns (fast); top after placement +0.339 ns (ideal clocks) | R04, R03 |
+| Core clock, both corners | 7.398 ns at the slow corner | partition, signoff after the ECO: setup +0.250 ns, hold +0.016 ns, every mode and corner; top after placement +0.339 ns (ideal clocks) | R05, R03 |
 | Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | bench test=workload |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | 1 (40,902 cells synthesized, 97,560 with two lanes) | R01 |
 | Cells, partition | about 19,000 | 37,325 placed | R03 |
@@ -34,9 +34,9 @@ partition has been taken to GDS and the top through placement.
 | Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels | R03 |
 | Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | placement and Metal1 to Metal5 routing blockages, checked by scripts/check_floorplan.tcl | R03 |
 | Bin accumulator loop | closes within 4 cycles | every bin sum bit-exact against the model | bench |
-| Clock insertion, skew | at most 5.1 ns, 0.7 ns flat | partition alone: 2.01 to 2.35 ns, skew 0.34 ns (slow); top tree and flat figure not built | R04 |
+| Clock insertion, skew | at most 5.1 ns, 0.7 ns flat | partition alone: 2.01 to 2.35 ns, skew 0.34 ns at flops and SRAM pins (slow); top tree and flat figure not built | R04 |
 | Hold buffers | under 10% of cell area | partition 1.36%; top not built | R04 |
-| Static IR drop | 3% per rail, 1.5% per level | partition: the flow's own estimate reads 7.7% (VDD); not yet judged by signoff | R04 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.10% (signoff ir, fed at its TopMetal1 pins); top not routed | R05 |
 | Flat timing, both corners | clean | not run | |
 
 ## Status
@@ -47,13 +47,14 @@ sign-off runs pass on the RTL with every pixel compared against the model;
 synthesis with scan flops and clock gates; floorplans, pin and macro
 placement, power grids and placement of both levels with positive setup slack
 at the slow corner; the partition through scan stitching, clock tree, routing
-and GDS with setup and hold met after extraction and no router or antenna
-violation.
+and GDS, and a whole signoff run of the partition in which every check
+passes but mutants and record (both listed in signoff/pending), after a
+scripted ECO for two electrical misses (runs/r05_partition_signoff.rst).
 
 Open, each listed in signoff/pending where the signoff command reports it:
-the top's scan chains, clock tree, routing and GDS; the hand-off views; the
-partition's density markers and IR drop (runs/r04_partition_route.rst); the
-flat timing, clock and IR reports. The
+the top's scan chains, clock tree, routing and GDS; the hand-off views; drc,
+lvs, equiv and gatesim again on the partition's ECO layout; the flat timing,
+clock and IR reports. The
 mutant check and the run with the largest snapshot count are described in
 tb/README. The cell counts are about twice the requirement's estimates
 (runs/r01_first_synthesis.rst).
