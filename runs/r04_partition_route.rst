@@ -59,9 +59,8 @@ database reached every flop. No shift simulation was run.
   global Metal1 to Metal5 density, Metal2 to Metal4 windows and global Activ
   density (no Activ fill is added). There are no width or spacing markers.
 - The flow's own IR report reads 7.67% on VDD and 5.48% on VSS at 0.407 W with
-  its default activity and feed points, against the 1.5% share of a level.
-  This has not been looked into; the sign-off ir check uses the workload's
-  activity and the block pins.
+  its default activity and feed points. The sign-off ir check, with the
+  workload's activity and the TopMetal1 pins as feeds, reads 0.10% (R05).
 - The flow has one RC set, so hold at the fast corner was not timed with
   minimum RC; sign-off does, and may read less than +0.023 ns.
 - The flow's func SDC leaves scan_en free, so repair worked on 192
