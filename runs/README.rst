@@ -19,6 +19,7 @@ R03  bd13780  okbf_partition  placement           +0.169    0.000     -0.636    
 R03  bd13780  okotoks_bf      placement           +0.339    0.000     -0.629     n/a       n/a  34,250 placed   488,881
 R04  3f5716d  okbf_partition  GDS                 +0.458    0.000     +0.023     0         0    38,816 routed   532,648
 R05  29bcf40  okbf_partition  ECO, sign-off       +0.250    0.000     +0.016     0         0    38,818 routed   n/a
+R06  71bb7bf  okbf_partition  sign-off, recorded  +0.250    0.000     +0.016     0         0    38,818 routed   532,672
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -28,3 +29,4 @@ Records:
 - r03_placement.rst: both levels placed on the designed floorplans at the same commit.
 - r04_partition_route.rst: the partition through scan, clock tree, routing and GDS, and its hold margin.
 - r05_partition_signoff.rst: the whole sign-off run of the partition, its two electrical misses and the ECO that fixed them.
+- r06_partition_record.rst: the whole sign-off run on the ECO layout, recorded in runs/signoff.csv, and the partition views for the top.
