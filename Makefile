@@ -33,6 +33,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
+# The final GDS without time stamps, so that equal layouts give equal files
+stamp_gds = klayout -b -r $(ROOT)/flow/gds_stamp.py -rd gds=$(1)
+
 .PHONY: all partition top clean
 all: partition top
 
@@ -105,43 +108,50 @@ partition-outline: $(OUTLINE_NETLIST)
 
 # The flow scripts' own dependencies are bypassed: each stage below runs its
 # steps unconditionally once its inputs here have changed, and saves a database.
+# Each stage depends on the hooks that it runs.
 define stages
 $(1)_RESULTS := $$(call results,$(1))
-$(1)_HOOKS   := flow/common.tcl flow/common.mk flow/connect.tcl flow/make_tracks.tcl flow/scan_stitch.tcl \
-  $$(filter-out flow/$(1)/eco.tcl,$$(wildcard flow/$(1)/*)) constraints/$(1).func.sdc
+$(1)_HOOKS_NETLIST   := flow/common.mk flow/$(1)/config.mk constraints/$(1).func.sdc \
+  $$(wildcard flow/$(1)/layer_rc.tcl)
+$(1)_HOOKS_FLOORPLAN := flow/common.tcl flow/make_tracks.tcl \
+  $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/tracks.tcl)
+$(1)_HOOKS_PLACE     := flow/connect.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/global_place.tcl)
+$(1)_HOOKS_CTS       := $$(wildcard flow/$(1)/clock.tcl)
+$(1)_HOOKS_ROUTE     := $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl)
+$(1)_HOOKS_FILL      := $$(wildcard flow/$(1)/fill.tcl)
 
-$$($(1)_RESULTS)/1_synth.odb: $(BUILD)/$(1)/synth/synth.v $$($(1)_HOOKS) $(2)
+$$($(1)_RESULTS)/1_synth.odb: $(BUILD)/$(1)/synth/synth.v $$($(1)_HOOKS_NETLIST) $(2)
 	mkdir -p $$($(1)_RESULTS)
 	cp $(BUILD)/$(1)/synth/synth.v $$($(1)_RESULTS)/1_2_yosys.v
 	cp constraints/$(1).func.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
 	@$$(call timed,$$(call orfs,$(1)) do-1_synth,$(1)-netlist)
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_HOOKS_FLOORPLAN)
 	@$$(call timed,$$(call orfs,$(1)) do-floorplan,$(1)-floorplan)
 
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_HOOKS_PLACE)
 	@$$(call timed,$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(1)-global-place)
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 	@$$(call timed,$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(1)-place)
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_HOOKS_CTS)
 	@$$(call timed,$$(call orfs,$(1)) do-cts,$(1)-cts)
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_HOOKS_ROUTE)
 	@$$(call timed,$$(call orfs,$(1)) do-5_1_grt,$(1)-global-route)
 
 $$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	@$$(call timed,$$(call orfs,$(1)) do-5_2_route,$(1)-detail-route)
 
-$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/5_2_route.odb $$($(1)_FILL_CONFIG)
+$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/5_2_route.odb $$($(1)_FILL_CONFIG) $$($(1)_HOOKS_FILL)
 	@$$(call timed,$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc,$(1)-fill)
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb
 	@$$(call timed,$$(call orfs,$(1)) do-6_final.sdc do-6_report,$(1)-final)
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
-	@$$(call timed,$$(call orfs,$(1)) do-gds,$(1)-gds)
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb flow/gds_stamp.py
+	@$$(call timed,$$(call orfs,$(1)) do-gds && $$(call stamp_gds,$$@),$(1)-gds)
 
 .PHONY: $(1)-floorplan $(1)-global-place $(1)-place $(1)-timing $(1)-picture
 $(1)-floorplan:    $$($(1)_RESULTS)/2_floorplan.odb
@@ -183,53 +193,196 @@ partition: $(PARTITION)-timing $(PARTITION)-picture
 top:       $(TOP)-timing $(TOP)-picture
 
 # ----------------------------------------------------------------------------
-# Partition ECO
+# ECOs
 # ----------------------------------------------------------------------------
 
-# Edits the routed database into a variant of its own, so the base results
-# stay as they are. The base database is not a prerequisite, because eco.tcl
-# sits among the stage hooks and would make every base stage look stale. The
-# flow's run target pipes through tee and loses the exit status, so the new
-# database is checked instead.
-ECO_RESULTS := $(BUILD)/$(PARTITION)/results/ihp-sg13g2/$(PARTITION)/eco
-eco_orfs     = $(call orfs,$(PARTITION)) FLOW_VARIANT=eco
+# Each level's ECO edits its routed database into a variant of its own, so the
+# base results stay as they are. The base database is not a prerequisite: the
+# ECO names the routed result that it was written against, and a rebuilt base
+# is taken only by running the ECO again. The flow's run target pipes through
+# tee and loses the exit status, so the new database is checked instead.
+define eco_stages
+$(1)_ECO := $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 
-$(ECO_RESULTS)/6_1_fill.odb: flow/$(PARTITION)/eco.tcl
-	test -f $($(PARTITION)_RESULTS)/6_final.odb
-	mkdir -p $(ECO_RESULTS)
-	rm -f $@
-	cp $($(PARTITION)_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $($(PARTITION)_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	@$(call timed,$(eco_orfs) run RUN_SCRIPT=$(ROOT)/flow/$(PARTITION)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  > $(BUILD)/$(PARTITION)/eco.log 2>&1 && test -f $@,$(PARTITION)-eco)
+$$($(1)_ECO)/6_1_fill.odb: flow/$(1)/eco.tcl flow/eco_route.tcl
+	test -f $$($(1)_RESULTS)/6_final.odb
+	mkdir -p $$($(1)_ECO)
+	rm -f $$@
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO)/5_route.sdc
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO)/6_1_fill.sdc
+	@$$(call timed,$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/$(1)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco > $(BUILD)/$(1)/eco.log 2>&1 && test -f $$@,$(1)-eco)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	@$(call timed,$(eco_orfs) do-6_final.sdc do-6_report do-gds,$(PARTITION)-eco-final)
+$$($(1)_ECO)/6_final.gds: $$($(1)_ECO)/6_1_fill.odb flow/gds_stamp.py
+	@$$(call timed,$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
+	  $$(call stamp_gds,$$@),$(1)-eco-final)
 
-.PHONY: $(PARTITION)-eco
-$(PARTITION)-eco: $(ECO_RESULTS)/6_final.gds
+.PHONY: $(1)-eco
+$(1)-eco: $$($(1)_ECO)/6_final.gds
+endef
+
+$(eval $(call eco_stages,$(PARTITION)))
+$(eval $(call eco_stages,$(TOP)))
+ECO_RESULTS := $($(PARTITION)_ECO)
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-# Taken from the placed partition until its routed database exists
-PARTITION_VIEW_DB := $(call results,$(PARTITION))/3_place.odb
+# Taken from the routed partition after its ECO, timed with the flow's own
+# extraction, which serves every corner
+PARTITION_VIEW_DB   := $(ECO_RESULTS)/6_final.odb
+PARTITION_VIEW_SPEF := $(ECO_RESULTS)/6_final.spef
 view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(2).lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib
 
-$(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef: $(PARTITION_VIEW_DB) flow/abstract.tcl constraints/$(PARTITION).func.sdc
+$(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef: $(ECO_RESULTS)/6_final.gds flow/abstract.tcl constraints/$(PARTITION).func.sdc
 	mkdir -p $(dir $@)
 	for view in "slow slow_1p08V_125C slow_1p08V_125C" "fast fast_1p32V_m40C fast_1p32V_m55C" \
 	            "typ typ_1p20V_25C typ_1p20V_25C"; do set -- $$view; \
-	  OKBF_CORNER=$$1 OKBF_DB=$(PARTITION_VIEW_DB) OKBF_SDC=$(ROOT)/constraints/$(PARTITION).func.sdc \
+	  OKBF_CORNER=$$1 OKBF_DB=$(PARTITION_VIEW_DB) OKBF_SPEF=$(PARTITION_VIEW_SPEF) OKBF_SDC=$(ROOT)/constraints/$(PARTITION).func.sdc \
 	  OKBF_OUT=$(dir $@) OKBF_LIBS="$(call view_libs,$$2,$$3)" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/abstract.tcl > $(dir $@)/abstract_$$1.log 2>&1 || exit 1; \
 	done
 
 .PHONY: partition-views
 partition-views: $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, Liberty per corner, netlist, parasitics and constraints of
+# each level from its final database. The partition's abstract and Liberty
+# are the views that the top was built with.
+HANDOFF       := $(BUILD)/handoff
+TOP_FINAL     := $(call results,$(TOP))
+TOP_VIEW_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+    $(SRAM_DIR)/lib/$(m)_$(2).lib) \
+  $(BUILD)/$(PARTITION)/abstract/$(PARTITION)_$(3).lib
+
+# Level, database folder, sessions as corner:mode:views:cell corner:SRAM corner
+handoff_views = mkdir -p $(HANDOFF)/$(1) && \
+  for session in $(3); do set -- $$(echo $$session | tr : ' '); \
+    OKBF_LEVEL=$(1) OKBF_CORNER=$$1 OKBF_MODE=$$2 OKBF_VIEWS=$$(echo $$3 | tr + ' ') \
+    OKBF_DB=$(2)/6_final.odb OKBF_SPEF=$(2)/6_final.spef OKBF_SDC=$(ROOT)/constraints/$(1).$$2.sdc \
+    OKBF_OUT=$(HANDOFF)/$(1) OKBF_LIBS="$(call $(4),$$4,$$5,$$1)" \
+    openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(HANDOFF)/$(1)/views_$$1_$$2.log 2>&1 || exit 1; \
+  done && \
+  cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+  cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+
+.PHONY: handoff handoff-partition handoff-top
+handoff: handoff-partition handoff-top
+handoff-partition: $(ECO_RESULTS)/6_final.gds $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef
+	$(call handoff_views,$(PARTITION),$(ECO_RESULTS),\
+	  slow:func:sdc:slow_1p08V_125C:slow_1p08V_125C slow:shift:sdc:slow_1p08V_125C:slow_1p08V_125C,view_libs)
+	cp $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef $(BUILD)/$(PARTITION)/abstract/$(PARTITION)_*.lib \
+	  $(HANDOFF)/$(PARTITION)/
+	ls $(HANDOFF)/$(PARTITION)
+handoff-top: $(TOP_FINAL)/6_final.gds
+	$(call handoff_views,$(TOP),$(TOP_FINAL),\
+	  slow:func:lib+sdc+lef:slow_1p08V_125C:slow_1p08V_125C fast:func:lib:fast_1p32V_m40C:fast_1p32V_m55C \
+	  typ:func:lib:typ_1p20V_25C:typ_1p20V_25C slow:shift:sdc:slow_1p08V_125C:slow_1p08V_125C,TOP_VIEW_LIBS)
+	ls $(HANDOFF)/$(TOP)
+
+# ----------------------------------------------------------------------------
+# Final layout checks
+# ----------------------------------------------------------------------------
+
+# Outline, keep-out and routing layers of each routed level, and hold buffer
+# area against standard-cell area from the flow's repair logs
+flow_logs    = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)
+check_layout = OKBF_LEVEL=$(1) OKBF_DB=$(2) OKBF_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_layout.tcl
+hold_area    = OKBF_LEVEL=$(1) OKBF_DB=$(2) OKBF_LOGS="$(3)" \
+  openroad -exit -no_init -threads $(NUM_CORES) scripts/hold_area.tcl
+
+.PHONY: check-layout-partition check-layout-top check-layout-bad hold-area-partition hold-area-top
+check-layout-partition: $(ECO_RESULTS)/6_final.gds
+	$(call check_layout,$(PARTITION),$(ECO_RESULTS)/6_final.odb) > $(BUILD)/$(PARTITION)/check_layout.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|CHECK|Error)" $(BUILD)/$(PARTITION)/check_layout.log; exit $$status
+
+check-layout-top: $(TOP_FINAL)/6_final.gds
+	$(call check_layout,$(TOP),$(TOP_FINAL)/6_final.odb) > $(BUILD)/$(TOP)/check_layout.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|CHECK|Error)" $(BUILD)/$(TOP)/check_layout.log; exit $$status
+
+# The check must fail on a partition with a wire on TopMetal1 and on a top
+# with a cell, a wire and a supply stripe in the keep-out and a wire on TopMetal2
+check-layout-bad: $(ECO_RESULTS)/6_final.gds $(TOP_FINAL)/6_final.gds
+	mkdir -p $(BUILD)/check
+	OKBF_LEVEL=$(PARTITION) OKBF_DB=$(ECO_RESULTS)/6_final.odb OKBF_OUT=$(BUILD)/check/bad_layout_partition.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) tests/cases/bad_layout.tcl > $(BUILD)/check/bad_layout_partition.log 2>&1
+	OKBF_LEVEL=$(TOP) OKBF_DB=$(TOP_FINAL)/6_final.odb OKBF_OUT=$(BUILD)/check/bad_layout_top.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) tests/cases/bad_layout.tcl > $(BUILD)/check/bad_layout_top.log 2>&1
+	if $(call check_layout,$(PARTITION),$(BUILD)/check/bad_layout_partition.odb) > $(BUILD)/check/check_layout_bad_partition.log 2>&1; then \
+	  echo "check_layout passed a bad partition"; exit 1; fi
+	if $(call check_layout,$(TOP),$(BUILD)/check/bad_layout_top.odb) > $(BUILD)/check/check_layout_bad_top.log 2>&1; then \
+	  echo "check_layout passed a bad top"; exit 1; fi
+	grep -q "^FAIL  signal_TopMetal1" $(BUILD)/check/check_layout_bad_partition.log
+	for name in keepout_cells keepout_signal_wires keepout_supply_wires signal_TopMetal2; do \
+	  grep -q "^FAIL  $$name " $(BUILD)/check/check_layout_bad_top.log || exit 1; done
+	grep -h -E "^(FAIL|CHECK)" $(BUILD)/check/check_layout_bad_partition.log $(BUILD)/check/check_layout_bad_top.log
+
+hold-area-partition: $(ECO_RESULTS)/6_final.gds
+	$(call hold_area,$(PARTITION),$(ECO_RESULTS)/6_final.odb,$(call flow_logs,$(PARTITION))/base $(call flow_logs,$(PARTITION))/eco) \
+	  > $(BUILD)/$(PARTITION)/hold_area.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|info|CHECK|Error)" $(BUILD)/$(PARTITION)/hold_area.log; exit $$status
+
+hold-area-top: $(TOP_FINAL)/6_final.gds
+	$(call hold_area,$(TOP),$(TOP_FINAL)/6_final.odb,$(call flow_logs,$(TOP))/base) > $(BUILD)/$(TOP)/hold_area.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|info|CHECK|Error)" $(BUILD)/$(TOP)/hold_area.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan and reset checks
+# ----------------------------------------------------------------------------
+
+# A full shift through every chain of each final netlist, and the control
+# outputs after reset in a four-state simulation of the RTL. Each check must
+# fail on its bad input.
+.PHONY: scan-shift-partition scan-shift-top scan-shift-bad x-check x-check-bad
+scan-shift-partition: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/scan_shift.py --level partition --netlist $(ECO_RESULTS)/6_final.v
+scan-shift-top: $(TOP_FINAL)/6_final.gds
+	python3 scripts/scan_shift.py --level top --netlist $(TOP_FINAL)/6_final.v \
+	  --partition-netlist $(ECO_RESULTS)/6_final.v
+
+# Two scan inputs swapped in a copy of the partition netlist
+scan-shift-bad: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(BUILD)/check
+	if python3 scripts/scan_shift.py --self-test > $(BUILD)/check/scan_shift_bad.log 2>&1; then \
+	  echo "scan_shift passed a netlist with swapped chains"; exit 1; fi
+	grep -E "^FAIL  chain [0-9]+ bit" $(BUILD)/check/scan_shift_bad.log | head -4
+
+x-check:
+	python3 scripts/x_check.py --map
+
+# The reset of reg_ack removed in a copy of the register port
+x-check-bad:
+	mkdir -p $(BUILD)/check
+	if python3 scripts/x_check.py --self-test > $(BUILD)/check/x_check_bad.log 2>&1; then \
+	  echo "x_check passed a design without a reset on reg_ack"; exit 1; fi
+	grep "^FAIL  reg_ack is x" $(BUILD)/check/x_check_bad.log
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock report
+# ----------------------------------------------------------------------------
+
+# Both levels from their signoff outputs (final netlist and parasitics per
+# corner), one sta session per corner and mode
+FLAT_OUT := $(BUILD)/flat
+
+.PHONY: flat-timing clock-report partition-timing-alone partition-clock-report
+flat-timing:
+	scripts/flat_timing.sh --out $(FLAT_OUT)/timing
+clock-report:
+	scripts/flat_timing.sh --clock-report --out $(FLAT_OUT)/clock
+partition-timing-alone:
+	scripts/flat_timing.sh --level $(PARTITION) --corners "slow fast typ" --out $(FLAT_OUT)/partition_timing
+partition-clock-report:
+	scripts/flat_timing.sh --level $(PARTITION) --clock-report --out $(FLAT_OUT)/partition_clock
 
 # The flow's own rule deck on the final GDS, with the number of markers
 .PHONY: partition-drc
@@ -239,10 +392,15 @@ partition-drc: $(call results,$(PARTITION))/6_final.gds
 	  -r $(PLATFORM_DIR)/drc/sg13g2_minimal.lydrc > $(BUILD)/$(PARTITION)/drc/6_drc.log 2>&1
 	echo "drc markers $$(grep -c '<value>' $(BUILD)/$(PARTITION)/drc/6_drc.lyrdb)"
 
-# Figures of every partition stage whose database exists
-.PHONY: partition-figures
+# Figures of every stage whose database exists
+$(PARTITION)_VIEW_LIBS = view_libs
+$(TOP)_VIEW_LIBS       = TOP_VIEW_LIBS
+
+.PHONY: partition-figures top-figures
 partition-figures:
 	$(call report_stages,$(PARTITION))
+top-figures:
+	$(call report_stages,$(TOP))
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -266,7 +424,7 @@ report_stages = mkdir -p $(BUILD)/$(1)/figures; \
     for view in "slow slow_1p08V_125C slow_1p08V_125C" "fast fast_1p32V_m40C fast_1p32V_m55C"; do set -- $$view; \
       for mode in func shift; do \
         OKBF_DB=$(call results,$(1))/$$stage.odb OKBF_STAGE=$$stage OKBF_CORNER=$$1 \
-        OKBF_SDC=$(ROOT)/constraints/$(1).$$mode.sdc OKBF_LIBS="$(call view_libs,$$2,$$3)" \
+        OKBF_SDC=$(ROOT)/constraints/$(1).$$mode.sdc OKBF_LIBS="$(call $($(1)_VIEW_LIBS),$$2,$$3,$$1)" \
         OKBF_REPORT=$(BUILD)/$(1)/figures/$${stage}_$${mode}_$$1.txt \
         openroad -exit -no_init -threads $(NUM_CORES) flow/report_stage.tcl \
           > $(BUILD)/$(1)/figures/$${stage}_$${mode}_$$1.log 2>&1 || exit 1; \
@@ -329,6 +487,46 @@ early-partition: $($(PARTITION)_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/$(PARTITION).toml --early $<
 early-top: $(BUILD)/$(TOP)/synth/synth.v
 	signoff run signoff/$(TOP).toml --early $<
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from their netlists to GDS, a whole signoff run of each, the
+# hand-off views and the project's own checks. The partition's signoff run
+# goes alongside the top's layout, and the top's run waits for it, since it
+# reads the partition's verdict. Every step runs even after a failure, its
+# log goes to build/flow/steps, and the count closes the log.
+STEP_LOGS     := $(BUILD)/steps
+SIGNOFF_TOP    := signoff-top handoff scan-shift-top check-layout-top check-layout-bad \
+  hold-area-top flat-timing clock-report
+SIGNOFF_CHECKS := scan-shift-partition scan-shift-bad x-check x-check-bad check-layout-partition \
+  hold-area-partition
+
+step = echo "=== make $(1)"; \
+  if $(MAKE) --no-print-directory $(1) > $(STEP_LOGS)/$(1).log 2>&1; then echo "pass  $(1)" >> $(STEP_LOGS)/status; \
+  else echo "FAIL  $(1)" >> $(STEP_LOGS)/status; echo "=== make $(1) failed, see $(STEP_LOGS)/$(1).log"; fi
+
+.PHONY: signoff partition-layout top-layout signoff-partition signoff-top
+signoff:
+	@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS); \
+	$(call step,partition-layout); $(call step,partition-views); \
+	( $(call step,signoff-partition) ) & \
+	$(call step,top-layout); \
+	wait; \
+	for target in $(SIGNOFF_TOP) $(SIGNOFF_CHECKS); do $(call step,$$target); done; \
+	cat $(STEP_LOGS)/status; \
+	passed=$$(grep -c "^pass" $(STEP_LOGS)/status); failed=$$(grep -c "^FAIL" $(STEP_LOGS)/status); \
+	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+partition-layout:
+	$(MAKE) --no-print-directory $(PARTITION)-gds
+	$(MAKE) --no-print-directory $(PARTITION)-eco
+top-layout:
+	$(MAKE) --no-print-directory $(TOP)-gds
+signoff-partition:
+	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES)
+signoff-top:
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

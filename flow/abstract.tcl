@@ -20,10 +20,17 @@ foreach line [split [read $constraints] "\n"] {
 }
 close $constraints
 close $kept
-read_sdc $::env(OKBF_OUT)/view.sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed partition is timed through its tree with its extracted wires
+if {[info exists ::env(OKBF_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(OKBF_OUT)/view.sdc
+  read_spef $::env(OKBF_SPEF)
+} else {
+  read_sdc $::env(OKBF_OUT)/view.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set corner $::env(OKBF_CORNER)
 write_timing_model -library_name okbf_partition_$corner $::env(OKBF_OUT)/okbf_partition_$corner.lib
@@ -35,13 +42,14 @@ write_timing_model -library_name okbf_partition_$corner $::env(OKBF_OUT)/okbf_pa
 # The partition keeps Metal1 to Metal5 to itself but for a window at each
 # signal pin, and the top sees only its TopMetal1 supply straps above them
 if {$corner eq "slow"} {
+  set kept      [dict create]
   set block     [ord::get_db_block]
   set die       [$block getDieArea]
   set strip     [expr {[$die yMax] - 2000}]
   set clearance 300
   foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $strip
+    dict lappend kept $layer_name [list [$die xMin] [$die yMin] [$die xMax] $strip]
 
     set pins {}
     foreach bterm [$block getBTerms] {
@@ -60,13 +68,50 @@ if {$corner eq "slow"} {
         utl::error FLW 20 "pin on $layer_name away from the north edge"
       }
       if {$pin_xl - $clearance > $x} {
-        odb::dbObstruction_create $block $layer $x $strip [expr {$pin_xl - $clearance}] [$die yMax]
+        dict lappend kept $layer_name [list $x $strip [expr {$pin_xl - $clearance}] [$die yMax]]
       }
-      odb::dbObstruction_create $block $layer [expr {$pin_xl - $clearance}] $strip \
-        [expr {$pin_xh + $clearance}] [expr {$pin_yl - $clearance}]
+      dict lappend kept $layer_name [list [expr {$pin_xl - $clearance}] $strip \
+        [expr {$pin_xh + $clearance}] [expr {$pin_yl - $clearance}]]
       set x [expr {$pin_xh + $clearance}]
     }
-    odb::dbObstruction_create $block $layer $x $strip [$die xMax] [$die yMax]
+    dict lappend kept $layer_name [list $x $strip [$die xMax] [$die yMax]]
   }
-  write_abstract_lef $::env(OKBF_OUT)/okbf_partition.lef
+
+  # On a routed partition the abstract writer covers each layer whole, pins
+  # included, so its obstructions on Metal1 to Metal5 are replaced by these
+  write_abstract_lef $::env(OKBF_OUT)/okbf_partition.raw.lef
+  set dbu    [$block getDbUnitsPerMicron]
+  set source [open $::env(OKBF_OUT)/okbf_partition.raw.lef]
+  set lines   {}
+  set written {}
+  set section ""
+  set layer   ""
+  foreach line [split [read -nonewline $source] "\n"] {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+      set section obs
+    } elseif {$section eq "obs" && [string match "END*" $words]} {
+      set section ""
+    } elseif {$section eq "obs" && [string match "LAYER *" $words]} {
+      set layer [lindex $words 1]
+      if {[dict exists $kept $layer]} {
+        lappend lines $line
+        foreach rect [dict get $kept $layer] {
+          lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {expr {double($value) / $dbu}}]]
+        }
+        lappend written $layer
+        continue
+      }
+    } elseif {$section eq "obs" && [dict exists $kept $layer] && [string match "RECT *" $words]} {
+      continue
+    }
+    lappend lines $line
+  }
+  close $source
+  if {[llength $written] != [dict size $kept]} {
+    utl::error FLW 21 "abstract obstructions found only on $written"
+  }
+  set target [open $::env(OKBF_OUT)/okbf_partition.lef w]
+  puts $target [join $lines "\n"]
+  close $target
 }

@@ -125,12 +125,19 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
     lappend flop_pins $pin
   }
 }
-set sram_pins {}
+set sram_pins      {}
+set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {
-      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend sram_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[regexp {^[AB]_CLK$} $pin_name]} {
+        lappend sram_pins [get_pins [$inst getName]/$pin_name]
+      } elseif {$pin_name eq "clk"} {
+        lappend partition_pins [get_pins [$inst getName]/$pin_name]
       }
     }
   }
@@ -143,6 +150,9 @@ if {$::clock_tree_built} {
   spread flop $flop_times
   spread sram $sram_times
   spread all  [concat $flop_times $sram_times]
+  if {[llength $partition_pins]} {
+    spread partition_clk [arrivals $partition_pins]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -70,69 +70,94 @@ proc center {inst} {
 # Flops and their clock
 # ----------------------------------------------------------------------------
 
-set scan_clock  clk
-set chain_count [llength [port_bits scan_in]]
+# A level may name the clock of each chain that it stitches, as pairs of scan
+# port bit and clock port; by default every chain runs on clk
+if {![info exists ::scan_plan]} {
+  set ::scan_plan {}
+  for {set chain 0} {$chain < [llength [port_bits scan_in]]} {incr chain} {
+    lappend ::scan_plan $chain clk
+  }
+}
+set scan_clocks [lsort -unique [dict values $::scan_plan]]
 set flops       [scan_flops]
 
+set clock_flops [dict create]
 foreach flop $flops {
   set source [source_port [$flop findITerm CLK]]
-  if {$source ne $scan_clock} {
-    utl::error FLW 40 "[$flop getName] is clocked from '$source', not from $scan_clock"
+  if {$source ni $scan_clocks} {
+    utl::error FLW 40 "[$flop getName] is clocked from '$source', which no chain shifts on"
   }
   if {[source_port [$flop findITerm SCE]] ne "scan_en"} {
     utl::error FLW 41 "[$flop getName] has its scan enable off the scan_en port"
   }
+  dict lappend clock_flops $source $flop
 }
 
 # ----------------------------------------------------------------------------
 # Order by location
 # ----------------------------------------------------------------------------
 
-# The flops are cut at the median x into one group a chain, west to east. Each
-# group is walked in columns, east to west, alternately down and up, so that a
-# chain starts and ends near the north edge where the scan pins are. The column
-# width sqrt(3 * area / flops) balances the jump across a column against the
-# step along it.
-set located {}
-foreach flop $flops {
-  lappend located [list $flop {*}[center $flop]]
-}
-set located [lsort -integer -index 1 $located]
-set flop_count [llength $located]
-
-lassign [core_box] core_xl core_yl core_xh core_yh
-set core_area   [expr {($core_xh - $core_xl) * ($core_yh - $core_yl)}]
-set column_pref [dbu [expr {sqrt(3.0 * $core_area / $flop_count)}]]
-
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set group [lrange $located $first $last]
-  set x_low  [lindex $group 0 1]
-  set x_high [lindex $group end 1]
-  set columns [expr {max(2, 2 * round(double($x_high - $x_low) / (2 * $column_pref)))}]
-  set column_width [expr {double($x_high - $x_low + 1) / $columns}]
-
-  set keyed {}
-  foreach entry $group {
-    lassign $entry flop x y
-    set column [expr {$columns - 1 - int(($x - $x_low) / $column_width)}]
-    set key [expr {$column % 2 ? $y : -$y}]
-    lappend keyed [list $flop $column $key]
+# The flops of one clock are cut at the median x into one group a chain, west
+# to east. Each group is walked in columns, east to west, alternately down and
+# up, so that a chain starts and ends near the north edge. The column width
+# sqrt(3 * area / flops) balances the jump across a column against the step
+# along it.
+proc order_chains {flops chain_count} {
+  set located {}
+  foreach flop $flops {
+    lappend located [list $flop {*}[center $flop]]
   }
-  set ordered [lsort -integer -index 2 $keyed]
-  set ordered [lsort -integer -index 1 $ordered]
-  lappend chains [lmap entry $ordered {lindex $entry 0}]
-  utl::info FLW 42 [format "chain %d: %d flops in %d columns of %.1f um" \
-    $chain [llength $ordered] $columns [um $column_width]]
+  set located [lsort -integer -index 1 $located]
+  set flop_count [llength $located]
+
+  lassign [core_box] core_xl core_yl core_xh core_yh
+  set core_area   [expr {($core_xh - $core_xl) * ($core_yh - $core_yl)}]
+  set column_pref [dbu [expr {sqrt(3.0 * $core_area / $flop_count)}]]
+
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $flop_count / $chain_count}]
+    set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+    set group [lrange $located $first $last]
+    set x_low  [lindex $group 0 1]
+    set x_high [lindex $group end 1]
+    set columns [expr {max(2, 2 * round(double($x_high - $x_low) / (2 * $column_pref)))}]
+    set column_width [expr {double($x_high - $x_low + 1) / $columns}]
+
+    set keyed {}
+    foreach entry $group {
+      lassign $entry flop x y
+      set column [expr {$columns - 1 - int(($x - $x_low) / $column_width)}]
+      set key [expr {$column % 2 ? $y : -$y}]
+      lappend keyed [list $flop $column $key]
+    }
+    set ordered [lsort -integer -index 2 $keyed]
+    set ordered [lsort -integer -index 1 $ordered]
+    lappend chains [lmap entry $ordered {lindex $entry 0}]
+    utl::info FLW 42 [format "chain of %d flops in %d columns of %.1f um" \
+      [llength $ordered] $columns [um $column_width]]
+  }
+  return $chains
 }
 
 # A chain must not end on a synchronizer's first stage, whose output would
-# then reach a scan port unsynchronized
-foreach chain $chains {
-  if {[string match -nocase {*sync*stage1*} [[lindex $chain end] getName]]} {
-    utl::error FLW 43 "chain ends on the synchronizer stage [[lindex $chain end] getName]"
+# then reach a scan port unsynchronized, so such a flop moves up the chain
+proc first_stage {flop} {
+  return [string match -nocase {*sync*stage1*} [$flop getName]]
+}
+
+set chains [dict create]
+foreach clock $scan_clocks {
+  set ports [dict keys [dict filter $::scan_plan value $clock]]
+  set ordered [order_chains [dict get $clock_flops $clock] [llength $ports]]
+  foreach chain $ports flops_of_chain $ordered {
+    set last [llength $flops_of_chain]
+    while {[incr last -1] >= 0 && [first_stage [lindex $flops_of_chain $last]]} {}
+    if {$last < 0} {
+      utl::error FLW 43 "chain $chain holds only synchronizer first stages"
+    }
+    set flops_of_chain [concat [lreplace $flops_of_chain $last $last] [list [lindex $flops_of_chain $last]]]
+    dict set chains $chain $flops_of_chain
   }
 }
 
@@ -175,13 +200,13 @@ set scan_inputs  [port_bits scan_in]
 set scan_outputs [port_bits scan_out]
 set old_nets {}
 
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+foreach chain [lsort -integer [dict keys $chains]] {
   set previous [scan_input_net [lindex $scan_inputs $chain]]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_chain${chain}_in"]
     [$block findBTerm [lindex $scan_inputs $chain]] connect $previous
   }
-  foreach flop [lindex $chains $chain] {
+  foreach flop [dict get $chains $chain] {
     set scan_data [$flop findITerm SCD]
     $scan_data disconnect
     $scan_data connect $previous
@@ -193,7 +218,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $sink disconnect
   $sink connect $previous
   utl::info FLW 44 "chain $chain from [lindex $scan_inputs $chain] to [lindex $scan_outputs $chain]:\
-    [llength [lindex $chains $chain]] flops"
+    [llength [dict get $chains $chain]] flops on [dict get $::scan_plan $chain]"
 }
 
 # Tie cells that held the outputs low before stitching
@@ -216,7 +241,7 @@ foreach net [lsort -unique $old_nets] {
 # ----------------------------------------------------------------------------
 
 # Each chain is walked back from its output to its input through the flops
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+foreach chain [lsort -integer [dict keys $chains]] {
   set sink [scan_output_sink [lindex $scan_outputs $chain]]
   set net [$sink getNet]
   set length 0
@@ -228,7 +253,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr length
     set net [[[$driver getInst] findITerm SCD] getNet]
   }
-  if {$length != [llength [lindex $chains $chain]] ||
+  if {$length != [llength [dict get $chains $chain]] ||
       $net ne [scan_input_net [lindex $scan_inputs $chain]]} {
     utl::error FLW 45 "chain $chain traces $length flops back and does not reach its input"
   }

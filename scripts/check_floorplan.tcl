@@ -7,36 +7,11 @@
 # Prints one line per check and CHECK PASS or CHECK FAIL last.
 
 set level    $::env(OKBF_LEVEL)
-set failures 0
-set checks   0
-
-proc verdict {ok name detail} {
-  global failures checks
-  incr checks
-  if {$ok} {
-    puts [format "pass  %-28s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-28s %s" $name $detail]
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 read_db $::env(OKBF_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-proc um {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
-
-proc box_um {box} {
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-
-proc near {value target tolerance} {
-  return [expr {abs($value - $target) <= $tolerance}]
-}
 
 proc find_inst {pattern} {
   set found {}
@@ -381,8 +356,4 @@ verdict [expr {![llength $loose]}] scan_enable "every SCE from scan_en, [llength
 # Verdict
 # ----------------------------------------------------------------------------
 
-if {$failures} {
-  puts "CHECK FAIL $failures of $checks"
-  exit 1
-}
-puts "CHECK PASS $checks"
+finish

@@ -42,7 +42,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "okbf_partition"
 lef  = "build/flow/okbf_partition/abstract/okbf_partition.lef"
-gds  = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/base/6_final.gds"
+gds  = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/eco/6_final.gds"
 lib  = { slow = "build/flow/okbf_partition/abstract/okbf_partition_slow.lib", typical = "build/flow/okbf_partition/abstract/okbf_partition_typ.lib", fast = "build/flow/okbf_partition/abstract/okbf_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
@@ -90,19 +90,25 @@ stage  = "layout"
 reason = "synthesis gives every flop its scan twin with the scan input on its own output, and the chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["frame_data[29]", "frame_data[30]", "frame_data[31]"]
+reason = "bits 31 to 29 of a frame word are unused and ignored by the frame input"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and its two low bits are ignored"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
 # A handshake register keeps its RTL name but may take either module's prefix
 # after flattening, from the port name that its net also carries
-
-# In shift mode scan_mode bypasses both synchronizers and the tester holds
-# both resets off
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "held inactive while the chains shift, the synchronizers are bypassed by scan_mode"
 
 [[crossing]]
 scheme = "reset"
@@ -118,8 +124,8 @@ reason = "register port reset pin, asserted asynchronously and released through 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_*.xfer_req"]
-reason = "register request level into clk through u_reg_core.u_sync_req"
+from   = ["u_reg_*.u_sync_req.d"]
+reason = "register request level into clk through u_reg_core.u_sync_req; synthesis names the port side's xfer_req flop after the synchronizer's input net"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,3 +11,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Tree and hold buffers need their supply pins before routing
+source [file join [file dirname [info script]] .. connect.tcl]

@@ -20,7 +20,8 @@ export SDC_FILE             = $(OKBF_ROOT)/constraints/okotoks_bf.func.sdc
 # The partition enters as its abstract from the placed partition database
 export ADDITIONAL_LEFS      = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
                               $(PARTITION_VIEWS)/okbf_partition.lef
-export ADDITIONAL_GDS       = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS       = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds) \
+                              $(OKBF_BUILD)/okbf_partition/results/ihp-sg13g2/okbf_partition/eco/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(PARTITION_VIEWS)/okbf_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
@@ -48,6 +49,10 @@ export FOOTPRINT_TCL        = $(OKBF_ROOT)/flow/okotoks_bf/floorplan.tcl
 export PDN_TCL              = $(OKBF_ROOT)/flow/okotoks_bf/pdn.tcl
 export MAX_ROUTING_LAYER    = TopMetal1
 
+# Wire parasitics for every estimate, with Metal5 and TopMetal1 fitted to
+# the extracted top
+export LAYER_PARASITICS_FILE = $(OKBF_ROOT)/flow/okotoks_bf/layer_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -55,3 +60,28 @@ export MAX_ROUTING_LAYER    = TopMetal1
 export PLACE_DENSITY        = 0.50
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains 8 to 10 are stitched by location once the flops are placed
+export POST_GLOBAL_PLACE_TCL = $(OKBF_ROOT)/flow/okotoks_bf/global_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# As in the partition, whose hold at its ports came out short at the fast
+# corner after repair to a smaller margin on estimated wires
+export HOLD_SLACK_MARGIN    = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(OKBF_ROOT)/flow/okotoks_bf/global_route.tcl
+
+# Slow-corner extraction is 12% over nominal, and the long top wires were
+# estimated low: repair keeps a fifth of every slew and load limit in hand
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
+
+export USE_FILL             = 1
+export POST_DENSITY_FILL_TCL = $(OKBF_ROOT)/flow/okotoks_bf/fill.tcl

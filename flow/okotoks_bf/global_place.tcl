@@ -1,0 +1,10 @@
+# ============================================================================
+# global_place.tcl  Top scan chains and supplies after global placement
+# ============================================================================
+
+# Chains 0 to 7 pass through the partitions in the netlist. The top's own
+# flops form two chains on clk and one on reg_clk, so no chain mixes clocks.
+set ::scan_plan {8 clk 9 clk 10 reg_clk}
+
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+source [file join [file dirname [info script]] .. connect.tcl]

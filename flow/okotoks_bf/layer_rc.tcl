@@ -1,0 +1,13 @@
+# ============================================================================
+# layer_rc.tcl  Top wire parasitics for estimates
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The kit's table leaves Metal5 at its bare LEF value and TopMetal1 without
+# any, so the top's long wires looked half as heavy at placement and global
+# route as after extraction (1.9 ns of setup and 78 slew misses in the first
+# routed top). These values are a least-squares fit of extracted net
+# capacitance against routed length per layer over 8,830 nets of that top.
+set_layer_rc -layer Metal5    -resistance 6.84051E-04 -capacitance 1.585E-04
+set_layer_rc -layer TopMetal1 -resistance 1.28E-05    -capacitance 1.226E-04
