@@ -257,7 +257,7 @@ partition-views: $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef
 # each level from its final database. The partition's abstract and Liberty
 # are the views that the top was built with.
 HANDOFF       := $(BUILD)/handoff
-TOP_FINAL     := $(call results,$(TOP))
+TOP_FINAL     := $($(TOP)_ECO)
 TOP_VIEW_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
     $(SRAM_DIR)/lib/$(m)_$(2).lib) \
@@ -523,6 +523,7 @@ partition-layout:
 	$(MAKE) --no-print-directory $(PARTITION)-eco
 top-layout:
 	$(MAKE) --no-print-directory $(TOP)-gds
+	$(MAKE) --no-print-directory $(TOP)-eco
 signoff-partition:
 	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES)
 signoff-top:

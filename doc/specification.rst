@@ -1048,28 +1048,34 @@ Static IR drop is at most 3% per rail, shared as 1.5% inside a partition and
 The clk tree root is at the band centre. A balanced trunk reaches the four
 partition clock pins, and each partition's own tree drives its flops and
 SRAMs. The top tree builds its own sinks out to the partitions' insertion taken
-from their timing views. The clock limits and their margins are given in the
-following table.
+from their timing views, which carry it as clock-tree-path arcs on clk (1.7 to
+2.2 ns at the slow corner). The tree builder left the north partitions' clk
+pins about 0.5 ns ahead of the south ones, so the top's ECO puts a chain of
+clock buffers ahead of each early pin, one for each 0.12 ns. The clock limits
+and the flat figures of run R08 are given in the following table.
 
-==================================  ==========  ====================  ============
-Item                                Limit       Estimate              Margin
-==================================  ==========  ====================  ============
-Insertion, clk pin to each flop     5.1 ns      3.6 to 4.0 ns         1.1 to 1.5 ns
+==================================  ==========  ======================  ============
+Item                                Limit       Measured, slow corner   Margin
+==================================  ==========  ======================  ============
+Insertion, clk pin to each flop     5.1 ns      3.12 to 3.76 ns         1.34 ns
 and SRAM clock pin
-Skew across all five blocks, flat   0.7 ns
-SRAM clock lead                     0.3 ns                            within skew
-SRAM read path at the slow corner   7.178 ns    6.1 ns                about 1.1 ns
-Hold buffer area, each level        10% of      1 to 4% for SRAM
-                                    cells       inputs
-==================================  ==========  ====================  ============
+Skew across all five blocks, flat   0.7 ns      0.64 ns (0.27 ns fast)  0.06 ns
+Skew inside one partition           0.7 ns      0.32 ns                 0.38 ns
+SRAM clock lead                     0.3 ns      none, SRAM pins are     within skew
+                                                later than the flops
+SRAM read path at the slow corner   7.178 ns    6.1 ns (estimate)       about 1.1 ns
+Hold buffer area, partition         10% of      1.36%                   8.6 points
+                                    cells
+Hold buffer area, top               10% of      2.89%                   7.1 points
+                                    cells
+==================================  ==========  ======================  ============
 
 The SRAM read path runs from the macro clock through the 5.3 ns access to the
 capture flop beside the macro, against the period less the setup uncertainty.
-SRAM clock pins may lead the flops by up to 0.3 ns, which adds to this margin
-and takes the same amount from the paths into the macro. Hold is repaired at
-the fast corner with minimum RC, and the hold paths between the top and the
-partitions are checked in the flat run. The figures marked as estimates are
-replaced by the clock tree reports.
+Hold is repaired at the fast corner with minimum RC, and the hold paths
+between the top and the partitions are checked in the flat run, where the
+worst has 0.033 ns (out of u_part0 at the fast corner). The skew margin is
+thin: the top's own flops spread over 0.50 ns.
 
 12 Partition ports and budgets
 ==============================
@@ -1152,3 +1158,25 @@ wire, and is checked in the flat hold run. rst_n asserts asynchronously. Its
 release enters the partition through a flop at the pin with asynchronous clear,
 so the recovery paths into the partition's reset tree start at that flop and
 the pin carries the same budget as a data input.
+
+13 Hand-off views
+=================
+
+``make handoff`` writes the views of each level from its final database into
+build/flow/handoff/LEVEL, as listed in the following table. Each timing model
+is written in a session with its corner alone, from the constraints without
+their driving cell, so that the fast model keeps the fast clock-to-output.
+
+================================  ==========================================
+File                              Contents
+================================  ==========================================
+LEVEL.gds                         Final layout, without time stamps
+LEVEL.lef                         Abstract; the top's leaves the monitor
+                                  keep-out open below TopMetal1
+LEVEL_slow.lib, _typ, _fast       Timing model per corner, clock insertion as
+                                  clock-tree-path arcs
+LEVEL.v                           Final netlist
+LEVEL.spef                        Extracted parasitics, nominal
+LEVEL.func.sdc, LEVEL.shift.sdc   Constraints as written by the timer, with
+                                  the port budgets of section 12 resolved
+================================  ==========================================

@@ -61,3 +61,15 @@ the slow and fast corners with 1.12 and 0.88 times its capacitance. The fast
 view therefore gives the partition's outputs slightly late, which flatters
 hold at the top; the flat timing run reads signoff's per-corner parasitics
 instead.
+
+4 Second run on the stamped GDS
+===============================
+
+The stream writer stamps every GDS with the time of writing, so the
+partition's GDS changed its hash when the ECO stage was run again, although
+its database came out byte for byte the same. Signoff at the top accepts a
+partition as clean only from a run on the same GDS file, so flow/gds_stamp.py
+now writes each final GDS without time stamps, and the run was repeated on
+the stamped file (``signoff run signoff/okbf_partition.toml --record -j 6``,
+68 minutes). It gave the same verdict, SIGNOFF OPEN with 27 checks passed and
+mutants open, and the same figures, so runs/signoff.csv did not change.

@@ -83,7 +83,8 @@ foreach inst [$block getInsts] {
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
   set name [lindex [split [$inst getName] /.] end]
-  set hold [regexp {^hold[0-9]+$} $name]
+  # An ECO's delay cells for hold count as hold buffers too
+  set hold [regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} $name]
   if {$hold} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
@@ -112,7 +113,7 @@ puts [format "info  %-28s %d tie, %d antenna and %d well tap cells" counted_in_a
 puts [format "info  %-28s %d cells, %.0f um2 (%s)" hold_buffers $hold_count $hold_area \
   [join [lmap {master count} $hold_master {list $master $count}] {, }]]
 puts [format "info  %-28s %d sg13g2_dlygate cells, %d of them hold buffers" delay_cells $delay_count $delay_hold]
-puts [format "info  %-28s %d %s" eco_cells [llength $eco_cells] [join $eco_cells {, }]]
+puts [format "info  %-28s %d %s" eco_cells [llength $eco_cells] [join [lrange $eco_cells 0 3] {, }]]
 
 # The repair at global route reports only the buffers of its last pass, so
 # the logs can count fewer than the database holds. The name rule is held to

@@ -7,8 +7,8 @@ design  = "designs/okotoks_bf.json"
 
 [files]
 synth = "build/flow/okotoks_bf/synth/synth.v"
-odb   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/base/6_final.odb"
-gds   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/base/6_final.gds"
+odb   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/eco/6_final.odb"
+gds   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

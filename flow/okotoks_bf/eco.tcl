@@ -5,7 +5,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
 source $::env(FASTROUTE_TCL)
-read_spef ../base/6_final.spef
+read_spef $::env(RESULTS_DIR)/../base/6_final.spef
+
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -13,6 +15,40 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Repair at global route left a few pins short where it would not buffer a
+# driver with other loads. Each gets a delay cell of its own ahead of the
+# pin, if its setup slack can carry the cell. The pins are chosen on the
+# extracted wires, ahead of the other edits.
+# Path objects crash property queries with two corners loaded, so the
+# endpoints are read from the report instead
+with_output_to_variable report {
+  report_checks -path_delay min -slack_max 0.05 -group_path_count 1000 -endpoint_path_count 1 \
+    -format end -digits 4
+}
+set pins {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> name slack]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  puts [format "eco hold %s: hold %.4f ns, setup %.3f ns" $name $slack $setup]
+  if {$setup < 1.0} {
+    utl::error FLW 80 "$name has no setup slack for a delay cell"
+  }
+  lappend pins $pin
+}
+if {[llength $pins] > 50} {
+  utl::error FLW 82 "[llength $pins] hold misses are more than an ECO should mend"
 }
 
 # ----------------------------------------------------------------------------
@@ -42,20 +78,30 @@ proc buffered {iterm} {
   return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
 }
 
+# Pins of standard cells other than antenna diodes; a partition pin is no logic
+proc logic_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 set index 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
   set net    [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [buffered [lindex $iterms 0]]} {
+  set iterms [logic_pins $net]
+  if {![llength $iterms] || ([llength $iterms] == 1 && [buffered [lindex $iterms 0]])} {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    set loads [lmap iterm $iterms {
-      get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }]
+    set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   } else {
     set loads [get_ports [$bterm getName]]
   }
@@ -66,43 +112,53 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder reached the north partitions' clk pins about 0.4 ns ahead
+# of the south ones at the slow corner, which spread the flops of the five
+# blocks over 0.89 ns against the 0.7 ns allowed. Each early pin gets a chain
+# of clock buffers beside it, one for each 0.12 ns it is ahead of the latest.
+set stage_ns   0.12
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "okbf_partition"} {
+    dict set partitions [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $partitions]]
+foreach {name arrival} $partitions {
+  set stages [expr {int(round(($latest - $arrival) / $stage_ns))}]
+  utl::info FLW 85 [format "%s/clk at %.3f ns, %.3f ns ahead, %d buffers" $name $arrival [expr {$latest - $arrival}] $stages]
+  set pin_box [[[$block findInst $name] findITerm clk] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [get_pins $name/clk]]] \
+      -load_pins [get_pins $name/clk] -location [list $x $y] \
+      -buffer_name eco_clock_${name}_$stage -net_name eco_clock_net_${name}_$stage
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Slew, load and setup
 # ----------------------------------------------------------------------------
 
 # Only sizing and new buffers, whose nets are rerouted below. Pin swaps,
 # clones and removed buffers would change nets that keep their old wires.
+# The session times the nominal extraction, which read the first routed top
+# 0.2 ns better than signoff's slow corner with 1.12 times its capacitance,
+# hence the setup margin.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
-# Hold
+# Hold cells
 # ----------------------------------------------------------------------------
-
-# Repair at global route left a few pins short where it would not buffer a
-# driver with other loads. Each gets a delay cell of its own ahead of the
-# pin, if its setup slack can carry the cell.
-set margin 0.05
-set pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $margin] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin direction] ne "input" || [lsearch -exact $pins $pin] >= 0} {
-    continue
-  }
-  set setup [get_property $pin slack_max]
-  puts [format "eco hold %s: hold %.3f ns, setup %.3f ns" [get_full_name $pin] \
-    [get_property $path slack] $setup]
-  if {$setup < 1.0} {
-    utl::error FLW 80 "[get_full_name $pin] has no setup slack for a delay cell"
-  }
-  lappend pins $pin
-}
-if {[llength $pins] > 50} {
-  utl::error FLW 82 "[llength $pins] hold misses are more than an ECO should mend"
-}
 
 set index 0
 foreach pin $pins {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
     -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
