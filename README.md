@@ -9,55 +9,64 @@ the partitions' partial powers, integrates the map over a programmed number
 of snapshots and streams it out. The design has two levels: the top
 `okotoks_bf` and four instances of `okbf_partition`, with 17 SRAMs in all.
 
-<img src="doc/images/okotoks_bf_placed.png" width="260" alt="Placed top level: four partitions around the band of top logic, the monitor keep-out in yellow">
+<img src="doc/images/okotoks_bf_routed.png" width="320" alt="Routed top level: four partitions, the band of top logic with its SRAMs, and the monitor keep-out free of routing below TopMetal1">
 
-The picture shows the placed top (run R03): the four partitions two by two,
-the band of top logic between them with the FFT stores west and the map
-stores east, and the monitor keep-out north of the die centre.
+The picture shows the routed top after its ECO (run R08, from the flow's final
+report of `make okotoks_bf-eco`): the four partitions two by two, the band of
+top logic between them with the FFT stores west, the map stores east and the
+coordinate store south of the centre, and the monitor keep-out, the dark
+square north of the centre, with no routing below TopMetal1.
 
 ## Targets and results
 
 The table compares each target of the requirements with the latest measured
-figure. Runs are recorded in runs/. The design is **not signed off**: the
-partition has been taken to GDS and the top through placement.
+figure. Runs are recorded in runs/. The design is **not signed off**: both
+levels are at GDS, and their signoff runs are open on the items of
+signoff/pending.
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition, signoff after the ECO: setup +0.250 ns, hold +0.016 ns, every mode and corner; top after placement +0.339 ns (ideal clocks) | R05, R03 |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.250 ns, hold +0.016 ns; top: setup +0.023 ns, hold +0.043 ns; flat: setup +0.023 ns, hold +0.033 ns, every mode and corner | R06, R08, R09 |
 | Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | bench test=workload |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | 1 (40,902 cells synthesized, 97,560 with two lanes) | R01 |
-| Cells, partition | about 19,000 | 37,325 placed | R03 |
-| Cells, top | about 14,000 | 34,250 placed | R03 |
-| Cells, placed total | about 90,000 | 183,550 | R03 |
-| SRAMs | 17 | 17 placed | R03 |
-| Partition outline | about 1.2:1 at 52% | 1265.28 x 1054.62 um, 1.20:1, 53.3% after placement | R03 |
-| Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels | R03 |
-| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | placement and Metal1 to Metal5 routing blockages, checked by scripts/check_floorplan.tcl | R03 |
+| Cells, partition | about 19,000 | 38,818 routed | R06 |
+| Cells, top | about 14,000 | 36,590 routed | R08 |
+| SRAMs | 17 | 17 | R08 |
+| Partition outline | about 1.2:1 at 52% | 1265.28 x 1054.62 um, 1.20:1, 53.3% after placement, 56.7% routed | R03, R06 |
+| Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels | R08 |
+| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | no cell, wire, supply shape or fill below TopMetal1 in it (scripts/check_layout.tcl) | R08 |
+| Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required (scripts/check_layout.tcl, both levels) | R06, R08 |
 | Bin accumulator loop | closes within 4 cycles | every bin sum bit-exact against the model | bench |
-| Clock insertion, skew | at most 5.1 ns, 0.7 ns flat | partition alone: 2.01 to 2.35 ns, skew 0.34 ns at flops and SRAM pins (slow); top tree and flat figure not built | R04 |
-| Hold buffers | under 10% of cell area | partition 1.36%; top not built | R04 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.10% (signoff ir, fed at its TopMetal1 pins); top not routed | R05 |
-| Flat timing, both corners | clean | not run | |
+| Clock insertion | at most 5.1 ns | 3.12 to 3.76 ns, flat, slow corner | R08 |
+| Clock skew | at most 0.7 ns across the five blocks, flat | 0.636 ns slow, 0.273 ns fast | R08 |
+| Hold buffers | under 10% of cell area | partition 1.36%, top 2.89% | R06, R08 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.10%, top in R09 | R06, R09 |
+| Electrical | Liberty's limits | partition clean; top 6 slew and 4 load misses, listed in signoff/pending | R06, R09 |
 
 ## Status
 
 Closed: the specification, interface and review documents; the bit-exact
-reference model; the RTL of every unit; the top-level testbench, whose four
+reference model; the RTL of every unit; the top-level testbench, whose
 sign-off runs pass on the RTL with every pixel compared against the model;
-synthesis with scan flops and clock gates; floorplans, pin and macro
-placement, power grids and placement of both levels with positive setup slack
-at the slow corner; the partition through scan stitching, clock tree, routing
-and GDS, and a whole signoff run of the partition in which every check
-passes but mutants and record (both listed in signoff/pending), after a
-scripted ECO for two electrical misses (runs/r05_partition_signoff.rst).
+both levels through scan stitching, clock tree, routing, ECO and GDS; whole
+signoff runs of the partition (R06, SIGNOFF OPEN, only mutants open) and of
+the top (R09); the flat timing and the flat clock report, which pass at both
+corners in both modes; the scan shift, reset X, final layout and hold area
+checks; the hand-off views of both levels (`make handoff`).
+
+**RTL freeze.** The RTL is frozen at commit d804556. The first full pass
+asked for no RTL change: every miss it found was mended in the flow, the
+constraints or the sign-off configuration. From here an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Open, each listed in signoff/pending where the signoff command reports it:
-the top's scan chains, clock tree, routing and GDS; the hand-off views; drc,
-lvs, equiv and gatesim again on the partition's ECO layout; the flat timing,
-clock and IR reports. The
-mutant check and the run with the largest snapshot count are described in
-tb/README. The cell counts are about twice the requirement's estimates
-(runs/r01_first_synthesis.rst).
+the partition's mutant draw (24 of 30, survivors in tb/README section 5),
+which also leaves the top's levels check open; six slew and four load misses
+at the top's slow corner (runs/r08_top_eco.rst). `make signoff` has not yet
+been run from a clean checkout. The clock balance of the partitions' pins is
+made by the top's ECO rather than by its clock stage, and the five-block skew
+margin is 0.06 ns. The cell counts are about twice the requirement's
+estimates (runs/r01_first_synthesis.rst).
 
 ## Tools
 
@@ -67,6 +76,8 @@ The project needs these installed tools, all present on the build machine:
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, KLayout
 - the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros
 - Python 3 with NumPy, for the reference model and the case generator
+- Icarus Verilog, for the scan shift and reset checks, and OpenSTA (`sta`) for
+  the flat timing
 
 ## Use
 
@@ -79,10 +90,26 @@ partition's flow through global placement with its placement and floorplan
 checks (including one on a deliberately bad floorplan), and `signoff run
 --early` on both levels. It ends with a line `ci: N passed, N failed`.
 
-Other targets: `make partition`, `make partition-views`, `make top` (each
-stage saves a database under build/flow), `make lanes-study`, and
-`python3 model/gen_cases.py` to regenerate the bench cases. `build/` should be
-a link to a folder under /var/cache.
+    make signoff
+
+rebuilds both levels from their netlists to GDS with their ECOs, runs a whole
+`signoff run` of each level, writes the hand-off views, and runs the project's
+own checks: the scan shift through every chain of both final netlists
+(scripts/scan_shift.py), the four-state reset check (scripts/x_check.py), the
+final layout and hold area checks, the flat timing and the flat clock report
+(scripts/flat_timing.sh). Each check also runs once on a bad input that it
+must fail. Every step runs after a failure too, its log goes to
+build/flow/steps, and the last line is `signoff: N passed, N failed`. From
+the stage times of R06 to R09 it should take about four hours on eight
+threads; it has not yet been run whole.
+
+Other targets: `make partition-views`, `make handoff`, `make
+okbf_partition-eco`, `make okotoks_bf-eco`, `make LEVEL-STAGE` for each stage
+(each saves a database under build/flow), `make top-figures`, `make
+lanes-study`, and `python3 model/gen_cases.py` to regenerate the bench cases.
+`build/` should be a link to a folder under /var/cache. The stages follow
+file dates, so a stage is redone by hand when its inputs change content
+without a newer date.
 
 ## Layout of the repository
 
@@ -92,7 +119,8 @@ a link to a folder under /var/cache.
 | tb/, tests/cases/ | top-level testbench and its generated cases |
 | model/ | bit-exact reference model and case generator |
 | constraints/ | SDC per level and mode |
-| flow/ | synthesis, floorplan, power grid, placement and clock scripts per level |
+| flow/ | synthesis, floorplan, power grid, placement, clock, routing and ECO scripts per level |
+| scripts/ | the project's own checks and table generator |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | designs/ | design files read by signoff |
 | doc/ | specification, interface, design review |
