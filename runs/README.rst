@@ -22,6 +22,7 @@ R05  29bcf40  okbf_partition  ECO, sign-off       +0.250    0.000     +0.016    
 R06  71bb7bf  okbf_partition  sign-off, recorded  +0.250    0.000     +0.016     0         0    38,818 routed   532,672
 R07  5269718  okotoks_bf      GDS, sign-off part  -1.922    -15.29    -0.020     0         n/a  36,493 routed   551,227
 R08  cfc86cd  okotoks_bf      ECO, sign-off part  +0.023    0.000     +0.043     0         n/a  36,590 routed   554,111
+R09  cfc86cd  okotoks_bf      sign-off, whole     +0.023    0.000     +0.043     0         run  36,590 routed   554,111
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -34,6 +35,7 @@ Records:
 - r06_partition_record.rst: the whole sign-off run on the ECO layout, recorded in runs/signoff.csv, and the partition views for the top.
 - r07_top_first_route.rst: the first routed top, its sign-off misses and the wire parasitics fitted to its extraction.
 - r08_top_eco.rst: the top rebuilt with the fitted parasitics, its ECO, the flat timing and the flat clock report.
+- r09_top_signoff.rst: the whole sign-off run of the top and the project's checks on the same layout.
 
 The RTL is frozen at commit d804556, after R06. The first full pass of both
 levels (R06 to R09) asked for no RTL change.

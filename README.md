@@ -40,7 +40,7 @@ signoff/pending.
 | Clock insertion | at most 5.1 ns | 3.12 to 3.76 ns, flat, slow corner | R08 |
 | Clock skew | at most 0.7 ns across the five blocks, flat | 0.636 ns slow, 0.273 ns fast | R08 |
 | Hold buffers | under 10% of cell area | partition 1.36%, top 2.89% | R06, R08 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.10%, top in R09 | R06, R09 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.10%, top 0.10% (signoff ir, each fed at its top-layer pins) | R06, R09 |
 | Electrical | Liberty's limits | partition clean; top 6 slew and 4 load misses, listed in signoff/pending | R06, R09 |
 
 ## Status
@@ -50,7 +50,9 @@ reference model; the RTL of every unit; the top-level testbench, whose
 sign-off runs pass on the RTL with every pixel compared against the model;
 both levels through scan stitching, clock tree, routing, ECO and GDS; whole
 signoff runs of the partition (R06, SIGNOFF OPEN, only mutants open) and of
-the top (R09); the flat timing and the flat clock report, which pass at both
+the top (R09, every check that had ended passes but electrical, listed in
+signoff/pending, and levels, open on the partition; its drc was still
+running when recorded); the flat timing and the flat clock report, which pass at both
 corners in both modes; the scan shift, reset X, final layout and hold area
 checks; the hand-off views of both levels (`make handoff`).
 
