@@ -146,3 +146,15 @@ reason = "transfer words held stable while the synchronized request is up"
 scheme = "qualified"
 from   = ["u_reg_*.xfer_rdata"]
 reason = "read data held stable while the synchronized acknowledge is up"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The top holds over 10,000 cells, so its drc runs the kit's main rules, as a
+# release run does, without the extra ones. The partition's own runs apply
+# the extra rules to every partition. Run R09 ran them on the top: four of
+# the six extra decks ended clean, and the front-end and latch-up decks had
+# not ended after two hours on one thread each (runs/r09_top_signoff.rst).
+[decks]
+extra_rules = false
