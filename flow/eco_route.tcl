@@ -55,11 +55,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0} {
+# A long net that the repair reroutes can break the rule again
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] == 0} {
+    break
+  }
   repair_antennas
   detailed_route {*}$route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -14,3 +14,20 @@ okbf_partition,setup_slack_ns,0.249951
 okbf_partition,synth_cells,40899
 okbf_partition,timed_endpoints,11760
 okbf_partition,wire_length_um,1.22453e+06
+okotoks_bf,bench_cycles,815272
+okotoks_bf,bench_lanes,1
+okotoks_bf,bench_pass_cycles,262144
+okotoks_bf,cell_area_um2,554189
+okotoks_bf,core_area_um2,8.55696e+06
+okotoks_bf,die_area_um2,8.79002e+06
+okotoks_bf,excepted_endpoints,616
+okotoks_bf,exceptions,18
+okotoks_bf,hold_slack_ns,0.043377
+okotoks_bf,max_delays_ns,67.398
+okotoks_bf,pass_cycles_two_lanes,131072
+okotoks_bf,period_ns,7.398
+okotoks_bf,power_mw,302.617
+okotoks_bf,setup_slack_ns,0.013364
+okotoks_bf,synth_cells,34336
+okotoks_bf,timed_endpoints,16624
+okotoks_bf,wire_length_um,2.2409e+06
