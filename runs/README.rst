@@ -23,6 +23,9 @@ R06  71bb7bf  okbf_partition  sign-off, recorded  +0.250    0.000     +0.016    
 R07  5269718  okotoks_bf      GDS, sign-off part  -1.922    -15.29    -0.020     0         n/a  36,493 routed   551,227
 R08  cfc86cd  okotoks_bf      ECO, sign-off part  +0.023    0.000     +0.043     0         n/a  36,590 routed   554,111
 R09  cfc86cd  okotoks_bf      sign-off, whole     +0.023    0.000     +0.043     0         run  36,590 routed   554,111
+R10  2293e46  okotoks_bf      ECO, sign-off       +0.013    0.000     +0.043     0         0    not counted     554,189
+R11  a6b1f79  okbf_partition  make signoff        +0.250    0.000     +0.016     0         0    not counted     532,670
+R11  a6b1f79  okotoks_bf      make signoff        +0.121    0.000     +0.046     0         0    not counted     554,240
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -36,6 +39,8 @@ Records:
 - r07_top_first_route.rst: the first routed top, its sign-off misses and the wire parasitics fitted to its extraction.
 - r08_top_eco.rst: the top rebuilt with the fitted parasitics, its ECO, the flat timing and the flat clock report.
 - r09_top_signoff.rst: the whole sign-off run of the top and the project's checks on the same layout.
+- r10_top_eco_electrical.rst: the ECO's slew and load mending and the whole top run on it, recorded in runs/signoff.csv.
+- r11_make_signoff.rst: make signoff from a clean checkout, both levels from RTL to sign-off.
 
 The RTL is frozen at commit d804556, after R06. The first full pass of both
 levels (R06 to R09) asked for no RTL change.

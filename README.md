@@ -26,7 +26,7 @@ signoff/pending.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.250 ns, hold +0.016 ns; top: setup +0.023 ns, hold +0.043 ns; flat: setup +0.023 ns, hold +0.033 ns, every mode and corner | R06, R08, R09 |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.250 ns, hold +0.016 ns; top: setup +0.013 ns, hold +0.043 ns; flat: setup +0.023 ns, hold +0.033 ns, every mode and corner | R06, R10, R08 |
 | Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | bench test=workload |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | 1 (40,902 cells synthesized, 97,560 with two lanes) | R01 |
 | Cells, partition | about 19,000 | 38,818 routed | R06 |
@@ -40,8 +40,8 @@ signoff/pending.
 | Clock insertion | at most 5.1 ns | 3.12 to 3.76 ns, flat, slow corner | R08 |
 | Clock skew | at most 0.7 ns across the five blocks, flat | 0.636 ns slow, 0.273 ns fast | R08 |
 | Hold buffers | under 10% of cell area | partition 1.36%, top 2.89% | R06, R08 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.10%, top 0.10% (signoff ir, each fed at its top-layer pins) | R06, R09 |
-| Electrical | Liberty's limits | partition clean; top 6 slew and 4 load misses, listed in signoff/pending | R06, R09 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.10%, top 0.10% (signoff ir, each fed at its top-layer pins) | R06, R10 |
+| Electrical | Liberty's limits | partition clean; top clean in R10 after the ECO's slew and load mending; one SRAM output 8.8 fF over in the clean rebuild, pending | R06, R10, R11 |
 
 ## Status
 
@@ -50,11 +50,12 @@ reference model; the RTL of every unit; the top-level testbench, whose
 sign-off runs pass on the RTL with every pixel compared against the model;
 both levels through scan stitching, clock tree, routing, ECO and GDS; whole
 signoff runs of the partition (R06, SIGNOFF OPEN, only mutants open) and of
-the top (R09, every check that had ended passes but electrical, listed in
-signoff/pending, and levels, open on the partition; its drc was still
-running when recorded); the flat timing and the flat clock report, which pass at both
-corners in both modes; the scan shift, reset X, final layout and hold area
-checks; the hand-off views of both levels (`make handoff`).
+the top (R10, every check passes but levels, open on the partition, with drc
+on the kit's main rules; the clean rebuild R11 adds the two pending misses
+below); the flat timing and the flat clock report, which
+pass at both corners in both modes; the scan shift, reset X, final layout and
+hold area checks; the hand-off views of both levels (`make handoff`);
+`make signoff` from a clean checkout (R11).
 
 **RTL freeze.** The RTL is frozen at commit d804556. The first full pass
 asked for no RTL change: every miss it found was mended in the flow, the
@@ -63,9 +64,15 @@ reason from a report, a review finding or a failing test.
 
 Open, each listed in signoff/pending where the signoff command reports it:
 the partition's mutant draw (24 of 30, survivors in tb/README section 5),
-which also leaves the top's levels check open; six slew and four load misses
-at the top's slow corner (runs/r08_top_eco.rst). `make signoff` has not yet
-been run from a clean checkout. The clock balance of the partitions' pins is
+which also leaves the top's levels check open. The flow does not repeat a
+layout bit for bit: the clean rebuild of R11 gave a partition within 2% of
+its recorded figures but a different GDS, and a top whose clock tree had two
+flop clock pins over signoff's 150 ps clock slew limit at the typical corner
+and, after the ECO, one SRAM output over its load limit (runs/r11_make_signoff.rst).
+Both are pending, since they are what `make signoff` gives; the layout of R10,
+which holds the top's recorded figures, met both. The top's drc runs without the kit's extra
+rules, as a release run does for over 10,000 cells; the partition's runs
+keep them. The clock balance of the partitions' pins is
 made by the top's ECO rather than by its clock stage, and the five-block skew
 margin is 0.06 ns. The cell counts are about twice the requirement's
 estimates (runs/r01_first_synthesis.rst).
@@ -101,9 +108,8 @@ own checks: the scan shift through every chain of both final netlists
 final layout and hold area checks, the flat timing and the flat clock report
 (scripts/flat_timing.sh). Each check also runs once on a bad input that it
 must fail. Every step runs after a failure too, its log goes to
-build/flow/steps, and the last line is `signoff: N passed, N failed`. From
-the stage times of R06 to R09 it should take about four hours on eight
-threads; it has not yet been run whole.
+build/flow/steps, and the last line is `signoff: N passed, N failed`. It
+took 161 minutes on eight threads in R11.
 
 Other targets: `make partition-views`, `make handoff`, `make
 okbf_partition-eco`, `make okotoks_bf-eco`, `make LEVEL-STAGE` for each stage
