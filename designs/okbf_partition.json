@@ -26,46 +26,23 @@
     "sync": false
   },
   "bench": {
-    "top": "okbf_tb",
+    "top": "okbf_partition_tb",
     "files": [
-      "rtl/okbf_sync_bit.v",
-      "rtl/okbf_reset_sync.v",
-      "rtl/okbf_sram_1p_64x64.v",
-      "rtl/okbf_sram_1p_256x64.v",
-      "rtl/okbf_hann_rom.v",
-      "rtl/okbf_twiddle_rom.v",
-      "rtl/okbf_cis_rom.v",
-      "rtl/okbf_frame_input.v",
-      "rtl/okbf_window.v",
-      "rtl/okbf_butterfly.v",
-      "rtl/okbf_fft.v",
-      "rtl/okbf_bin_writer.v",
-      "rtl/okbf_front_end.v",
-      "rtl/okbf_reg_port.v",
-      "rtl/okbf_reg_core.v",
-      "rtl/okbf_seed_generator.v",
-      "rtl/okbf_coord_arbiter.v",
-      "rtl/okbf_sequencer.v",
-      "rtl/okbf_partition_feed.v",
-      "rtl/okbf_combiner.v",
-      "rtl/okbf_map_integrator.v",
-      "rtl/okbf_pixel_output.v",
-      "rtl/okotoks_bf.v",
-      "tb/okbf_tb.sv"
+      "tb/okbf_partition_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=stall +seed=3",
-      "+test=frames"
-    ],
-    "instance": "dut.u_part0"
+      "+test=timing",
+      "+test=banks",
+      "+test=seeds",
+      "+test=resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/okbf_model.py",

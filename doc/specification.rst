@@ -353,7 +353,10 @@ After channel 63 a squarer shared by the lanes forms Yr^2 + Yi^2 for the four
 bin sums of each lane. Each lane adds its four bin powers, shifts the sum right
 by ctl_shift and saturates it to 32 bits (section 6.5). The partition presents
 the lane powers on pwr_data ({lane 1, lane 0} with two lanes) with a one-cycle
-pwr_valid at E0 + PWR_LATENCY. PWR_LATENCY is a localparam of okbf_partition.
+pwr_valid at E0 + PWR_LATENCY. pwr_data is 0 after reset and takes at most one
+new value between two pulses, the value of the next pulse, so that it can be
+read on any cycle from that change up to the pulse. PWR_LATENCY is a localparam
+of okbf_partition.
 The timing rules allow 256 < PWR_LATENCY <= 320, and the RTL sets 308. In the
 schedule of section 4.2 the last term of a pair (channel 63, bin 3) is issued at
 E0 + 270 + d with one lane and at E0 + 275 + d with two (lane 1), E0 + 278 at

@@ -105,6 +105,14 @@ SATURATION_SHORT = 2
 SATURATION_LONG = 16
 CONFIG_NAMES = ("A", "S2", "S16")
 
+# Partition bench: one partition instance, its seeds, bank words and lane powers
+PARTITION_SETS = (
+    ("P0A", 0, "A", (0, 1)),
+    ("P3S", 3, "S2", (6, 7)),
+    ("P1A", 1, "A", (2, 5)),
+)
+POWER_DIGITS = 20
+
 
 # ----------------------------------------------------------------------------
 # Case generation
@@ -160,6 +168,34 @@ def write_hex(path, values, width=8):
             handle.write("%0*x\n" % (width, int(value) & ((1 << (4 * width)) - 1)))
 
 
+def store_word(re, im):
+    return ((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF)
+
+
+def partition_files(words, configs):
+    """Phasor store images, bank words and unshifted lane powers of each set."""
+    images = []
+    banks = []
+    powers = []
+    for _, p, config_name, snapshots in PARTITION_SETS:
+        config = configs[CONFIG_NAMES.index(config_name)]
+        engine = model.Model(config)
+        (ar, ai), (er, ei), (sar, sai), (ser, sei) = model.seeds(config)
+        for r in range(model.ROWS):
+            for m in range(model.CHANNELS):
+                images.append(store_word(ar[p, r, m], ai[p, r, m]))
+                images.append(store_word(er[r, m], ei[r, m]))
+                images.append(store_word(sar[p, m], sai[p, m]))
+                images.append(store_word(ser[m], sei[m]))
+        for snapshot in snapshots:
+            spec_real, spec_imag = engine.spectra(model.samples_from_words(words[snapshot]))
+            banks.extend(int(v) for v in model.spectrum_bank_words(spec_real, spec_imag)[p])
+            raw = model.raw_powers(spec_real, spec_imag, engine.phase_real, engine.phase_imag)
+            powers.extend(int(raw[p, r, c]) for r in range(model.ROWS) for c in range(model.COLUMNS))
+    return {"partition_seeds.hex": images, "partition_banks.hex": banks,
+            "partition_powers.hex": powers}
+
+
 def case_files():
     words, configs, maps, notes, flags, engine_s = build()
     files = {}
@@ -176,6 +212,8 @@ def case_files():
     for power_map in maps:
         map_values.extend(model.stream_words(power_map))
     files["maps.hex"] = map_values
+
+    files.update(partition_files(words, configs))
 
     # saturation statistics for the README
     lanes_saturated = 0
@@ -227,6 +265,25 @@ def readme_text(configs, notes, flags, lanes_saturated, regions):
         lines.append("In map %d (%s), %d pixels saturate, %d more exceed the 31-bit stream field and"
                      % (len(notes) - 2 + index, name, counts[0], counts[1]))
         lines.append("%d stream exactly." % counts[2])
+    lines.append("")
+    lines.append("The partition testbench drives one okbf_partition with the following sets. Each")
+    lines.append("set names the partition whose bins it holds, a configuration and two snapshots.")
+    lines.append("")
+    lines.append("| Set | Partition | Config | Snapshots |")
+    lines.append("|---|---|---|---|")
+    for index, (name, p, config_name, snapshots) in enumerate(PARTITION_SETS):
+        lines.append("| %d (%s) | %d | %s | %d, %d |" % (index, name, p, config_name, snapshots[0], snapshots[1]))
+    lines.append("")
+    lines.append("partition_seeds.hex holds the phasor store image of each row of each set, with")
+    lines.append("A and E of the row and the steps Sa and Se at word 4m + w. The image of row r of")
+    lines.append("set s starts at word 256 (32 s + r).")
+    lines.append("")
+    lines.append("partition_banks.hex holds the spectrum bank words of both snapshots of each set,")
+    lines.append("by address {bin, channel}. Snapshot n (0 or 1) of set s starts at word 256 (2 s + n).")
+    lines.append("")
+    lines.append("partition_powers.hex holds the lane power of each pixel before the shift, 80 bits")
+    lines.append("in %d hex digits. Pixel (r, c) of snapshot n of set s is at word" % POWER_DIGITS)
+    lines.append("1024 (2 s + n) + 32 r + c.")
     return "\n".join(lines) + "\n"
 
 
@@ -239,7 +296,9 @@ def generate(check=False):
     os.makedirs(CASES, exist_ok=True)
     texts = {}
     for name, values in files.items():
-        texts[name] = HEADER + "\n" + "".join("%08x\n" % (int(v) & 0xFFFFFFFF) for v in values)
+        digits = POWER_DIGITS if name == "partition_powers.hex" else 8
+        mask = (1 << (4 * digits)) - 1
+        texts[name] = HEADER + "\n" + "".join("%0*x\n" % (digits, int(v) & mask) for v in values)
     texts["README"] = readme_text(configs, notes, flags, lanes_saturated, regions)
     differ = []
     for name, text in texts.items():

@@ -62,9 +62,13 @@ asked for no RTL change: every miss it found was mended in the flow, the
 constraints or the sign-off configuration. From here an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-Open, each listed in signoff/pending where the signoff command reports it:
-the partition's mutant draw (24 of 30, survivors in tb/README section 5),
-which also leaves the top's levels check open. The flow does not repeat a
+The partition's bench is now a partition-level testbench
+(tb/okbf_partition_tb.sv, tb/README section 7), which catches 27 of 30 mutants
+and 18 of 20 in control logic; the whole runs R06 and R11 used the top's bench
+with the partition in place (24 of 30), so the top's levels check stays open
+until the partition's next whole run.
+
+Open, each listed in signoff/pending where the signoff command reports it. The flow does not repeat a
 layout bit for bit: the clean rebuild of R11 gave a partition within 2% of
 its recorded figures but a different GDS, and a top whose clock tree had two
 flop clock pins over signoff's 150 ps clock slew limit at the typical corner
