@@ -26,6 +26,7 @@ R09  cfc86cd  okotoks_bf      sign-off, whole     +0.023    0.000     +0.043    
 R10  2293e46  okotoks_bf      ECO, sign-off       +0.013    0.000     +0.043     0         0    not counted     554,189
 R11  a6b1f79  okbf_partition  make signoff        +0.250    0.000     +0.016     0         0    not counted     532,670
 R11  a6b1f79  okotoks_bf      make signoff        +0.121    0.000     +0.046     0         0    not counted     554,240
+R12  5005444  okbf_partition  sign-off, PASS      +0.250    0.000     +0.016     0         0    38,818 routed   532,672
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -41,6 +42,7 @@ Records:
 - r09_top_signoff.rst: the whole sign-off run of the top and the project's checks on the same layout.
 - r10_top_eco_electrical.rst: the ECO's slew and load mending and the whole top run on it, recorded in runs/signoff.csv.
 - r11_make_signoff.rst: make signoff from a clean checkout, both levels from RTL to sign-off.
+- r12_partition_pass.rst: the partition's whole run with its own testbench, SIGNOFF PASS.
 
 The RTL is frozen at commit d804556, after R06. The first full pass of both
 levels (R06 to R09) asked for no RTL change.

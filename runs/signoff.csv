@@ -1,7 +1,5 @@
 name,figure,value
-okbf_partition,bench_cycles,815272
-okbf_partition,bench_lanes,1
-okbf_partition,bench_pass_cycles,262144
+okbf_partition,bench_cycles,278960
 okbf_partition,cell_area_um2,532672
 okbf_partition,core_area_um2,1.28489e+06
 okbf_partition,die_area_um2,1.33439e+06
@@ -9,7 +7,7 @@ okbf_partition,excepted_endpoints,0
 okbf_partition,exceptions,4
 okbf_partition,hold_slack_ns,0.01632
 okbf_partition,period_ns,7.398
-okbf_partition,power_mw,65.1945
+okbf_partition,power_mw,68.4932
 okbf_partition,setup_slack_ns,0.249951
 okbf_partition,synth_cells,40899
 okbf_partition,timed_endpoints,11760

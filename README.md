@@ -49,7 +49,7 @@ Closed: the specification, interface and review documents; the bit-exact
 reference model; the RTL of every unit; the top-level testbench, whose
 sign-off runs pass on the RTL with every pixel compared against the model;
 both levels through scan stitching, clock tree, routing, ECO and GDS; whole
-signoff runs of the partition (R06, SIGNOFF OPEN, only mutants open) and of
+signoff runs of the partition (R12, SIGNOFF PASS) and of
 the top (R10, every check passes but levels, open on the partition, with drc
 on the kit's main rules; the clean rebuild R11 adds the two pending misses
 below); the flat timing and the flat clock report, which
@@ -62,11 +62,12 @@ asked for no RTL change: every miss it found was mended in the flow, the
 constraints or the sign-off configuration. From here an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The partition's bench is now a partition-level testbench
-(tb/okbf_partition_tb.sv, tb/README section 7), which catches 27 of 30 mutants
-and 18 of 20 in control logic; the whole runs R06 and R11 used the top's bench
-with the partition in place (24 of 30), so the top's levels check stays open
-until the partition's next whole run.
+The partition is signed off: its whole run R12, with the partition-level
+testbench (tb/okbf_partition_tb.sv, tb/README section 7), ended SIGNOFF PASS,
+with 27 of 30 mutants and 18 of 20 in control logic. The top's whole runs
+came before it, so their levels check is still open, and the top's next run
+must write its record row again, since each partition now counts with the
+68.49 mW of R12.
 
 Open, each listed in signoff/pending where the signoff command reports it. The flow does not repeat a
 layout bit for bit: the clean rebuild of R11 gave a partition within 2% of
