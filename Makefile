@@ -559,7 +559,7 @@ check-layout-bad: $(ECO_RESULTS)/6_final.gds $(TOP_FINAL)/6_final.gds
 MONITOR_STANDIN  := tests/cases/monitor_standin.lef
 MONITOR_DB       ?= $(TOP_FINAL)/6_final.odb
 MONITOR_ABSTRACT ?= $(HANDOFF)/$(TOP)/$(TOP).lef
-check_monitor = OKBF_DB=$(MONITOR_DB) OKBF_LEF=$(MONITOR_ABSTRACT) OKBF_MONITOR_LEF=$(ROOT)/$(MONITOR_STANDIN) \
+check_monitor = OKBF_DB=$(or $(2),$(MONITOR_DB)) OKBF_LEF=$(MONITOR_ABSTRACT) OKBF_MONITOR_LEF=$(ROOT)/$(MONITOR_STANDIN) \
   OKBF_MONITOR_SHIFT=$(1) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_monitor.tcl
 
 .PHONY: check-monitor check-monitor-bad
@@ -569,7 +569,8 @@ check-monitor: $(MONITOR_DB) $(MONITOR_ABSTRACT) $(MONITOR_STANDIN)
 	  status=$$?; grep -E "^(pass|FAIL|CHECK|Error)" $(BUILD)/check/check_monitor.log; exit $$status
 
 # The check must fail on the stand-in moved 20 um east, across the keep-out
-# edge and off the corridor
+# edge and off the corridor, and on the stand-in in place with a top Metal4
+# wire across the corridor in the way of its Metal4 pins
 check-monitor-bad: $(MONITOR_DB) $(MONITOR_ABSTRACT) $(MONITOR_STANDIN)
 	mkdir -p $(BUILD)/check
 	if $(call check_monitor,20) > $(BUILD)/check/check_monitor_bad.log 2>&1; then \
@@ -577,6 +578,16 @@ check-monitor-bad: $(MONITOR_DB) $(MONITOR_ABSTRACT) $(MONITOR_STANDIN)
 	for name in monitor_outline monitor_overlap_database monitor_overlap_abstract pin_VDD_MON pin_mon_clk; do \
 	  grep -q "^FAIL  $$name " $(BUILD)/check/check_monitor_bad.log || exit 1; done
 	grep -E "^(FAIL|CHECK)" $(BUILD)/check/check_monitor_bad.log
+	OKBF_DB=$(MONITOR_DB) OKBF_OUT=$(BUILD)/check/bad_corridor.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) tests/cases/bad_corridor.tcl > $(BUILD)/check/bad_corridor.log 2>&1
+	if $(call check_monitor,0,$(BUILD)/check/bad_corridor.odb) > $(BUILD)/check/check_monitor_bad_wire.log 2>&1; then \
+	  echo "check_monitor passed a wire across the corridor"; exit 1; fi
+	net=$$(sed -n 's/^bad segment on Metal4 in \(\S*\) .*/\1/p' $(BUILD)/check/bad_corridor.log); \
+	  test -n "$$net" || exit 1; for name in pin_mon_enable pin_mon_valid; do \
+	  grep "^FAIL  $$name " $(BUILD)/check/check_monitor_bad_wire.log | grep -q -F "$$net" || exit 1; done
+	for name in monitor_overlap_database pin_mon_clk pin_mon_data; do \
+	  grep -q "^pass  $$name " $(BUILD)/check/check_monitor_bad_wire.log || exit 1; done
+	grep -E "^(FAIL|CHECK)" $(BUILD)/check/check_monitor_bad_wire.log
 
 hold-area-partition: $(ECO_RESULTS)/6_final.gds
 	$(call hold_area,$(PARTITION),$(ECO_RESULTS)/6_final.odb,$(call flow_logs,$(PARTITION))/base $(call flow_logs,$(PARTITION))/eco) \
