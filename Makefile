@@ -172,7 +172,8 @@ $(1)_HOOKS_GLOBAL_PLACE := flow/common.tcl flow/scan_stitch.tcl flow/macro_outpu
 $(1)_HOOKS_PLACE        := flow/connect.tcl
 $(1)_HOOKS_CTS          := constraints/$(1).func.sdc flow/connect.tcl flow/clock_sinks.tcl flow/clock_slew.tcl \
   $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl)
-$(1)_HOOKS_ROUTE        := $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl)
+$(1)_HOOKS_ROUTE        := $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl flow/$(1)/route_diodes.tcl \
+  flow/$(1)/diodes.tcl)
 $(1)_HOOKS_FILL         := $$(wildcard flow/$(1)/fill.tcl)
 
 $$(call input_stamp,$$($(1)_STAMPS)/netlist,$(BUILD)/$(1)/stamps/synth=$(BUILD)/$(1)/synth/synth.v $(2),\
@@ -313,7 +314,7 @@ define eco_stages
 $(1)_ECO := $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 
 $$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/scan_ports.tcl \
-  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl) $$($(1)_SETTINGS),$$(flow_settings))
+  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl) $$($(1)_SETTINGS),$$(flow_settings))
 
 $$($(1)_ECO)/6_1_fill.odb: $$($(1)_STAMPS)/eco
 	test -f $$($(1)_RESULTS)/6_final.odb

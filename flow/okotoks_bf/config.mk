@@ -80,6 +80,7 @@ export PRE_CTS_TCL          = $(OKBF_ROOT)/flow/okotoks_bf/clock_prepare.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(OKBF_ROOT)/flow/okotoks_bf/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(OKBF_ROOT)/flow/okotoks_bf/route_diodes.tcl
 
 # Slow-corner extraction is 12% over nominal, and the long top wires were
 # estimated low: repair keeps a fifth of every slew and load limit in hand

@@ -214,15 +214,28 @@ dict for {key entry} $drivers {
 # Hold cells
 # ----------------------------------------------------------------------------
 
+# Beside the pin's cell, or beside the pin itself on a partition
 set index 0
 foreach pin $pins {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isBlock]} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
     -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   incr index
 }
+
+# ----------------------------------------------------------------------------
+# Diodes at the partition edges
+# ----------------------------------------------------------------------------
+
+# A delay cell or buffer ahead of a partition pin leaves its diode behind
+source [file join [file dirname [info script]] diodes.tcl]
 
 # ----------------------------------------------------------------------------
 # Route and fill
