@@ -35,6 +35,8 @@ set clock_net [[$block findBTerm clk] getNet]
 foreach name [dict keys $partitions] {
   [[$block findInst $name] findITerm clk] connect $clock_net
 }
+# The pins joined the net outside the estimator's incremental updates
+estimate_parasitics -placement
 
 set centre_x [expr {[tcl::mathop::+ {*}[lmap {name location} $partitions {lindex $location 0}]] / 4.0}]
 set centre_y [expr {[tcl::mathop::+ {*}[lmap {name location} $partitions {lindex $location 1}]] / 4.0}]
