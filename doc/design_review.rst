@@ -384,9 +384,11 @@ partition. Two lanes are supported by the RTL but not built.
        of 200 to 295 and three top nets at 212 to 256. The top puts a diode
        at each partition input again (388). On the GDS of R15 the same deck
        marks 21 gates at 200 to 623, three of them partition inputs (205 to
-       332) and the worst on the partition branch's long clock wires. The
-       partition's own pin diodes and diodes on the clock wires are not
-       built. Open.
+       332) and the worst (623) at two top buffers that u_part2's
+       scan_out[0] and scan_out[1] drive over about 650 um of Metal4. Eleven
+       partition inputs had lost their diode to the route stage's hold
+       repair, which put a delay cell between the diode and the pin. The
+       partition's own pin diodes are not built. Open.
 
 2 Checks not upheld
 ===================

@@ -80,8 +80,10 @@ confirmed yet:
 
 Open besides: the stricter antenna deck (the kit's deck counting diodes only
 where they protect) finds 21 gates at ratios of 200 to 623 in the flat GDS,
-the worst on the partition branch's long clock wires, which signoff's check
-does not see (runs/r15_release.rst, design review DR-24); the partition
+the worst (623) at two top buffers that u_part2's scan_out[0] and scan_out[1]
+drive over about 650 um of Metal4, and eleven partition inputs whose diode
+the route stage's hold repair left on the driver's side; signoff's check does
+not see them (runs/r15_release.rst, design review DR-24); the partition
 branch's legs arrive 0.11 ns apart once routed, and the five-block skew keeps
 0.033 ns in hand (DR-19); the top's drc runs the kit's main rules, the
 partition's the extra rules too; the cell counts are about twice the
