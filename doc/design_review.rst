@@ -14,8 +14,10 @@ architecture, and DR-15 to DR-17 cover changes made since. The fixes of DR-1
 to DR-17 are part of the Okotoks-BF specification. DR-18 to DR-21 cover the
 clock plan of section 11, DR-22 and DR-23 the monitor corridor of section 10.2,
 and DR-24 the antenna rule at the partition pins of section 10.3. The fixes of
-DR-20, DR-22 and DR-24 are in the specification as changed; those of DR-18
-and DR-19 are not built, and their rows name the check that bounds them.
+DR-20, DR-22 and DR-24 are in the specification as changed, and DR-23's
+wire across the corridor is a bad case of make check-monitor-bad; those of
+DR-18 and DR-19 are not built, and their rows name the check that bounds
+them.
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -282,7 +284,13 @@ partition. Two lanes are supported by the RTL but not built.
        the routed top of R13 and 0.14 ns apart in R15 (0.81 to 0.95 ns), and
        the five-block skew is 0.573 ns and 0.667 ns. Routed equal legs are
        not built, so the clock stage's matching holds on placed wires only,
-       and the skew margin of R15 is 0.033 ns. Open.
+       and the skew margin of R15 is 0.033 ns. R16, R15's flow with the
+       fixes of its misses, failed at 0.789 ns. R17 estimates clock wires
+       with figures fitted to the routed R15 top and passes at 0.684 ns with
+       0.016 ns in hand; the partition pins now lie within the top's own
+       spread, which sets both ends, and its latest flops (u_reg_core and the
+       coordinate register interface) come out up to 0.33 ns later than the
+       clock stage's estimate (runs/r17_release.rst, section 3). Open.
    * - DR-20
      - Low
      - The stop window is half a nominal stage (0.06 ns), while a stage's
@@ -344,7 +352,8 @@ partition. Two lanes are supported by the RTL but not built.
      - Fixed: the pin window is stated in section 10.2 and in the
        integration notes, section 4.3, and the stand-in's pins lie in it.
        make check-monitor failed in R15 on metal fill in the corridor, which
-       the fill step clears since; not yet confirmed by a rebuild.
+       the fill step clears since; it passes in R16 and R17 with no shape in
+       the way of any of the six pins.
    * - DR-23
      - Low
      - make check-monitor-bad moves the stand-in 20 um east, which puts 20 um
@@ -358,8 +367,12 @@ partition. Two lanes are supported by the RTL but not built.
        stand-in pin lies outside the window. check-monitor must fail on
        each.
      - make check-monitor-bad must fail on the pin clause of its supply and
-       signal pins (pin_VDD_MON, pin_mon_clk) as well as the overlap. The
-       case of a top wire across the corridor has no bad input yet.
+       signal pins (pin_VDD_MON, pin_mon_clk) as well as the overlap, and,
+       with the stand-in in place and a top Metal4 wire added across the
+       corridor 40 um north of the keep-out (tests/cases/bad_corridor.tcl),
+       on the two Metal4 pins naming that net while the other pins and the
+       overlap pass. Both cases fail as required in R16 and R17. A stand-in
+       pin outside the window has no bad input.
    * - DR-24
      - High
      - The kit's metal antenna rule is cumulative (an area ratio of 200
@@ -387,8 +400,15 @@ partition. Two lanes are supported by the RTL but not built.
        332) and the worst (623) at two top buffers that u_part2's
        scan_out[0] and scan_out[1] drive over about 650 um of Metal4. Eleven
        partition inputs had lost their diode to the route stage's hold
-       repair, which put a delay cell between the diode and the pin. The
-       partition's own pin diodes are not built. Open.
+       repair, which put a delay cell between the diode and the pin. The top
+       now places the diodes at the partition inputs after that repair and
+       again in the ECO, and a diode beside each top gate more than 100 um
+       from the partition output that drives it (R17). A copy of the deck
+       written again for R16 and R17 marks 4 gates at 200.2 to 203.1 in
+       each, one net inside the partition and one at the top; the earlier
+       copy and the R15 GDS were not kept, so the two decks were not
+       compared on one layout. The partition's own pin diodes are not built.
+       Open.
 
 2 Checks not upheld
 ===================

@@ -13,10 +13,11 @@ process and temperature monitor, which sits in a 160 x 160 um keep-out in the
 north half of the block where the block runs hottest.
 
 Every figure below names the run that made it, as listed in the table of runs
-in runs/. Geometry is read from the final database of R10, the top layout
-that holds the recorded figures. A figure marked "estimate" rests on
-the partition's abstract or timing model rather than on its layout. The
-release run will refresh the tables. The block is not signed off yet, and
+in runs/. Geometry was read from the final database of R10; the floorplan
+scripts place the outline, pins, keep-out and corridor by the same rules in
+the release run R17, whose floorplan log gives the same keep-out and corridor
+coordinates. A figure marked "estimate" rests on the partition's abstract or
+timing model rather than on its layout. The block is signed off in R17, and
 section 10 lists what is open.
 
 2 Outline and orientation
@@ -331,8 +332,8 @@ west edge at the height of the band centre, and its tree root sits at the
 band centre.
 The four partition clk pins hang on a branch of
 their own from a root at the band centre, and the top's flops, clock gates and
-SRAMs on the tree builder's tree behind delay stages at the clk pin (three in
-R15). reg_clk enters at the centre of the south edge and runs north to the
+SRAMs on the tree builder's tree behind delay stages at the clk pin (two in
+R17). reg_clk enters at the centre of the south edge and runs north to the
 register block. The load of each clock and reset pin, from the timing
 models, is given in the following table (views of R08).
 
@@ -361,35 +362,35 @@ the following table.
 Corner                 Min (ns)  Mean      Max (ns)  Skew      Run
                                  (ns)                (ns)
 =====================  ========  ========  ========  ========  ========================
-clk, slow              2.469     2.784     3.137     0.667     R15, flat
-clk, typical           n/a       1.737     n/a       n/a       R15, top's own flops
-clk, fast              1.086     1.253     1.445     0.359     R15, flat
-reg_clk, slow          0.941     0.950     0.964     0.023     R15
-reg_clk, typical       n/a       0.593     n/a       n/a       R15
-reg_clk, fast          0.380     0.390     0.402     0.022     R15
+clk, slow              2.483     2.785     3.167     0.684     R17, flat
+clk, typical           n/a       1.733     n/a       n/a       R17, top's own flops
+clk, fast              1.080     1.251     1.477     0.397     R17, flat
+reg_clk, slow          1.038     1.048     1.058     0.019     R17
+reg_clk, typical       n/a       0.649     n/a       n/a       R17
+reg_clk, fast          0.422     0.432     0.443     0.021     R17
 =====================  ========  ========  ========  ========  ========================
 
 The flat clock report runs at the slow and fast corners only, so the typical
 corner has the sign-off figure of the top's own flops, without the
 partitions. The clock slew limit of 150 ps is checked at the typical corner
-and passes in R15.
+and passes in R17 (76 ps at the worst flop).
 
 6.3 Insertion by instance
 -------------------------
 
 The flat report splits the insertion of clk by block, as given in the
 following table for the slow and fast corners. The pin column is the arrival
-at the partition's clk pin (R15).
+at the partition's clk pin (R17).
 
 ========  =================  ==========  ==========  =================  ==========  ==========
 Block     Slow, min to max   Slow skew   Slow pin    Fast, min to max   Fast skew   Fast pin
           (ns)               (ns)        (ns)        (ns)               (ns)        (ns)
 ========  =================  ==========  ==========  =================  ==========  ==========
-Top       2.537 to 3.137     0.600       n/a         1.086 to 1.445     0.359       n/a
-u_part0   2.582 to 3.046     0.465       0.917       1.167 to 1.387     0.220       0.417
-u_part1   2.613 to 3.077     0.464       0.947       1.188 to 1.407     0.220       0.437
-u_part2   2.469 to 2.936     0.466       0.807       1.091 to 1.313     0.222       0.342
-u_part3   2.495 to 2.960     0.466       0.832       1.109 to 1.330     0.221       0.360
+Top       2.500 to 3.167     0.667       n/a         1.080 to 1.477     0.397       n/a
+u_part0   2.634 to 3.097     0.464       0.967       1.200 to 1.419     0.220       0.449
+u_part1   2.573 to 3.038     0.465       0.909       1.155 to 1.376     0.221       0.406
+u_part2   2.483 to 2.949     0.466       0.820       1.097 to 1.319     0.221       0.348
+u_part3   2.498 to 2.964     0.466       0.835       1.110 to 1.331     0.221       0.361
 ========  =================  ==========  ==========  =================  ==========  ==========
 
 Each partition's figures include its SRAM clock pins, which arrive later than
@@ -408,13 +409,13 @@ earlier than those flops.
 ==========  ==========  ==========  ==========  ==========
 Pin         Slow (ns)   Typ (ns)    Fast (ns)   Run
 ==========  ==========  ==========  ==========  ==========
-clk         2.731       1.737       1.191       R15
-reg_clk     0.950       0.593       0.390       R15
+clk         2.712       1.733       1.191       R17
+reg_clk     1.048       0.649       0.432       R17
 ==========  ==========  ==========  ==========  ==========
 
-At the slow corner the block's port flops lie within 0.071 ns of this mean
-for clk and 0.017 ns for reg_clk, and the flops of all five blocks within
--0.340 to +0.296 ns of it (R08, R10). The figures are taken with an
+At the slow corner the block's port flops lie within 0.094 ns of this mean
+for clk and 0.010 ns for reg_clk, and the flops of all five blocks within
+-0.229 to +0.455 ns of it (R17). The figures are taken with an
 sg13g2_buf_4 driving the pin. The timing models carry the insertion as
 clock-tree-path arcs, but the minimum arc of clk (1.09 ns at the slow corner
 in the views of R08) stops at the partitions' clk pins and leaves out their
@@ -482,8 +483,8 @@ Total                                             14,731                        
 The longest chain takes 1,678 shift cycles, 67.1 us at 25 MHz. Chain 10 shifts
 on reg_clk, so the tester must pulse reg_clk as well as clk during shift. The
 scan shift simulation passed through every chain of both final netlists with
-no wrong bit (R09, R11). In mode shift the flat run gives setup +27.515 ns at
-the slow corner and hold +0.033 ns at the fast corner (R08).
+no wrong bit (R09, R11, R17). In mode shift the flat run gives setup
++27.539 ns at the slow corner and hold +0.063 ns at the fast corner (R17).
 
 8 Views
 =======
@@ -537,42 +538,39 @@ The results at the partition boundary are given in the following table.
 =====================================  ==================  ==========
 Figure                                 Value               Run
 =====================================  ==================  ==========
-Partition setup, slow                  +0.250 ns           R12
-Partition hold, fast                   +0.016 ns           R12
+Partition setup, slow                  +0.276 ns           R17
+Partition hold, fast                   +0.023 ns           R17
 Port flop spread from the mean, slow   0.132 ns            R12
 Mean insertion from the clk pin        2.105 ns slow,      R12
                                        1.347 ns typical,
                                        0.927 ns fast
-Worst hold across a partition edge     +0.033 ns fast,     R08, flat
-                                       out of u_part0
-Worst setup across a partition edge    +0.345 ns slow      R08, flat
+Worst hold across a partition edge     +0.151 ns fast,     R17, flat
+                                       into u_part0
+Worst setup across a partition edge    +0.540 ns slow,     R17, flat
+                                       into u_part1
 =====================================  ==================  ==========
 
 10 Open items
 =============
 
-The block is not signed off. The release run R15 ended SIGNOFF FAIL at both
-levels, and the open items that concern the chip are listed in the following
-table, with the run that found each.
+The block is signed off: the release run R17 ended SIGNOFF PASS at both
+levels with every project check passing. The open items that concern the
+chip are listed in the following table, with the run that found each.
 
 ==================================  ============================================  ========
 Item                                State                                         Run
 ==================================  ============================================  ========
-Partition port buffer               scan_in[0] meets its first chain flop with    R15
-                                    no buffer. Fixed in the partition's ECO
-                                    since, confirmed by a rerun of that ECO
-                                    alone.
-Top antenna                         One scan_out net at ratio 370 into a port     R15
-                                    buffer beside the pin. Fixed in the ECO
-                                    since, not yet rebuilt.
-Stricter antenna deck               21 gates at ratios of 200 to 623 in the flat  R15
-                                    GDS, worst on the partition branch's long
-                                    clock wires.
-Monitor corridor                    Metal fill in the corridor in R15. The fill   R15
-                                    step clears it since, not yet rebuilt.
-Five-block skew                     0.667 ns against 0.7 ns; the branch's south   R15
-                                    legs arrive 0.11 ns late once routed.
-Top drc                             The kit's main rules only, without its extra  R15
+Five-block skew                     0.684 ns against 0.7 ns at the slow corner;   R17
+                                    about 40 top flops come out up to 0.33 ns
+                                    later once routed than the clock stage's
+                                    estimate.
+Top setup margin                    +0.011 ns at the slow corner, flat; every     R17
+                                    path across a partition edge keeps 0.540
+                                    ns or more.
+Stricter antenna deck               4 gates at ratios of 200.2 to 203.1 (one net  R16, R17
+                                    inside the partition, one at the top);
+                                    signoff's antenna check passes.
+Top drc                             The kit's main rules only, without its extra  R17
                                     rules. The partition runs both.
 Scan budget of chain 10             The constraints give 0 to 9.0 ns against      none
                                     reg_clk, where the Okotoks-BF interface,

@@ -1123,9 +1123,18 @@ the ratio that a partition input builds inside the partition added to the
 top's wire to it. Without a diode at the pin, 15 partition inputs reached
 ratios of 200 to 295 in the flat GDS of run R13 under the kit's antenna deck
 with diodes counted only where they protect, while both levels passed alone.
-The top therefore puts a diode just outside the partition edge at each
-partition input (388), and no longer beside each gate that a partition drives
-(140 before).
+The top therefore puts a diode just outside the partition edge, nearest the
+pin, at each partition input whose own net has no diode within 30 um of the
+pin (flow/okotoks_bf/diodes.tcl). It does so after the route stage's repair
+(a hook after global routing) and again in the ECO after its hold cells,
+since a delay cell placed ahead of the pin leaves an earlier diode on its
+driver's side: in R15 eleven inputs were so left without a diode, two of them
+at ratios of 235 and 332. A top gate more than 100 um from the partition
+output that drives it sees the whole top wire before the partition's driver
+is joined to it (one of u_part2's scan outputs reached 623 at a buffer 650 um
+away in R15), so such a gate gets a diode beside it. In R17 the route stage
+placed 359 diodes for the 388 partition inputs and 36 far loads, and the ECO
+found none missing.
 
 The check was run with the plain and the annotated abstract on two databases
 of the current top build, as given in the following table. The routed case is
@@ -1202,6 +1211,14 @@ stop once the two centres lie within 0.06 ns, or once a stage has carried
 one side past the other, which leaves them less than a stage apart. More than
 16 stages stop the flow.
 
+The clock stage estimates clock wires with 1.02 ohm/um and 0.1435 fF/um
+(flow/okotoks_bf/layer_rc.tcl), fitted to the routed clock nets longer than
+300 um of the R15 top, where the kit's figure of 2.49 ohm/um had made the
+tree builder add delay stages that the routed wires did not need. After the
+tree it removes stages from any delay chain of the tree builder whose sinks
+all come later than every other sink (flow/clock_trim.tcl); none were
+removed in R17.
+
 The clock stage also buffers every clock sink that the tree builder left more
 than 150 um from its driver, or over 0.12 ns of slew on the estimate, with a
 buffer beside the sink. The tree builder hangs a few flops and most of the
@@ -1214,54 +1231,59 @@ limit less the 20% that extraction adds to long wires.
 11.2 Derived figures
 --------------------
 
-The figures of the clock stage in the release run R15 are given in the
+The figures of the clock stage in the release run R17 are given in the
 following table. They are estimates on placed wires at the slow corner; the
 flat clock report of the routed levels judges the limits.
 
 ==================================  ========================================
-Item                                Clock stage, R15 (estimate)
+Item                                Clock stage, R17 (estimate)
 ==================================  ========================================
-Top flops and SRAMs                 2.917 to 3.381 ns
-Partition clk pins                  1.272 to 1.275 ns, 3 ps apart
+Top flops and SRAMs                 2.678 to 2.990 ns
+Partition clk pins                  0.996 to 0.997 ns, 1 ps apart
 Partition insertion (timing view)   1.614 to 2.081 ns
-Partition flops (pin + insertion)   2.886 to 3.356 ns
-Delay stages                        3 ahead of the top's tree, none in the
+Partition flops (pin + insertion)   2.610 to 3.078 ns
+Delay stages                        2 ahead of the top's tree, none in the
                                     branch
-Centres apart                       0.028 ns
-Five-block skew                     0.50 ns against 0.7 ns
-Clock slew, worst sink              0.083 ns slow, 0.064 ns typical,
-                                    0.054 ns fast, limit 0.120 ns
-Clock sinks buffered                14
+Centres apart                       0.010 ns
+Clock slew, worst sink              0.111 ns slow, 0.087 ns typical,
+                                    0.076 ns fast, limit 0.120 ns
+Clock sinks buffered                10
+Delay stages trimmed                0 of 6 chains
 ==================================  ========================================
 
-The clock limits and the flat figures of the routed levels in R15 are given in
+The clock limits and the flat figures of the routed levels in R17 are given in
 the following table.
 
 ==================================  ==========  ======================  ============
 Item                                Limit       Measured, slow corner   Margin
 ==================================  ==========  ======================  ============
-Insertion, clk pin to each flop     5.1 ns      2.47 to 3.14 ns         1.96 ns
-and SRAM clock pin                              (1.09 to 1.45 ns fast)
-Skew across all five blocks, flat   0.7 ns      0.667 ns (0.359 ns      0.033 ns
+Insertion, clk pin to each flop     5.1 ns      2.48 to 3.17 ns         1.93 ns
+and SRAM clock pin                              (1.08 to 1.48 ns fast)
+Skew across all five blocks, flat   0.7 ns      0.684 ns (0.397 ns      0.016 ns
                                                 fast)
-Skew inside one partition           0.7 ns      0.465 ns                0.235 ns
-Partition clk pins, routed          none        0.11 ns apart, north    see DR-19
-                                                pair earlier
+Skew of the top's own flops         0.7 ns      0.667 ns                0.033 ns
+Skew inside one partition, flops    0.7 ns      0.317 ns (0.466 ns      0.234 ns
+                                                with its SRAMs)
 SRAM read path at the slow corner   7.178 ns    6.1 ns (estimate)       about 1.1 ns
-Hold buffer area, top               10% of      2.2%                    7.8 points
+Hold buffer area, top               10% of      2.11%                   7.9 points
                                     cells
 ==================================  ==========  ======================  ============
 
-The skew margin is thin. The partitions' own SRAM clock pins came out later
-once their far clock sinks were buffered, so each partition spreads over
-0.465 ns, and the routed south legs of the branch are 0.11 ns slower than the
-north ones, which the placed-wire estimate does not show.
+The skew margin is thin, and the top's own flops set it at both ends. The
+clock stage centred the partitions' flops on the top's and put the top's
+flops and SRAMs within 0.31 ns on its estimate, but once routed about 40
+flops of u_reg_core, the coordinate register interface and u_coord_arbiter
+come out up to 0.33 ns later than estimated, while most of the top comes out
+about 0.08 ns earlier. Those late flops hang on a register tree of 13
+buffer stages, most of them repeaters on mid-length nets, which route slower
+per micron than the long nets that the clock wire figures were fitted to
+(runs/r17_release.rst, section 3).
 
 The SRAM read path runs from the macro clock through the 5.3 ns access to the
 capture flop beside the macro, against the period less the setup uncertainty.
 Hold is repaired at the fast corner with minimum RC, and the hold paths
 between the top and the partitions are checked in the flat run, where the
-worst has 0.237 ns (into u_part3 at the fast corner, R15).
+worst has 0.151 ns (into u_part0 at the fast corner, R17).
 
 12 Partition ports and budgets
 ==============================

@@ -31,6 +31,10 @@ R13  d0bd135  okotoks_bf      ECO, sign-off part  +0.129    0.000     +0.009    
 R14  d0bd135  okbf_partition  two clean builds    n/a       n/a       n/a        0         0    equal GDS       n/a
 R15  27ad0f5  okbf_partition  make signoff        +0.276    0.000     +0.024     0         0    38,959 placed   535,028
 R15  27ad0f5  okotoks_bf      make signoff        +0.034    0.000     +0.050     0         0    36,203 placed   548,027
+R16  327b1ed  okbf_partition  make signoff        +0.276    0.000     +0.023     0         0    38,962 placed   535,072
+R16  327b1ed  okotoks_bf      make signoff        +0.061    0.000     +0.023     0         0    36,351 placed   549,700
+R17  45ffa54  okbf_partition  make signoff, PASS  +0.276    0.000     +0.023     0         0    38,962 placed   535,072
+R17  45ffa54  okotoks_bf      make signoff, PASS  +0.011    0.000     +0.067     0         0    36,272 placed   547,426
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -50,6 +54,7 @@ Records:
 - r13_clock_stage.rst: the top with the partition branch and clock sink rule in its clock stage, SRAM output buffers, the monitor corridor and annotated partition pins.
 - r14_repeat.rst: two clean builds of one input, equal from synthesis to the partition's views.
 - r15_release.rst: make signoff for release 1.0, its verdicts, project checks and exit reports.
+- r17_release.rst: R16 and R17, make signoff side by side with and without the top's new clock estimate and diodes; R17 is release 1.0, SIGNOFF PASS at both levels with every project check passing.
 
 The RTL is frozen at commit d804556, after R06. The first full pass of both
 levels (R06 to R09) asked for no RTL change.

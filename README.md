@@ -11,8 +11,8 @@ of snapshots and streams it out. The design has two levels: the top
 
 <img src="doc/images/okotoks_bf_routed.png" width="320" alt="Routed top level: four partitions, the band of top logic with its SRAMs, and the monitor keep-out free of routing below TopMetal1">
 
-The picture shows the routed top of the release run R15 (the flow's final
-report of the top's ECO): the four partitions two by two, the band of top
+The picture shows the routed top of the release run R17 (the flow's final
+routing picture of the top's ECO): the four partitions two by two, the band of top
 logic between them with the FFT stores west, the map stores east and the
 coordinate store south of the centre, and the monitor keep-out, the dark
 square north of the centre, with the corridor that runs from it up the north
@@ -21,32 +21,34 @@ channel to the die edge.
 ## Targets and results
 
 The table compares each target of the requirements with the figures of the
-release run R15 (`make signoff`, commit 27ad0f5) unless another run is named.
-Runs are recorded in runs/. The design is **not signed off**: both levels end
-SIGNOFF FAIL in R15, the partition on one electrical item and the top on one
-antenna net and on levels, which follows the partition (section Status).
+release run R17 (`make signoff` from a clean checkout, commit 45ffa54) unless
+another run is named. Runs are recorded in runs/. The design is **signed
+off**: both levels end SIGNOFF PASS in R17 and every project check of `make
+signoff` passes (`signoff: 27 passed, 0 failed`); signoff/pending holds no
+row. The five-block clock skew passes with 0.016 ns in hand (section
+Status).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.276 ns, hold +0.024 ns; top: setup +0.034 ns, hold +0.050 ns; flat: setup +0.033 ns, hold +0.049 ns, every mode and corner | R15 |
-| Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | R15 bench |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.276 ns, hold +0.023 ns; top: setup +0.011 ns, hold +0.067 ns; flat: setup +0.011 ns, hold +0.063 ns, every mode and corner | R17 |
+| Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | R17 bench |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | 1 (40,902 cells synthesized, 97,560 with two lanes) | R01 |
-| Cells, partition | about 19,000 | 38,959 placed | R15 |
-| Cells, top | about 14,000 | 36,203 placed | R15 |
-| SRAMs | 17 | 17 | R15 |
-| Partition outline | about 1.2:1 at 52% | 1265.28 x 1054.62 um, 1.20:1, 56.8% routed; die-area goal met | R15 |
-| Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels; die-area goal met | R15 |
-| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | free below TopMetal1 (scripts/check_layout.tcl); corridor to the north edge reserved, but blocked by metal fill in R15 (stand-in check failed, fill step since changed) | R15 |
-| Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required (scripts/check_layout.tcl, both levels) | R15 |
+| Cells, partition | about 19,000 | 38,962 placed | R17 |
+| Cells, top | about 14,000 | 36,272 placed | R17 |
+| SRAMs | 17 | 17 | R17 |
+| Partition outline | about 1.2:1 at 52% | 1265.28 x 1054.62 um, 1.20:1, 56.8% routed; die-area goal met | R17 |
+| Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels; die-area goal met | R17 |
+| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | free below TopMetal1 (scripts/check_layout.tcl); the stand-in's six pins reach the north edge along the corridor (scripts/check_monitor.tcl) | R17 |
+| Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required (scripts/check_layout.tcl, both levels) | R17 |
 | Bin accumulator loop | closes within 4 cycles | every bin sum bit-exact against the model | bench |
-| Clock insertion | at most 5.1 ns | 2.47 to 3.14 ns slow, 1.09 to 1.45 ns fast, flat | R15 |
-| Clock skew | at most 0.7 ns across the five blocks, flat | 0.667 ns slow, 0.359 ns fast | R15 |
-| Clock slew | 150 ps at the typical corner | pass at both levels; clock stage worst 83 ps slow on estimated wires | R15 |
-| Hold buffers | under 10% of cell area | partition 1.5% (495 delay cells), top 2.2% (746) | R15 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.106%, top 0.116% | R15 |
-| Power | recorded | partition 68.9 mW, top 316.1 mW with the partitions | R15 |
-| Electrical | Liberty's limits | top clean; partition: scan_in[0] without a port buffer (fixed since, rerun of the ECO clean) | R15 |
-| Antenna | the kit's rule | top: one net over (ratio 370 at a scan_out port buffer, fixed since); the stricter deck finds 21 gates at 200 to 623 in the flat GDS, open | R15 |
+| Clock insertion | at most 5.1 ns | 2.48 to 3.17 ns slow, 1.08 to 1.48 ns fast, flat | R17 |
+| Clock skew | at most 0.7 ns across the five blocks, flat | 0.684 ns slow, 0.397 ns fast | R17 |
+| Clock slew | 150 ps at the typical corner | pass at both levels; clock stage worst 111 ps slow, 87 ps typical on estimated wires | R17 |
+| Hold buffers | under 10% of cell area | partition 1.51% (495 delay cells), top 2.11% (707) | R17 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.106%, top 0.148% | R17 |
+| Power | recorded | partition 68.9 mW, top 316.4 mW with the partitions | R17 |
+| Electrical | Liberty's limits | clean at both levels | R17 |
+| Antenna | the kit's rule | clean at both levels; the stricter deck (diodes counted only where they protect) finds 4 gates at 200.2 to 200.6, two of them inside the partition | R17 |
 
 ## Status
 
@@ -55,52 +57,52 @@ documents; the bit-exact reference model; the RTL of every unit (frozen at
 d804556); both levels through scan stitching, clock tree, routing, ECO and
 GDS from one `make signoff`; the clock plan in the top's clock stage (a
 partition branch built by construction, far clock sinks buffered, clock slew
-judged at three corners after the tree); buffers at SRAM outputs with far
-loads; the monitor corridor in the floorplan and abstract; pin antenna areas
+judged at three corners after the tree, clock wires estimated with figures
+fitted to the routed top); buffers at SRAM outputs with far loads; diodes at
+the partition inputs placed after the route stage's hold repair and beside
+far partition loads; the monitor corridor in the floorplan and abstract; pin antenna areas
 in the partition's abstract; stages stamped by content; hand-off views per
 corner and mode, with the top's model within 8 ps of the flat run on every
 port; the flat timing and clock reports with their exit excerpts; the
 sixteen-snapshot bench run as a project check. Two clean builds of one input
-give the same partition bit for bit (R14).
+give the same partition bit for bit (R14), and R16 and R17 built the same
+partition GDS.
 
-**Release 1.0** is R15 and is **not signed off**. Its misses, each found in
-that run and each with a flow fix committed after it that no whole run has
-confirmed yet:
+**Release 1.0** is R17 and is **signed off**: SIGNOFF PASS at okbf_partition
+(29 checks) and okotoks_bf (30 checks), `signoff: 27 passed, 0 failed` for
+the project's steps, in 119.5 minutes on eight threads from a clean checkout
+(runs/r17_release.rst). R16, the same flow without R17's three changes to the
+top's clock stage and diodes, passed both levels but failed the flat clock
+report at 0.789 ns of five-block skew.
 
-- okbf_partition electrical: scan_in[0] reached its first chain flop with no
-  buffer. The partition's ECO now buffers scan ports by query (7ea4c97); the
-  rerun of that ECO on the R15 base passed electrical, antenna, grid, slack,
-  structure and routing.
-- okotoks_bf antenna: a scan_out port buffer beside the pin left a 1,100 um
-  Metal2 wire into its input at ratio 370. Output port buffers now go beside
-  their driver (4aa25e4).
-- okotoks_bf levels: follows the partition's verdict.
-- check-monitor: metal fill stood in the corridor. The fill step now clears
-  the corridor (2,039 shapes on the R15 layout).
+Open:
 
-Open besides: the stricter antenna deck (the kit's deck counting diodes only
-where they protect) finds 21 gates at ratios of 200 to 623 in the flat GDS,
-the worst (623) at two top buffers that u_part2's scan_out[0] and scan_out[1]
-drive over about 650 um of Metal4, and eleven partition inputs whose diode
-the route stage's hold repair left on the driver's side; signoff's check does
-not see them (runs/r15_release.rst, design review DR-24); the partition
-branch's legs arrive 0.11 ns apart once routed, and the five-block skew keeps
-0.033 ns in hand (DR-19); the top's drc runs the kit's main rules, the
-partition's the extra rules too; the cell counts are about twice the
-requirement's estimates (runs/r01_first_synthesis.rst). signoff/pending holds
-no row, since every miss above has its fix in the flow.
+- The five-block skew keeps 0.016 ns of the 0.7 ns limit (0.684 ns slow).
+  The top's own flops set both ends; about 40 flops of u_reg_core, the
+  coordinate register interface and u_coord_arbiter come out up to 0.33 ns
+  later once routed than the clock stage's estimate, because one clock wire
+  figure per micron cannot fit both the long upper-metal nets and the
+  repeater nets (runs/r17_release.rst section 3, design review DR-19). The
+  top's flat setup slack is +0.011 ns.
+- The stricter antenna deck finds 4 gates at ratios of 200.2 to 203.1 (up to
+  1.6% over) in R16 and R17, against 21 at 200 to 623 in R15 under an earlier
+  copy of that deck that was not kept, so the two were not compared on one
+  layout (design review DR-24). signoff's check passes.
+- The top's drc runs the kit's main rules, the partition's the extra rules
+  too; the cell counts are about twice the requirement's estimates
+  (runs/r01_first_synthesis.rst).
 
 ## Release 1.0
 
-Release 1.0 is the layout, views and reports of run R15: the GDS, abstracts,
+Release 1.0 is the layout, views and reports of run R17 at commit 45ffa54: the GDS, abstracts,
 Liberty models at the slow, typical and fast corners in func and shift mode,
 netlists with and without supply pins, SPEF at each extraction corner and the
 constraints of each mode of both levels, listed with their checksums in
 build/flow/handoff/MANIFEST.txt, and the integration notes
 (doc/integration.rst). No view is committed. `make signoff` rebuilds all of it
 from a clean checkout; `make handoff` rebuilds the views from a finished run.
-The release is not signed off, and its open items are those of the Status
-section.
+Both levels are signed off in that run; its open items are those of the
+Status section.
 
 ## Tools
 
@@ -138,7 +140,7 @@ partition abstract's antenna areas and the sixteen-snapshot bench run
 (scripts/bench_run.sh). Each check also runs once on a bad input that it
 must fail. Both signoff runs write their figures to runs/signoff.csv. Every step runs after a failure too, its log goes to
 build/flow/steps, and the last line is `signoff: N passed, N failed`. It
-took 182 minutes on eight threads in R15 and ended `signoff: 24 passed, 3 failed`.
+took 119.5 minutes on eight threads in R17 and ended `signoff: 27 passed, 0 failed`.
 
 Other targets: `make partition-views`, `make handoff`, `make
 okbf_partition-eco`, `make okotoks_bf-eco`, `make LEVEL-STAGE` for each stage
