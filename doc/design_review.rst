@@ -290,7 +290,9 @@ partition. Two lanes are supported by the RTL but not built.
        0.016 ns in hand; the partition pins now lie within the top's own
        spread, which sets both ends, and its latest flops (u_reg_core and the
        coordinate register interface) come out up to 0.33 ns later than the
-       clock stage's estimate (runs/r17_release.rst, section 3). Open.
+       clock stage's estimate (runs/r17_release.rst, section 3). Routing
+       the clock nets on Metal4 and Metal5 alone gave 0.756 ns (trial R19),
+       so it was not taken. Open.
    * - DR-20
      - Low
      - The stop window is half a nominal stage (0.06 ns), while a stage's

@@ -218,3 +218,42 @@ Mutants, all / control          27 of 30 / 18 of 20     26 of 30 / 18 of 20
 ==============================  ======================  ======================
 
 The figures are in runs/signoff.csv, written by R17's ``--record``.
+
+8 Repeat of the release build (R18)
+====================================
+
+A third clean checkout of commit 45ffa54 ran ``make signoff`` on eight
+threads after R17. Its partition GDS, the top's base GDS and the top's ECO
+GDS are equal to R17's bit for bit (MD5 8d790922, e590a53f and 51017961), so
+the release figures, the five-block skew among them, come back on a rebuild.
+R18 ended SIGNOFF PASS at both levels and ``signoff: 27 passed, 0 failed``
+in 103 minutes, and its recorded figures, flat timing and clock excerpts are
+equal to R17's.
+
+9 Trial: clock nets on Metal4 and Metal5 (R19)
+==============================================
+
+To test whether the late register tree comes from clock nets routed on the
+thinner layers, the top was routed again from R17's clock stage at commit 12d2b1c with one
+line, ``set_routing_layers -clock Metal4-Metal5``, added at the end of
+flow/okotoks_bf/global_route.tcl (run before global routing; the line is not
+kept), on six threads, followed by its ECO, signoff's extraction alone and the flat clock
+report. The clock stage was R17's.
+
+=============  ==================  ==================
+Figure         R17                 R19 (trial)
+=============  ==================  ==================
+Top flops      2.500 to 3.167,     2.454 to 3.191,
+               0.667               0.737
+Partitions     2.483 to 3.097      2.435 to 3.022
+Five-block     0.684 ns            0.756 ns (fails)
+skew, slow
+Five-block     0.397 ns            0.459 ns
+skew, fast
+=============  ==================  ==================
+
+Holding the clock nets to Metal4 and Metal5 spreads the top's own flops
+further, so the change is not taken. Global-route parasitics cannot stand in
+for the routed clock: on R17's clock stage database they read the top's
+clock arrivals 0.43 ns later on average than the extracted routed top, with a
+spread of 0.72 ns against 0.62 ns.

@@ -65,8 +65,9 @@ in the partition's abstract; stages stamped by content; hand-off views per
 corner and mode, with the top's model within 8 ps of the flat run on every
 port; the flat timing and clock reports with their exit excerpts; the
 sixteen-snapshot bench run as a project check. Two clean builds of one input
-give the same partition bit for bit (R14), and R16 and R17 built the same
-partition GDS.
+give the same partition bit for bit (R14), R16 and R17 built the same
+partition GDS, and R18, a second clean `make signoff` of the release commit,
+gave the same partition and top GDS as R17 and the same figures.
 
 **Release 1.0** is R17 and is **signed off**: SIGNOFF PASS at okbf_partition
 (29 checks) and okotoks_bf (30 checks), `signoff: 27 passed, 0 failed` for
@@ -82,8 +83,9 @@ Open:
   coordinate register interface and u_coord_arbiter come out up to 0.33 ns
   later once routed than the clock stage's estimate, because one clock wire
   figure per micron cannot fit both the long upper-metal nets and the
-  repeater nets (runs/r17_release.rst section 3, design review DR-19). The
-  top's flat setup slack is +0.011 ns.
+  repeater nets (runs/r17_release.rst section 3, design review DR-19).
+  Routing the clock nets on Metal4 and Metal5 alone made it worse (0.756 ns,
+  trial R19). The top's flat setup slack is +0.011 ns.
 - The stricter antenna deck finds 4 gates at ratios of 200.2 to 203.1 (up to
   1.6% over) in R16 and R17, against 21 at 200 to 623 in R15 under an earlier
   copy of that deck that was not kept, so the two were not compared on one
