@@ -292,7 +292,9 @@ partition. Two lanes are supported by the RTL but not built.
        coordinate register interface) come out up to 0.33 ns later than the
        clock stage's estimate (runs/r17_release.rst, section 3). Routing
        the clock nets on Metal4 and Metal5 alone gave 0.756 ns (trial R19),
-       so it was not taken. Open.
+       so it was not taken. Top clock repeaters every 300 um gave 0.643 ns
+       but -0.304 ns of setup at the map integrator (trial R20), which needs
+       its repair on that tree first. Open.
    * - DR-20
      - Low
      - The stop window is half a nominal stage (0.06 ns), while a stage's

@@ -37,6 +37,7 @@ R17  45ffa54  okbf_partition  make signoff, PASS  +0.276    0.000     +0.023    
 R17  45ffa54  okotoks_bf      make signoff, PASS  +0.011    0.000     +0.067     0         0    36,272 placed   547,426
 R18  45ffa54  both levels     repeat of R17       +0.011    0.000     +0.067     0         0    equal GDS       547,426
 R19  12d2b1c  okotoks_bf      trial, clock M4-M5  n/a       n/a       n/a        0         n/a  not counted     n/a
+R20  12d2b1c  okotoks_bf      trial, CTS 300 um   -0.304    -0.750    +0.050     0         n/a  not counted     n/a
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -56,7 +57,7 @@ Records:
 - r13_clock_stage.rst: the top with the partition branch and clock sink rule in its clock stage, SRAM output buffers, the monitor corridor and annotated partition pins.
 - r14_repeat.rst: two clean builds of one input, equal from synthesis to the partition's views.
 - r15_release.rst: make signoff for release 1.0, its verdicts, project checks and exit reports.
-- r17_release.rst: R16, R17, R18 and R19, make signoff side by side with and without the top's new clock estimate and diodes; R17 is release 1.0, SIGNOFF PASS at both levels with every project check passing; R18 repeats it bit for bit; R19 tries clock nets on Metal4 and Metal5 and is not taken.
+- r17_release.rst: R16 to R20, make signoff side by side with and without the top's new clock estimate and diodes; R17 is release 1.0, SIGNOFF PASS at both levels with every project check passing; R18 repeats it bit for bit; R19 (clock nets on Metal4 and Metal5) and R20 (top clock repeaters every 300 um) are trials not taken.
 
 The RTL is frozen at commit d804556, after R06. The first full pass of both
 levels (R06 to R09) asked for no RTL change.

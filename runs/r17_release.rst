@@ -257,3 +257,40 @@ further, so the change is not taken. Global-route parasitics cannot stand in
 for the routed clock: on R17's clock stage database they read the top's
 clock arrivals 0.43 ns later on average than the extracted routed top, with a
 spread of 0.72 ns against 0.62 ns.
+
+10 Trial: clock tree repeaters every 300 um at the top (R20)
+=============================================================
+
+The late register tree of section 3 is a chain of repeaters 100 um apart
+(CTS_BUF_DISTANCE of flow/common.mk), on nets short enough to route slower
+per micron than the clock stage's estimate. The top was built again from its
+floorplan at commit 12d2b1c with ``export CTS_BUF_DISTANCE = 300`` added at
+the end of flow/okotoks_bf/config.mk (not kept), on six threads, through its
+ECO, signoff's extraction alone, the flat clock report and the flat timing.
+
+=============  ==================  ==================
+Figure         R17                 R20 (trial)
+=============  ==================  ==================
+Delay stages   2                   6
+ahead of the
+top's tree
+Top flops      2.500 to 3.167,     2.435 to 2.961,
+               0.667               0.526
+Five-block     0.684 ns            0.643 ns
+skew, slow
+Five-block     0.397 ns            0.341 ns
+skew, fast
+Flat setup,    +0.011 ns           -0.304 ns at 5
+slow func                          endpoints (fails)
+Flat hold,     +0.063 ns           +0.050 ns
+fast
+=============  ==================  ==================
+
+The shallower tree pulls the top's latest flops in by 0.21 ns and leaves the
+five-block skew 0.057 ns inside the limit, and the partitions now set its
+late end (u_part1's SRAM clock pins at 3.078 ns). The five failing endpoints
+are map_overflow and four bits of u_map_integrator.store_wdata, the map
+integrator's read-modify-write group that already led the top's setup paths
+in R13; its SRAM and its capture flops no longer share the clock arrival that
+the repair of the clock stage had timed. The change is not taken as is: it
+needs that group repaired on the new tree before a whole run.

@@ -85,7 +85,9 @@ Open:
   figure per micron cannot fit both the long upper-metal nets and the
   repeater nets (runs/r17_release.rst section 3, design review DR-19).
   Routing the clock nets on Metal4 and Metal5 alone made it worse (0.756 ns,
-  trial R19). The top's flat setup slack is +0.011 ns.
+  trial R19); top clock repeaters every 300 um instead of 100 um gave
+  0.643 ns but broke setup at the map integrator by 0.304 ns (trial R20).
+  The top's flat setup slack is +0.011 ns.
 - The stricter antenna deck finds 4 gates at ratios of 200.2 to 203.1 (up to
   1.6% over) in R16 and R17, against 21 at 200 to 623 in R15 under an earlier
   copy of that deck that was not kept, so the two were not compared on one
