@@ -27,9 +27,7 @@ export POST_DETAIL_PLACE_TCL = $(OKBF_ROOT)/flow/connect.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the tree too, at its leaves and its root.
-# Each level gives the tree builder its own CTS_ARGS (the clock plan,
-# specification section 10.3), which replace these two
+# The kit's fanout limit of 8 binds the tree too, at its leaves and its root
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
