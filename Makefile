@@ -517,6 +517,44 @@ handoff-compare-bad:
 	! grep "^FAIL" $(BUILD)/check/handoff_compare/bad/report.txt | grep -v "^FAIL  pix_valid "
 
 # ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+# The clock network of each final database, by query from its clock ports:
+# cells by master, wire by layer, structure per level and power at signoff's
+# workload activity, split into tree cells, clock gates and the sinks' pin
+# load. It reads signoff's power table and activity, so it runs after the
+# level's signoff run. The bad case takes the partition's tables with the
+# rows of its clock buffers left out, which must fail.
+TYP_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PARTITION_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+clock_network = openroad -python -exit -no_init scripts/clock_network.py -- --level $(1) --db $(2) \
+  --power $(3)/power/instances.tsv --activity $(3)/activity/activity.tcl \
+  $(foreach lib,$(TYP_STDCELL_LIB) $(4),--lib $(lib)) $(foreach root,$(5),--root $(root)) \
+  --report $(6).txt --json $(6).json
+PARTITION_TYP_LIBS = $(foreach m,$(PARTITION_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+TOP_TYP_LIBS       = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+  $(PARTITION_ABSTRACT)/$(PARTITION)_typ.lib
+
+.PHONY: clock-network-partition clock-network-top clock-network-bad
+clock-network-partition:
+	$(call clock_network,$(PARTITION),$(ECO_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/$(PARTITION),$(PARTITION_TYP_LIBS),clk,$(BUILD)/$(PARTITION)/clock_network) \
+	  > $(BUILD)/$(PARTITION)/clock_network.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|CLOCK|Error|Traceback)" $(BUILD)/$(PARTITION)/clock_network.log; exit $$status
+clock-network-top:
+	$(call clock_network,$(TOP),$(TOP_FINAL)/6_final.odb,$(SIGNOFF_OUT)/$(TOP),$(TOP_TYP_LIBS),clk reg_clk,$(BUILD)/$(TOP)/clock_network) \
+	  > $(BUILD)/$(TOP)/clock_network.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|CLOCK|Error|Traceback)" $(BUILD)/$(TOP)/clock_network.log; exit $$status
+clock-network-bad:
+	mkdir -p $(BUILD)/check/clock_network_bad/power $(BUILD)/check/clock_network_bad/activity
+	grep -v "^clkbuf_" $(SIGNOFF_OUT)/$(PARTITION)/power/instances.tsv > $(BUILD)/check/clock_network_bad/power/instances.tsv
+	cp $(SIGNOFF_OUT)/$(PARTITION)/activity/activity.tcl $(BUILD)/check/clock_network_bad/activity/
+	if $(call clock_network,$(PARTITION),$(ECO_RESULTS)/6_final.odb,$(BUILD)/check/clock_network_bad,$(PARTITION_TYP_LIBS),clk,$(BUILD)/check/clock_network_bad/report) \
+	  > $(BUILD)/check/clock_network_bad.log 2>&1; then echo "FAIL  the clock network passed without its buffers' power"; exit 1; fi
+	grep -m1 "^FAIL  clock cell clkbuf_.* is not in the power table" $(BUILD)/check/clock_network_bad.log
+	grep "^CLOCK NETWORK FAIL" $(BUILD)/check/clock_network_bad.log
+
+# ----------------------------------------------------------------------------
 # Final layout checks
 # ----------------------------------------------------------------------------
 
@@ -814,9 +852,9 @@ early-top: $(BUILD)/$(TOP)/synth/synth.v
 STEP_LOGS     := $(BUILD)/steps
 SIGNOFF_TOP    := signoff-top handoff scan-shift-top check-layout-top check-layout-bad \
   hold-area-top flat-timing clock-report handoff-compare handoff-compare-bad exit-reports exit-reports-bad \
-  check-monitor check-monitor-bad
+  check-monitor check-monitor-bad clock-network-top
 SIGNOFF_CHECKS := scan-shift-partition scan-shift-bad x-check x-check-bad check-layout-partition \
-  hold-area-partition partition-antenna-test saturation16 saturation16-bad
+  hold-area-partition partition-antenna-test saturation16 saturation16-bad clock-network-partition clock-network-bad
 
 step = echo "=== make $(1)"; \
   if $(MAKE) --no-print-directory $(1) > $(STEP_LOGS)/$(1).log 2>&1; then echo "pass  $(1)" >> $(STEP_LOGS)/status; \
