@@ -66,8 +66,8 @@ export FILL_CONFIG          = $(OKBF_BUILD)/okbf_partition/fill.json
 # Clock tree (specification section 10.3)
 # ----------------------------------------------------------------------------
 
-# Leaves of up to eight sinks within 50 um on sg13g2_buf_2, trunk repeaters of
+# Leaves of up to eight sinks within 50 um on sg13g2_buf_4, trunk repeaters of
 # sg13g2_buf_8 every 200 um, no dummy loads
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
+  -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
