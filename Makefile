@@ -322,6 +322,7 @@ $$($(1)_ECO)/6_1_fill.odb: $$($(1)_STAMPS)/eco
 	rm -f $$@
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO)/5_route.sdc
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO)/6_1_fill.sdc
+	$$($(1)_ECO_EXTRACT)
 	@$$(call timed,$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/$(1)/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco > $(BUILD)/$(1)/eco.log 2>&1 && test -f $$@,$(1)-eco)
 
@@ -335,6 +336,16 @@ $$($(1)_ECO)/6_final.gds: $$($(1)_STAMPS)/eco-final
 .PHONY: $(1)-eco
 $(1)-eco: $$($(1)_ECO)/6_final.gds
 endef
+
+# The top's ECO times the routed base layout on signoff's own extraction at
+# the slow and fast corners, so that its repair sees the clock and the wires
+# as sign-off will. The extraction's folder goes to the ECO by OKBF_ECO_SPEF.
+TOP_ECO_SPEF := $(BUILD)/$(TOP)/eco_extract
+$(TOP)_ECO_EXTRACT = rm -rf $(TOP_ECO_SPEF); \
+  signoff run signoff/$(TOP).toml -D layout=base --only parasitics --out $(TOP_ECO_SPEF) -j $(NUM_CORES) \
+    > $(BUILD)/$(TOP)/eco_extract.log 2>&1 && test -s $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
+    && test -s $(TOP_ECO_SPEF)/parasitics/fast_1p32V_m40C.spef
+export OKBF_ECO_SPEF := $(TOP_ECO_SPEF)/parasitics
 
 $(eval $(call eco_stages,$(PARTITION)))
 $(eval $(call eco_stages,$(TOP)))

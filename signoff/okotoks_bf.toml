@@ -5,9 +5,14 @@
 include = "signoff/okotoks_bf.limits.toml"
 design  = "designs/okotoks_bf.json"
 
+# The top's ECO reads signoff's own extraction of the routed base layout
+# (-D layout=base --only parasitics); sign-off reads the ECO's layout
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/okotoks_bf/synth/synth.v"
-odb   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/eco/6_final.odb"
+odb   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/$layout/6_final.odb"
 gds   = "build/flow/okotoks_bf/results/ihp-sg13g2/okotoks_bf/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
 source $::env(FASTROUTE_TCL)
-read_spef $::env(RESULTS_DIR)/../base/6_final.spef
+
+# signoff's own extraction of the routed base layout, one file per corner,
+# so that the repairs below see the clock and the wires as sign-off does. The
+# flow's nominal extraction had read the top 0.2 ns better than signoff's slow
+# corner, and the map integrator's read-modify-write group passed here by
+# 0.3 ns in trial R20 and failed sign-off's flat timing by 0.304 ns.
+read_spef -corner slow $::env(OKBF_ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(OKBF_ECO_SPEF)/fast_1p32V_m40C.spef
 
 set_propagated_clock [all_clocks]
 
@@ -81,11 +88,11 @@ source [file join [file dirname [info script]] .. scan_ports.tcl]
 
 # Only sizing and new buffers, whose nets are rerouted below. Pin swaps,
 # clones and removed buffers would change nets that keep their old wires.
-# The session times the nominal extraction, which read the first routed top
-# 0.2 ns better than signoff's slow corner with 1.12 times its capacitance,
-# hence the setup margin.
+# The session times signoff's slow extraction; the margin covers the new
+# buffers' wires, which are timed on estimates until they are routed, and
+# keeps the flat setup target of +0.05 ns in hand.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
 # Slew and load that repair_design left
