@@ -720,6 +720,27 @@ saturation16-bad:
 # corner), one sta session per corner and mode
 FLAT_OUT := $(BUILD)/flat
 
+# The top's clock arrivals as the clock stage estimated them (its database and
+# wire figures) against the routed top on signoff's slow extraction, per group
+# of clock pins. Each group's mean change, less the mean change of all pins,
+# must stay within the tolerance of the clock plan (specification 11.1).
+CLOCK_ESTIMATE_TOLERANCE := 0.08
+CLOCK_ESTIMATE_OUT       := $(BUILD)/$(TOP)/clock_estimate
+clock_arrivals = OKBF_LIBS="$($(TOP)_SLOW_LIBS)" OKBF_DB=$(1) OKBF_SDC=$(ROOT)/constraints/$(TOP).func.sdc \
+  OKBF_SPEF=$(2) OKBF_LAYER_RC=$(ROOT)/flow/$(TOP)/layer_rc.tcl OKBF_OUT=$(3) \
+  openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_arrivals.tcl
+
+.PHONY: clock-estimate
+clock-estimate:
+	rm -rf $(CLOCK_ESTIMATE_OUT); mkdir -p $(CLOCK_ESTIMATE_OUT)
+	$(call clock_arrivals,$(call results,$(TOP))/4_cts.odb,,$(CLOCK_ESTIMATE_OUT)/clock_stage.txt) \
+	  > $(CLOCK_ESTIMATE_OUT)/clock_stage.log 2>&1
+	$(call clock_arrivals,$(SIGNOFF_OUT)/$(TOP)/layout/final.odb,$(SIGNOFF_OUT)/$(TOP)/parasitics/slow_1p08V_125C.spef,$(CLOCK_ESTIMATE_OUT)/routed.txt) \
+	  > $(CLOCK_ESTIMATE_OUT)/routed.log 2>&1
+	python3 scripts/clock_compare.py --estimate $(CLOCK_ESTIMATE_OUT)/clock_stage.txt \
+	  --routed $(CLOCK_ESTIMATE_OUT)/routed.txt --tolerance $(CLOCK_ESTIMATE_TOLERANCE) > $(CLOCK_ESTIMATE_OUT)/compare.txt; \
+	  status=$$?; cat $(CLOCK_ESTIMATE_OUT)/compare.txt; exit $$status
+
 .PHONY: flat-timing clock-report partition-timing-alone partition-clock-report
 flat-timing:
 	scripts/flat_timing.sh --out $(FLAT_OUT)/timing

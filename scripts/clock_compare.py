@@ -13,6 +13,7 @@
 # Fails on an unreadable line, a pin in one list only, or an empty list.
 
 import argparse
+import re
 import statistics
 import sys
 
@@ -34,9 +35,10 @@ def read(path):
 
 
 def group(pin):
-    parts = pin.split("/")[0].split(".")
+    instance = pin.rsplit("/", 1)[0]
+    parts = instance.split(".")
     if len(parts) == 1:
-        return "top-level flops"
+        return "partition clk pins" if re.fullmatch(r"u_part\d+", instance) else "top-level flops"
     if parts[0] == "u_front_end" and len(parts) > 2:
         return ".".join(parts[:2])
     return parts[0]
