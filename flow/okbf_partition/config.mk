@@ -35,6 +35,9 @@ export FOOTPRINT_TCL        = $(OKBF_ROOT)/flow/okbf_partition/floorplan.tcl
 export PDN_TCL              = $(OKBF_ROOT)/flow/okbf_partition/pdn.tcl
 export MAX_ROUTING_LAYER    = Metal5
 
+# Wire parasitics for every estimate, with the clock trunk's own layers
+export LAYER_PARASITICS_FILE = $(OKBF_ROOT)/flow/okbf_partition/layer_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -63,11 +66,14 @@ export USE_FILL             = 1
 export FILL_CONFIG          = $(OKBF_BUILD)/okbf_partition/fill.json
 
 # ----------------------------------------------------------------------------
-# Clock tree (specification section 10.3)
+# Clock tree (specification section 11.1)
 # ----------------------------------------------------------------------------
 
 # Leaves of up to eight sinks within 50 um on sg13g2_buf_4, trunk repeaters of
-# sg13g2_buf_8 every 200 um, no dummy loads
+# sg13g2_buf_8 every 200 um, no dummy loads; every net above the leaves
+# (the trunk) gets the tree builder's rule of twice the spacing, and is
+# routed on Metal4 and Metal5 (setup.tcl)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+  -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
+  -apply_ndr full

@@ -3,7 +3,9 @@
 # ============================================================================
 
 # TopMetal1 stays free for the supply straps and the top's nets over the partition
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The clock range binds only the nets above the tree's leaves (the trunk),
+# which the clock stage estimates with these two layers' figures
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Lower layers carry the rails' via stacks and the pin access
 set_global_routing_layer_adjustment Metal2 0.65
