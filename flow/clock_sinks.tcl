@@ -26,6 +26,20 @@ proc net_driver {net} {
 set sink_reach_um 150.0
 set sink_slew_ns  0.12
 
+# The tree builder also hangs a few sinks on a trunk net, beside the buffers
+# of the next level, which puts them a level or two ahead of their
+# neighbours: nine FFT flops of trial R21 came 0.16 ns before the next
+# earliest top flop. Such a sink gets a buffer beside it as well, unless it
+# is an SRAM's, which the tree already clocks late.
+proc drives_clock_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set sinks [all_registers -clock_pins]
 foreach inst [$block getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} {
@@ -47,7 +61,8 @@ foreach pin $sinks {
   lassign [pin_centre $driver] driver_x driver_y
   set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
   set slew  [get_property $pin slew_max]
-  if {$reach > $sink_reach_um || $slew > $sink_slew_ns} {
+  set on_trunk [expr {![[[$iterm getInst] getMaster] isBlock] && [drives_clock_buffer [$iterm getNet]]}]
+  if {$reach > $sink_reach_um || $slew > $sink_slew_ns || $on_trunk} {
     lappend far [list $pin $x $y $reach $slew]
   }
 }
