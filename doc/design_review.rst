@@ -247,7 +247,7 @@ partition. Two lanes are supported by the RTL but not built.
        a 608.5 um leg sees about 0.14 ns. A sink 920 um from its driver gets
        a buffer beside it, which leaves the 920 um wire in place (about
        0.27 ns at the new buffer's input) and moves the violation to a pin
-       that is not a sink. None of these pins is read, and section 11.2 has
+       that is not a sink. None of these pins is read, and section 11.3 has
        no routed clock slew figure, so the clock slew check of sign-off can
        fail while the clock stage passes.
      - Drive the branch from a buffer at the clk port, with repeaters about
@@ -256,7 +256,7 @@ partition. Two lanes are supported by the RTL but not built.
        clock stage and the routed flat check read the slew at every pin of
        the clock tree (buffer, delay stage, clock gate and mux inputs as well
        as the sinks) at the three corners in both modes and fail over the
-       limit. Section 11.2 gives the routed worst pin.
+       limit. Section 11.3 gives the routed worst pin.
      - signoff electrical (every pin of the clock tree against Liberty's
        slew and load limits, extracted, slow corner) and clocks (sink slew at
        the typical corner) pass in R13 and R15. The buffered port run and the
@@ -325,7 +325,7 @@ partition. Two lanes are supported by the RTL but not built.
        latency target for the clk port and no insertion at the fast corner,
        and the stage count, and with it the block's insertion, is decided
        again in every build.
-     - State the clk port latency target in section 11.2 as the mean and
+     - State the clk port latency target in section 11.3 as the mean and
        range of the insertion at the slow and fast corners from the routed
        flat run, and refer the interface budgets to it. Keep the top's
        insertion fixed by centring with branch stages only, which the faster

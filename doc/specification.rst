@@ -1228,7 +1228,73 @@ stage then reports the slew at every clock sink at the slow, typical and fast
 corners on estimated wires and fails when one is over 0.120 ns, the 150 ps
 limit less the 20% that extraction adds to long wires.
 
-11.2 Derived figures
+11.2 Clock trees
+----------------
+
+Each level's tree is built by the tree builder from its own settings
+(CTS_ARGS in flow/okbf_partition/config.mk and flow/okotoks_bf/config.mk),
+chosen from the sinks rather than taken from the stock flow. The rules are
+given in the following table.
+
+================================  ==========================  ==========================
+Item                              okbf_partition              okotoks_bf
+================================  ==========================  ==========================
+Sinks                             2,809 flops, 1 clock gate,  3,495 flops, 5 clock
+                                  4 SRAM clock pins           gates, 7 SRAM clock pins
+Leaf cluster                      at most 8 sinks within      at most 8 sinks within
+                                  50 um                       50 um
+Leaf buffer                       sg13g2_buf_4                sg13g2_buf_4
+Trunk buffer (root, repeaters)    sg13g2_buf_8                sg13g2_buf_8
+Repeater spacing                  200 um                      300 um
+Dummy loads                       none                        none
+Trunk nets                        twice the spacing,          twice the spacing,
+                                  Metal4 and Metal5           Metal5 and TopMetal1
+Clock wire estimate               0.658 ohm/um, 0.162 fF/um   0.348 ohm/um, 0.1406 fF/um
+Partition branch                  none                        sg13g2_buf_16, 3 stages
+================================  ==========================  ==========================
+
+The leaves are held to eight sinks by the kit's fanout limit. The leaf
+buffer is the smallest that keeps every sink within the clock stage's
+0.120 ns at the slow corner: with sg13g2_buf_2, 1,476 of the partition's
+2,813 sinks were over it on the placed estimate, and with sg13g2_buf_4, 9
+(SRAM clock pins and far flops, which get a buffer of their own below). The
+trunk needs no larger buffer than sg13g2_buf_8, because the leaves load it
+lightly. The repeater spacing follows each level's size. The partition is
+1.27 by 1.05 mm, so 200 um gives its H-tree five to six levels to the leaves.
+The top's clocked logic lies in the band between the partitions, 2.6 mm wide,
+and its register tree at 100 um spacing (release 1.0) was 13 stages deep,
+most of them repeaters on mid-length nets that routed slower per micron than
+the long nets. At 300 um it is 7 to 8. The tree builder's dummy loads,
+which padded release 1.0's trees with 268 and 308 cells, are left out, since
+the flat clock report meets the skew limit without them.
+
+Every clock net above the leaves (the trunk) gets the tree builder's
+non-default rule of twice the spacing and is routed on two named layers. The
+global router holds only these nets to the clock layer range, and the clock
+stage estimates every clock net with the mean resistance and capacitance of
+those two layers (flow/LEVEL/layer_rc.tcl). The top's trunk uses Metal5 and
+TopMetal1 because the SRAMs block Metal1 to Metal4, and the coordinate store
+lies across the middle of the band. A trunk net on the lower layers detours
+around it. In one trial the detour made a register trunk net 3.3 times its
+estimated load, and its 60 flops came 0.245 ns late. The leaf nets route on
+the lower layers, and they are short enough that their resistance hardly
+counts.
+
+After the tree the clock stage gives a sink a buffer of its own (sg13g2_buf_8,
+beside its pin) in three cases: it is more than 150 um from its driver, its
+slew is over 0.120 ns on the estimate, or it is a register or clock gate that
+the tree builder hung on a trunk net beside the next level's buffers. The
+last brings such a sink to its neighbours' depth (nine FFT flops came 0.16 ns
+before the next earliest top flop without it).
+
+The clock stage's estimate is compared with the routed top in every release
+run (make clock-estimate). The top's clock pins are grouped by the first
+name of their instance, and each group's mean change from the estimate to
+the routed top on signoff's slow extraction, less the mean change of all
+pins, must stay within 0.08 ns. A uniform shift moves every arrival alike and
+leaves the skew as it was.
+
+11.3 Derived figures
 --------------------
 
 The figures of the clock stage in the release run R17 are given in the

@@ -53,7 +53,46 @@ global_route -end_incremental
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+
+# The incremental global route can give new guides to a net that keeps its
+# old wires, and the router then stops on that net (DRT-0206, a break found
+# by its connectivity check), as the top's ECO of trial R22 did on reg_clk.
+# The router names the net in the session's log: it loses its wires and the
+# route runs again, up to five times.
+set route_log [file join $::env(LOG_DIR) 6_0_eco.log]
+for {set attempt 1} {1} {incr attempt} {
+  set offset [expr {[file exists $route_log] ? [file size $route_log] : 0}]
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  set broken {}
+  if {[file exists $route_log]} {
+    set file [open $route_log]
+    seek $file $offset
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^Error: checkConnectivity break, net (\S+)} $line -> name]
+          || [regexp {^Error: (\S+) \d+ pin not visited} $line -> name]} {
+        if {$name ni $broken} {
+          lappend broken $name
+        }
+      }
+    }
+    close $file
+  }
+  if {$broken eq "" || $attempt == 6} {
+    error $message
+  }
+  foreach name $broken {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$message, and the router's net $name is not in the database"
+    }
+    utl::warn FLW 85 "route attempt $attempt stopped on $name, which is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # A long net that the repair reroutes can break the rule again
 for {set round 0} {$round < 3} {incr round} {
