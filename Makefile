@@ -884,7 +884,7 @@ early-top: $(BUILD)/$(TOP)/synth/synth.v
 STEP_LOGS     := $(BUILD)/steps
 SIGNOFF_TOP    := signoff-top handoff scan-shift-top check-layout-top check-layout-bad \
   hold-area-top flat-timing clock-report handoff-compare handoff-compare-bad exit-reports exit-reports-bad \
-  check-monitor check-monitor-bad clock-network-top
+  check-monitor check-monitor-bad clock-network-top clock-estimate
 SIGNOFF_CHECKS := scan-shift-partition scan-shift-bad x-check x-check-bad check-layout-partition \
   hold-area-partition partition-antenna-test saturation16 saturation16-bad clock-network-partition clock-network-bad
 
