@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(OKBF_SDC_FILE)
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. clock_fanout.tcl]
 source [file join [file dirname [info script]] .. clock_sinks.tcl]
 
 repair_timing_helper

@@ -10,6 +10,7 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] .. clock_fanout.tcl]
 source [file join [file dirname [info script]] .. clock_sinks.tcl]
 source [file join [file dirname [info script]] .. clock_trim.tcl]
 okbf_trim_delay_chains [[$block findBTerm clk] getNet]
