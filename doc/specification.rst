@@ -1200,33 +1200,26 @@ Stages, port to partition pin   root, corner and pin buffer, plus the delay
                                 stages below
 ==============================  ==============================================
 
-The partitions add their own insertion behind the pin, 1.684 to 2.008 ns at
-the slow corner from the clock-tree-path arcs of their timing view. The clock
-stage sets the branch against the top's tree so that the centre of the
-partitions' flop arrivals (pin arrival plus 1.846 ns) meets the centre of the
-top's flop and SRAM arrivals. Delay stages of about 0.12 ns each go between
-the root and the corners when the partitions would come early, and ahead of
-the top's tree, beside the clk port, when they would come late. The stages
-stop once the two centres lie within 0.06 ns, or once a stage has carried
-one side past the other, which leaves them less than a stage apart. More than
-16 stages stop the flow.
+The partitions add their own insertion behind the pin, which the clock stage
+reads from the clock-tree-path arcs of their slow timing view (the figure of
+the release run is in section 11.3). The clock stage sets the branch against
+the top's tree so that the centre of the partitions' flop arrivals (pin
+arrival plus the mean of those arcs) meets the centre of the top's flop and
+SRAM arrivals. Delay stages of about 0.12 ns each go between the root and the
+corners when the partitions would come early, and ahead of the top's tree,
+beside the clk port, when they would come late. The stages stop once the two
+centres lie within 0.06 ns, or once a stage has carried one side past the
+other, which leaves them less than a stage apart. More than 16 stages stop
+the flow.
 
-The clock stage estimates clock wires with 1.02 ohm/um and 0.1435 fF/um
-(flow/okotoks_bf/layer_rc.tcl), fitted to the routed clock nets longer than
-300 um of the R15 top, where the kit's figure of 2.49 ohm/um had made the
-tree builder add delay stages that the routed wires did not need. After the
-tree it removes stages from any delay chain of the tree builder whose sinks
-all come later than every other sink (flow/clock_trim.tcl); none were
-removed in R17.
+The clock stage estimates the trunk's wires with its two layers' own figures
+by direction (section 11.2). After the tree it removes stages from any delay
+chain of the tree builder whose sinks all come later than every other sink
+(flow/clock_trim.tcl).
 
-The clock stage also buffers every clock sink that the tree builder left more
-than 150 um from its driver, or over 0.12 ns of slew on the estimate, with a
-buffer beside the sink. The tree builder hangs a few flops and most of the
-top's SRAM clock pins on upper branches and delay chains, up to 920 um away,
-and two such flops went over the clock slew limit in the rebuild of R11. The
-stage then reports the slew at every clock sink at the slow, typical and fast
-corners on estimated wires and fails when one is over 0.120 ns, the 150 ps
-limit less the 20% that extraction adds to long wires.
+The clock stage then reports the slew at every clock sink at the slow,
+typical and fast corners on estimated wires and fails when one is over
+0.120 ns, the 150 ps limit less the 20% that extraction adds to long wires.
 
 11.2 Clock trees
 ----------------
@@ -1249,15 +1242,17 @@ Repeater spacing                  200 um                      300 um
 Dummy loads                       none                        none
 Trunk nets                        twice the spacing,          twice the spacing,
                                   Metal4 and Metal5           Metal5 and TopMetal1
-Clock wire estimate               0.658 ohm/um, 0.162 fF/um   0.348 ohm/um, 0.1406 fF/um
+Trunk estimate, horizontal        0.684 ohm/um, 0.159 fF/um   0.684 ohm/um, 0.159 fF/um
+Trunk estimate, vertical          0.631 ohm/um, 0.166 fF/um   0.013 ohm/um, 0.123 fF/um
 Partition branch                  none                        sg13g2_buf_16, 3 stages
 ================================  ==========================  ==========================
 
 The leaves are held to eight sinks by the kit's fanout limit. The leaf
 buffer is the smallest that keeps every sink within the clock stage's
 0.120 ns at the slow corner: with sg13g2_buf_2, 1,476 of the partition's
-2,813 sinks were over it on the placed estimate, and with sg13g2_buf_4, 9
-(SRAM clock pins and far flops, which get a buffer of their own below). The
+2,813 flop and SRAM clock pins were over it on the placed estimate, and with
+sg13g2_buf_4, 9 (SRAM clock pins and far flops, which get a buffer of their
+own below). The
 trunk needs no larger buffer than sg13g2_buf_8, because the leaves load it
 lightly. The repeater spacing follows each level's size. The partition is
 1.27 by 1.05 mm, so 200 um gives its H-tree five to six levels to the leaves.
@@ -1271,14 +1266,21 @@ the flat clock report meets the skew limit without them.
 Every clock net above the leaves (the trunk) gets the tree builder's
 non-default rule of twice the spacing and is routed on two named layers. The
 global router holds only these nets to the clock layer range, and the clock
-stage estimates every clock net with the mean resistance and capacitance of
-those two layers (flow/LEVEL/layer_rc.tcl). The top's trunk uses Metal5 and
-TopMetal1 because the SRAMs block Metal1 to Metal4, and the coordinate store
-lies across the middle of the band. A trunk net on the lower layers detours
+stage estimates them with the two layers' own resistance and capacitance by
+direction (flow/LEVEL/layer_rc.tcl). The leaf nets route on the lower layers
+and are estimated with the signal figure. The top's trunk uses Metal5
+(horizontal) and TopMetal1 (vertical), whose resistance per um differs 53
+times, because the SRAMs block Metal1 to Metal4 and the coordinate store lies
+across the middle of the band. A trunk net on the lower layers detours
 around it. In one trial the detour made a register trunk net 3.3 times its
-estimated load, and its 60 flops came 0.245 ns late. The leaf nets route on
-the lower layers, and they are short enough that their resistance hardly
-counts.
+estimated load, and its 60 flops came 0.245 ns late.
+
+Where a clock's sinks all lie within one repeater span, the tree builder
+hangs every leaf buffer on the root. At 300 um the top's reg_clk root drove
+32 buffers, against the fanout limit of 8. After the tree the clock stage
+splits the loads of any clock driver with more than eight by location into
+groups of at most eight, each behind a sg13g2_buf_8 at its centre, and fails
+if one remains (flow/clock_fanout.tcl).
 
 After the tree the clock stage gives a sink a buffer of its own (sg13g2_buf_8,
 beside its pin) in three cases: it is more than 150 um from its driver, its

@@ -99,8 +99,15 @@ set top_layer [expr {$level eq "okbf_partition" ? "Metal5" : "TopMetal1"}]
 verdict [regexp "MAX_ROUTING_LAYER\\s*=\\s*$top_layer\\M" $config] \
   routing_layers "signals end at $top_layer in [file tail $::env(OKBF_CONFIG)]"
 set setup [read [open [file join [file dirname $::env(OKBF_CONFIG)] setup.tcl]]]
-verdict [regexp "set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer" $setup] \
-  router_layers "global router limited to Metal2-$top_layer"
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set clock_inside 0
+if {[regexp "set_routing_layers -signal Metal2-$top_layer -clock (\\S+)-(\\S+)" $setup -> clock_low clock_high]} {
+  set low  [lsearch -exact $layer_order $clock_low]
+  set high [lsearch -exact $layer_order $clock_high]
+  set top  [lsearch -exact $layer_order $top_layer]
+  set clock_inside [expr {$low >= 1 && $high >= $low && $high <= $top}]
+}
+verdict $clock_inside router_layers "global router limited to Metal2-$top_layer, clock trunk inside it"
 
 # ----------------------------------------------------------------------------
 # Outline and utilization
