@@ -78,7 +78,7 @@ export PRE_CTS_TCL          = $(OKBF_ROOT)/flow/okotoks_bf/clock_prepare.tcl
 # Leaves of up to eight sinks within 50 um on sg13g2_buf_4, trunk repeaters of
 # sg13g2_buf_8 every 300 um, no dummy loads; every net above the leaves
 # (the trunk) gets the tree builder's rule of twice the spacing, and is
-# routed on Metal5 and TopMetal1 (setup.tcl)
+# routed on Metal4 to TopMetal1 (setup.tcl)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 300 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \

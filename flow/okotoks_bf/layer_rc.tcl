@@ -12,12 +12,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer Metal5    -resistance 6.84051E-04 -capacitance 1.585E-04
 set_layer_rc -layer TopMetal1 -resistance 1.28E-05    -capacitance 1.226E-04
 
-# The clock trunk (every clock net above the leaves) is routed on Metal5 and
-# TopMetal1 (setup.tcl), so its wires are estimated with those two layers'
-# figures above by direction: Metal5 horizontal, TopMetal1 vertical, whose
-# resistance per um differs 53 times. The leaves take the signal figure.
-# R17 estimated every trunk net with 1.02 ohm and 0.1435 fF per um, fitted
-# to R15's routed nets over 300 um on any layer, and its late register tree
-# came out up to 0.33 ns later routed.
+# The clock trunk (every clock net above the leaves) is routed on Metal4 to
+# TopMetal1 (setup.tcl), so its wires are estimated by direction: Metal5's
+# figures above horizontally, Metal4's vertically, where TopMetal1 takes only
+# the runs across the SRAMs. The leaves take the signal figure. R17
+# estimated every trunk net with 1.02 ohm and 0.1435 fF per um, fitted to
+# R15's routed nets over 300 um on any layer, and its late register tree came
+# out up to 0.33 ns later routed.
 set_wire_rc -clock -h_resistance 6.84051E-04 -h_capacitance 1.585E-04 \
-  -v_resistance 1.28E-05 -v_capacitance 1.226E-04
+  -v_resistance 6.31424E-04 -v_capacitance 1.66454E-04
