@@ -13,11 +13,13 @@ with a failing case were kept. DR-10 to DR-14 come from a second reading of the
 architecture, and DR-15 to DR-17 cover changes made since. The fixes of DR-1
 to DR-17 are part of the Okotoks-BF specification. DR-18 to DR-21 cover the
 clock plan of section 11, DR-22 and DR-23 the monitor corridor of section 10.2,
-and DR-24 the antenna rule at the partition pins of section 10.3. The fixes of
-DR-20, DR-22 and DR-24 are in the specification as changed, and DR-23's
-wire across the corridor is a bad case of make check-monitor-bad; those of
-DR-18 and DR-19 are not built, and their rows name the check that bounds
-them.
+DR-24 the antenna rule at the partition pins of section 10.3, and DR-25 to
+DR-30 the clock trees of release 1.1 (section 11.2), from a review of the
+changed clock plan against the requirements. The fixes of
+DR-20, DR-22, DR-24, DR-25 and DR-28 to DR-30 are in the specification as
+changed, and DR-23's wire across the corridor is a bad case of make
+check-monitor-bad. Those of DR-18, DR-19, DR-26 and DR-27 are not built, and
+their rows name the check that bounds them.
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -413,6 +415,79 @@ partition. Two lanes are supported by the RTL but not built.
        copy and the R15 GDS were not kept, so the two decks were not
        compared on one layout. The partition's own pin diodes are not built.
        Open.
+   * - DR-25
+     - High
+     - At 300 um between repeaters the top's 139 reg_clk flops lie within
+       one span (312 by 109 um), so the tree builder hangs all 32 leaf
+       buffers on its root. clkbuf_0_reg_clk (sg13g2_buf_8) then drives 32
+       loads against the kit's fanout limit of 8: report_check_types
+       -max_fanout on the routed top of that build reads
+       "clkbuf_0_reg_clk/X 8 32 -24 (VIOLATED)", which signoff's electrical
+       check fails.
+     - After the tree the clock stage splits the loads of any clock driver
+       with more than eight by location, behind a sg13g2_buf_8 at each
+       group's centre, and fails if one remains (flow/clock_fanout.tcl,
+       section 11.2).
+     - Clock stage log of R25 (FLW-0046, FLW-0048); signoff electrical
+       (fanout) at okotoks_bf in R25.
+   * - DR-26
+     - Medium
+     - The tree builder's macro clustering is left at its defaults, so the
+       SRAM clock pins hang on a separate tree up to 1,400 um from their
+       driver and get a buffer beside the pin after the tree is balanced.
+       The SRAMs then come last in each partition: in R17 u_part0's flops
+       end at 2.948 ns and its SRAM pins at 3.097 ns, which takes the
+       partition's spread from 0.317 to 0.466 ns.
+     - Macro clustering of one and two pins within 50 um was tried on the
+       placed partition and gave the same arrivals as the defaults, so it is
+       not set. The SRAM pins keep their own buffer, and the flat clock
+       report gives them apart from the flops in every block.
+     - make clock-report, per-block flop and SRAM rows (R25). Open.
+   * - DR-27
+     - Medium
+     - The clock stage's slew rule reads only the sinks. The partition's
+       clk pin runs 851 um to its root with no repeater (0.311 ns at the
+       root's input, slow corner, estimate), and the top's clk port runs
+       1,312 um to the branch root (0.363 ns).
+     - No repeater is added on these runs. The kit's Liberty limit at every
+       pin of the tree is judged by signoff's electrical check, and the
+       150 ps limit at the sinks by its clock check; the SDC sets no clock
+       path slew limit.
+     - signoff electrical and clocks at both levels (R25). Open, as
+       DR-18.
+   * - DR-28
+     - Medium
+     - The clock stage centres the partition branch on one mean wire figure
+       for the trunk (0.348 ohm/um), but the planned trunk layers differed
+       53 times in resistance (Metal5 0.684 ohm/um, TopMetal1
+       0.0128 ohm/um). The run from the clk port to the branch root is
+       horizontal, on Metal5, and the legs vertical. With each run at its
+       own layer's figure the partition pins move by about 0.06 ns, the
+       whole of the centring window.
+     - Trunk wires are estimated by direction with each layer's own figures
+       at both levels (flow/LEVEL/layer_rc.tcl, section 11.2).
+     - make clock-estimate, partition clk pins group (R25).
+   * - DR-29
+     - High
+     - The clock plan's figures in section 11.3 were those of release 1.0's
+       tree, and the one routed run of a 300 um top tree (R20) failed flat
+       setup by 0.304 ns at map_overflow and the map integrator's store data.
+       On the placed top the map stores' clock pins come up to 0.32 ns after
+       the integrator's capture flops, and the ECO's repair, timed on the
+       flow's nominal extraction, had passed those paths by 0.3 ns.
+     - The top's ECO times the routed base layout on signoff's own slow and
+       fast extraction and repairs setup to 0.15 ns (section 11.2, R21: flat
+       setup +0.202 ns). Section 11.3 gives the figures of R25.
+     - make flat-timing (R25).
+   * - DR-30
+     - Low
+     - Section 11.1 still gave release 1.0's clock wire figure (1.02 ohm/um)
+       and the partition insertion of an older view, section 11.2 said that
+       the leaves take the trunk's figure (the estimator gives the clock
+       figure to the trunk only), and counted 2,813 partition sinks against
+       2,814 in the clock slew report.
+     - The text is corrected.
+     - Review of sections 11.1 to 11.3.
 
 2 Checks not upheld
 ===================

@@ -1241,9 +1241,9 @@ Trunk buffer (root, repeaters)    sg13g2_buf_8                sg13g2_buf_8
 Repeater spacing                  200 um                      300 um
 Dummy loads                       none                        none
 Trunk nets                        twice the spacing,          twice the spacing,
-                                  Metal4 and Metal5           Metal5 and TopMetal1
+                                  Metal4 and Metal5           Metal4 to TopMetal1
 Trunk estimate, horizontal        0.684 ohm/um, 0.159 fF/um   0.684 ohm/um, 0.159 fF/um
-Trunk estimate, vertical          0.631 ohm/um, 0.166 fF/um   0.013 ohm/um, 0.123 fF/um
+Trunk estimate, vertical          0.631 ohm/um, 0.166 fF/um   0.631 ohm/um, 0.166 fF/um
 Partition branch                  none                        sg13g2_buf_16, 3 stages
 ================================  ==========================  ==========================
 
@@ -1268,12 +1268,16 @@ non-default rule of twice the spacing and is routed on two named layers. The
 global router holds only these nets to the clock layer range, and the clock
 stage estimates them with the two layers' own resistance and capacitance by
 direction (flow/LEVEL/layer_rc.tcl). The leaf nets route on the lower layers
-and are estimated with the signal figure. The top's trunk uses Metal5
-(horizontal) and TopMetal1 (vertical), whose resistance per um differs 53
-times, because the SRAMs block Metal1 to Metal4 and the coordinate store lies
-across the middle of the band. A trunk net on the lower layers detours
-around it. In one trial the detour made a register trunk net 3.3 times its
-estimated load, and its 60 flops came 0.245 ns late.
+and are estimated with the signal figure. The top's trunk also has
+TopMetal1, because the SRAMs block Metal1 to Metal4 and the coordinate store
+lies across the middle of the band. A trunk net held to the lower layers
+detours around it. In one trial the detour made a register trunk net 3.3
+times its estimated load, and its 60 flops came 0.245 ns late. TopMetal1
+alone cannot carry the vertical trunk: at its 3.28 um pitch, with 41% of its
+tracks blocked and two tracks taken by each net under the rule, the global
+router could not clear its overflow. Metal4 carries the vertical runs, and
+TopMetal1 the runs across the SRAMs, which are short next to the tree's
+span, so the vertical estimate is Metal4's.
 
 Where a clock's sinks all lie within one repeater span, the tree builder
 hangs every leaf buffer on the root. At 300 um the top's reg_clk root drove
