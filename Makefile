@@ -313,7 +313,7 @@ top:       $(TOP)-timing $(TOP)-picture
 define eco_stages
 $(1)_ECO := $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 
-$$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/scan_ports.tcl \
+$$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/scan_ports.tcl \
   $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl) $$($(1)_SETTINGS),$$(flow_settings))
 
 $$($(1)_ECO)/6_1_fill.odb: $$($(1)_STAMPS)/eco
@@ -322,9 +322,12 @@ $$($(1)_ECO)/6_1_fill.odb: $$($(1)_STAMPS)/eco
 	rm -f $$@
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO)/5_route.sdc
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO)/6_1_fill.sdc
-	$$($(1)_ECO_EXTRACT)
-	@$$(call timed,$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/$(1)/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco > $(BUILD)/$(1)/eco.log 2>&1 && test -f $$@,$(1)-eco)
+	rm -rf $(BUILD)/$(1)/eco_extract
+	signoff run signoff/$(1).toml -D layout=base --only parasitics --out $(BUILD)/$(1)/eco_extract -j $(NUM_CORES) \
+	  > $(BUILD)/$(1)/eco_extract.log 2>&1 && test -s $(BUILD)/$(1)/eco_extract/parasitics/slow_1p08V_125C.spef \
+	  && test -s $(BUILD)/$(1)/eco_extract/parasitics/fast_1p32V_m40C.spef
+	@$$(call timed,OKBF_ECO_SPEF=$(BUILD)/$(1)/eco_extract/parasitics $$(call orfs,$(1)) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(BUILD)/$(1)/eco.log 2>&1 && test -f $$@,$(1)-eco)
 
 $$(call input_stamp,$$($(1)_STAMPS)/eco-final,$$($(1)_STAMPS)/eco=$$($(1)_ECO)/6_1_fill.odb $$($(1)_FILL_RULES),\
   $$($(1)_ECO)/5_route.sdc $$($(1)_ECO)/6_1_fill.sdc flow/gds_stamp.py $$($(1)_SETTINGS),$$(flow_settings))
@@ -337,16 +340,9 @@ $$($(1)_ECO)/6_final.gds: $$($(1)_STAMPS)/eco-final
 $(1)-eco: $$($(1)_ECO)/6_final.gds
 endef
 
-# The top's ECO times the routed base layout on signoff's own extraction at
-# the slow and fast corners, so that its repair sees the clock and the wires
-# as sign-off will. The extraction's folder goes to the ECO by OKBF_ECO_SPEF.
-TOP_ECO_SPEF := $(BUILD)/$(TOP)/eco_extract
-$(TOP)_ECO_EXTRACT = rm -rf $(TOP_ECO_SPEF); \
-  signoff run signoff/$(TOP).toml -D layout=base --only parasitics --out $(TOP_ECO_SPEF) -j $(NUM_CORES) \
-    > $(BUILD)/$(TOP)/eco_extract.log 2>&1 && test -s $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
-    && test -s $(TOP_ECO_SPEF)/parasitics/fast_1p32V_m40C.spef
-export OKBF_ECO_SPEF := $(TOP_ECO_SPEF)/parasitics
-
+# Each ECO times the routed base layout on signoff's own extraction at the
+# slow and fast corners, so that its repairs see the clock and the wires as
+# sign-off will.
 $(eval $(call eco_stages,$(PARTITION)))
 $(eval $(call eco_stages,$(TOP)))
 ECO_RESULTS := $($(PARTITION)_ECO)

@@ -5,9 +5,14 @@
 include = "signoff/okbf_partition.limits.toml"
 design  = "designs/okbf_partition.json"
 
+# The partition's ECO reads signoff's own extraction of the routed base
+# layout (-D layout=base --only parasitics); sign-off reads the ECO's layout
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/okbf_partition/synth/synth.v"
-odb   = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/eco/6_final.odb"
+odb   = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/$layout/6_final.odb"
 gds   = "build/flow/okbf_partition/results/ihp-sg13g2/okbf_partition/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------

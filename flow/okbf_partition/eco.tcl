@@ -6,7 +6,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
 source $::env(FASTROUTE_TCL)
 
+# signoff's own extraction of the routed base layout, one file per corner:
+# with the flow's nominal extraction the partition of R25 missed hold at
+# signoff's fast corner by 0.015 ns at three SRAM data pins
+read_spef -corner slow $::env(OKBF_ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(OKBF_ECO_SPEF)/fast_1p32V_m40C.spef
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Chosen on the extracted wires ahead of the edits, with 0.05 ns in hand
+source [file join [file dirname [info script]] .. eco_hold.tcl]
+set pins [okbf_eco_hold_pins 0.05]
 
 # ----------------------------------------------------------------------------
 # Free the rows
@@ -40,6 +55,8 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net net13046 \
 # Scan ports that meet logic, found by query, since the release layout of R15
 # had scan_in[0] on its first flop with no buffer
 source [file join [file dirname [info script]] .. scan_ports.tcl]
+
+okbf_eco_hold_cells $pins
 
 # insert_buffer appends a number to each name
 set new_cells {}

@@ -28,42 +28,11 @@ foreach inst [$block getInsts] {
 # Hold
 # ----------------------------------------------------------------------------
 
-# Repair at global route left a few pins short where it would not buffer a
-# driver with other loads. Each gets a delay cell of its own ahead of the
-# pin, if its setup slack can carry the cell. The pins are chosen on the
-# extracted wires, ahead of the other edits, with 0.08 ns in hand, since
-# signoff's fast extraction read an SRAM data pin 0.009 ns over its hold in R13
-# where this session had passed it at 0.05 ns. A pin with hold in hand but
-# too little setup for a delay cell is left as it is.
-# Path objects crash property queries with two corners loaded, so the
-# endpoints are read from the report instead
-with_output_to_variable report {
-  report_checks -path_delay min -slack_max 0.08 -group_path_count 1000 -endpoint_path_count 1 \
-    -format end -digits 4
-}
-set pins {}
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> name slack]} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] != 1} {
-    continue
-  }
-  set setup [get_property $pin slack_max]
-  puts [format "eco hold %s: hold %.4f ns, setup %.3f ns" $name $slack $setup]
-  if {$setup < 1.0 && $slack < 0.0} {
-    utl::error FLW 80 "$name has no setup slack for a delay cell"
-  }
-  if {$setup < 1.0} {
-    utl::warn FLW 81 "$name keeps its hold of [format %.4f $slack] ns, with no setup slack for a delay cell"
-    continue
-  }
-  lappend pins $pin
-}
-if {[llength $pins] > 100} {
-  utl::error FLW 82 "[llength $pins] hold misses are more than an ECO should mend"
-}
+# Chosen on the extracted wires ahead of the other edits, with 0.08 ns in
+# hand, since signoff's fast extraction read an SRAM data pin 0.009 ns over
+# its hold in R13 where the flow's extraction had passed it at 0.05 ns
+source [file join [file dirname [info script]] .. eco_hold.tcl]
+set pins [okbf_eco_hold_pins 0.08]
 
 # ----------------------------------------------------------------------------
 # Free the rows
@@ -221,21 +190,7 @@ dict for {key entry} $drivers {
 # Hold cells
 # ----------------------------------------------------------------------------
 
-# Beside the pin's cell, or beside the pin itself on a partition
-set index 0
-foreach pin $pins {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$inst getLocation] x y
-  if {[[$inst getMaster] isBlock]} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
-}
+okbf_eco_hold_cells $pins
 
 # ----------------------------------------------------------------------------
 # Diodes at the partition edges
