@@ -10,18 +10,27 @@
 # left as it is. Path objects crash property queries with two corners
 # loaded, so the endpoints are read from the report instead.
 proc okbf_eco_hold_pins {margin} {
+  set ::okbf_hold_margin $margin
   with_output_to_variable report {
-    report_checks -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 \
-      -format end -digits 4
+    report_checks -path_delay min -slack_max $::okbf_hold_margin -group_path_count 1000 \
+      -endpoint_path_count 1 -format end -digits 4
   }
   set pins {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> name slack]} {
       continue
     }
+    # Brackets belong to a flop's name, or index a macro's bus pin
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} {
+      set pin [get_pins -quiet $name]
+    }
+    if {[llength $pin] != 1 && [llength [get_ports -quiet $name]] == 1} {
+      utl::warn FLW 71 "$name keeps its hold of [format %.4f $slack] ns, an output port"
       continue
+    }
+    if {[llength $pin] != 1} {
+      utl::error FLW 76 "hold endpoint $name is not found as one pin"
     }
     set setup [get_property $pin slack_max]
     puts [format "eco hold %s: hold %.4f ns, setup %.3f ns" $name $slack $setup]
