@@ -60,6 +60,11 @@ source [file join [file dirname [info script]] .. scan_ports.tcl]
 # The session times signoff's slow extraction; the margin covers the new
 # buffers' wires, which are timed on estimates until they are routed, and
 # keeps the flat setup target of +0.05 ns in hand.
+# The new buffers' wires carry no parasitics in this session until they are
+# routed, so their load reads as pin capacitance alone: R28's ECO put a
+# sg13g2_buf_1 (0.3 pF limit) on a net that signoff then read at 0.307 pF.
+# The smallest buffer is kept out of this repair.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
