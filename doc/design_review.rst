@@ -16,10 +16,11 @@ clock plan of section 11, DR-22 and DR-23 the monitor corridor of section 10.2,
 DR-24 the antenna rule at the partition pins of section 10.3, and DR-25 to
 DR-30 the clock trees of release 1.1 (section 11.2), from a review of the
 changed clock plan against the requirements. The fixes of
-DR-20, DR-22, DR-24, DR-25 and DR-28 to DR-30 are in the specification as
-changed, and DR-23's wire across the corridor is a bad case of make
+DR-20, DR-22, DR-24, DR-25, DR-28, DR-29 and DR-30 are in the specification
+as changed, and DR-23's wire across the corridor is a bad case of make
 check-monitor-bad. Those of DR-18, DR-19, DR-26 and DR-27 are not built, and
-their rows name the check that bounds them.
+their rows name the check that bounds them; DR-28's is built but does not
+close its check.
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -466,7 +467,8 @@ partition. Two lanes are supported by the RTL but not built.
        whole of the centring window.
      - Trunk wires are estimated by direction with each layer's own figures
        at both levels (flow/LEVEL/layer_rc.tcl, section 11.2).
-     - make clock-estimate, partition clk pins group (R25).
+     - make clock-estimate, partition clk pins group: +0.092 ns in R25 and
+       +0.114 ns against the 0.08 ns tolerance in R28. Open.
    * - DR-29
      - High
      - The clock plan's figures in section 11.3 were those of release 1.0's

@@ -1303,59 +1303,62 @@ leaves the skew as it was.
 11.3 Derived figures
 --------------------
 
-The figures of the clock stage in the release run R17 are given in the
-following table. They are estimates on placed wires at the slow corner; the
+The figures of the top's clock stage in R28, the candidate run for release
+1.1, are given in the following table. They are estimates on placed wires at the slow corner; the
 flat clock report of the routed levels judges the limits.
 
 ==================================  ========================================
-Item                                Clock stage, R17 (estimate)
+Item                                Clock stage, R28 (estimate)
 ==================================  ========================================
-Top flops and SRAMs                 2.678 to 2.990 ns
-Partition clk pins                  0.996 to 0.997 ns, 1 ps apart
-Partition insertion (timing view)   1.614 to 2.081 ns
-Partition flops (pin + insertion)   2.610 to 3.078 ns
-Delay stages                        2 ahead of the top's tree, none in the
-                                    branch
-Centres apart                       0.010 ns
-Clock slew, worst sink              0.111 ns slow, 0.087 ns typical,
-                                    0.076 ns fast, limit 0.120 ns
-Clock sinks buffered                10
+Top flops and SRAMs                 2.404 to 2.926 ns
+Partition clk pins                  1.035 to 1.036 ns, 1 ps apart
+Partition insertion (timing view)   1.419 to 1.792 ns
+Partition flops (pin + insertion)   2.454 to 2.828 ns
+Delay stages                        none ahead of the top's tree, none in
+                                    the branch
+Centres apart                       0.024 ns
+Clock slew, worst sink              0.097 ns slow, 0.064 ns typical,
+                                    0.047 ns fast, limit 0.120 ns
+Clock drivers split                 1 (reg_clk's root, 32 loads, 4 groups)
+Clock sinks buffered                31 (35 in the partition)
 Delay stages trimmed                0 of 6 chains
 ==================================  ========================================
 
-The clock limits and the flat figures of the routed levels in R17 are given in
-the following table.
+The clock limits and the flat figures of the routed levels in R28 are given
+in the following table. R28 is not signed off: its top's ECO left reg_clk
+open, which leaves clk as measured.
 
 ==================================  ==========  ======================  ============
 Item                                Limit       Measured, slow corner   Margin
 ==================================  ==========  ======================  ============
-Insertion, clk pin to each flop     5.1 ns      2.48 to 3.17 ns         1.93 ns
-and SRAM clock pin                              (1.08 to 1.48 ns fast)
-Skew across all five blocks, flat   0.7 ns      0.684 ns (0.397 ns      0.016 ns
-                                                fast)
-Skew of the top's own flops         0.7 ns      0.667 ns                0.033 ns
-Skew inside one partition, flops    0.7 ns      0.317 ns (0.466 ns      0.234 ns
+Insertion, clk pin to each flop     5.1 ns      2.02 to 2.77 ns         2.33 ns
+and SRAM clock pin                              (0.82 to 1.24 ns fast)
+Skew across all five blocks, flat   0.7 ns      0.752 ns (0.420 ns      -0.052 ns
+                                                fast); 0.688 ns in R25
+Skew of the top's own flops         0.7 ns      0.743 ns                -0.043 ns
+Skew inside one partition, flops    0.7 ns      0.196 ns (0.362 ns      0.504 ns
                                                 with its SRAMs)
 SRAM read path at the slow corner   7.178 ns    6.1 ns (estimate)       about 1.1 ns
-Hold buffer area, top               10% of      2.11%                   7.9 points
+Hold buffer area, top               10% of      2.05%                   7.95 points
                                     cells
 ==================================  ==========  ======================  ============
 
-The skew margin is thin, and the top's own flops set it at both ends. The
-clock stage centred the partitions' flops on the top's and put the top's
-flops and SRAMs within 0.31 ns on its estimate, but once routed about 40
-flops of u_reg_core, the coordinate register interface and u_coord_arbiter
-come out up to 0.33 ns later than estimated, while most of the top comes out
-about 0.08 ns earlier. Those late flops hang on a register tree of 13
-buffer stages, most of them repeaters on mid-length nets, which route slower
-per micron than the long nets that the clock wire figures were fitted to
-(runs/r17_release.rst, section 3).
+The top's own flops set the skew at both ends. The earliest are FFT
+butterfly flops behind the FFT's clock gate, whose clock pin the tree
+builder hangs on the first leaf of its tree for gates and SRAMs. The latest
+are the 64 geom_u and geom_v flops behind u_reg_core's two gates, whose
+clock pins sit at the end of a 12-stage delay chain that balances them
+against the register tree without the two levels of buffers behind each
+gate. Both ends show on the estimate (runs/r28_release11.rst, section 4).
+The chain is not trimmed, since it also clocks two other gates whose flops
+are not late.
 
 The SRAM read path runs from the macro clock through the 5.3 ns access to the
 capture flop beside the macro, against the period less the setup uncertainty.
-Hold is repaired at the fast corner with minimum RC, and the hold paths
-between the top and the partitions are checked in the flat run, where the
-worst has 0.151 ns (into u_part0 at the fast corner, R17).
+Hold is repaired at the fast corner with minimum RC, and again in each
+level's ECO on signoff's own fast extraction. The hold paths between the top
+and the partitions are checked in the flat run, where the worst has
+0.162 ns (R28).
 
 12 Partition ports and budgets
 ==============================

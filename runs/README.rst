@@ -38,6 +38,16 @@ R17  45ffa54  okotoks_bf      make signoff, PASS  +0.011    0.000     +0.067    
 R18  45ffa54  both levels     repeat of R17       +0.011    0.000     +0.067     0         0    equal GDS       547,426
 R19  12d2b1c  okotoks_bf      trial, clock M4-M5  n/a       n/a       n/a        0         n/a  not counted     n/a
 R20  12d2b1c  okotoks_bf      trial, CTS 300 um   -0.304    -0.750    +0.050     0         n/a  not counted     n/a
+R21  e3a4329  okotoks_bf      trial, new tree     +0.202    0.000     +0.029     0         n/a  not counted     n/a
+R22  e3a4329  both levels     trial, stopped      n/a       n/a       n/a        0         n/a  not counted     n/a
+R23  51b533e  both levels     trial, stopped      n/a       n/a       n/a        n/a       n/a  not counted     n/a
+R24  5cfc415  okotoks_bf      make signoff, GRT   n/a       n/a       n/a        yes       n/a  not counted     n/a
+R25  3f7cf76  okbf_partition  make signoff        +0.137    0.000     -0.015     0         0    38,474 placed   508,281
+R25  3f7cf76  okotoks_bf      make signoff        +0.143    0.000     +0.085     0         0    35,909 placed   517,906
+R26  319d537  both levels     backup, stopped     n/a       n/a       n/a        n/a       n/a  not counted     n/a
+R27  a234108  both levels     make signoff, stop  n/a       n/a       n/a        n/a       n/a  not counted     n/a
+R28  73ff3e5  okbf_partition  make signoff, PASS  +0.140    0.000     +0.052     0         0    38,495 placed   508,623
+R28  73ff3e5  okotoks_bf      make signoff, FAIL  +0.096    0.000     +0.080     0         0    35,855 placed   517,830
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -58,6 +68,7 @@ Records:
 - r14_repeat.rst: two clean builds of one input, equal from synthesis to the partition's views.
 - r15_release.rst: make signoff for release 1.0, its verdicts, project checks and exit reports.
 - r17_release.rst: R16 to R20, make signoff side by side with and without the top's new clock estimate and diodes; R17 is release 1.0, SIGNOFF PASS at both levels with every project check passing; R18 repeats it bit for bit; R19 (clock nets on Metal4 and Metal5) and R20 (top clock repeaters every 300 um) are trials not taken.
+- r28_release11.rst: R21 to R28, the clock trees for release 1.1 built from their sinks, the clock network report before and after, the ECOs on signoff's own extraction; R28, the candidate for release 1.1, passes at the partition and fails at the top (reg_clk left open by the ECO, five-block skew 0.752 ns).
 
 The RTL is frozen at commit d804556, after R06. The first full pass of both
 levels (R06 to R09) asked for no RTL change.

@@ -16,39 +16,42 @@ routing picture of the top's ECO): the four partitions two by two, the band of t
 logic between them with the FFT stores west, the map stores east and the
 coordinate store south of the centre, and the monitor keep-out, the dark
 square north of the centre, with the corridor that runs from it up the north
-channel to the die edge.
+channel to the die edge. The routed partition of the candidate run R28,
+signed off at its own level, is in doc/images/okbf_partition_routed.png.
 
 ## Targets and results
 
-The table compares each target of the requirements with the figures of the
-release run R17 (`make signoff` from a clean checkout, commit 45ffa54) unless
-another run is named. Runs are recorded in runs/. The design is **signed
-off**: both levels end SIGNOFF PASS in R17 and every project check of `make
-signoff` passes (`signoff: 27 passed, 0 failed`); signoff/pending holds no
-row. The five-block clock skew passes with 0.016 ns in hand (section
-Status).
+The table compares each target of the requirements, and the targets set for
+release 1.1, with the figures of release 1.0 (run R17, commit 45ffa54) and
+of release 1.1's candidate run R28 (commit 73ff3e5), each a `make signoff`
+from a clean checkout. Runs are recorded in runs/. Release 1.0 is **signed
+off**. R28 is **not signed off**: its partition ends SIGNOFF PASS, but the
+top's ECO left reg_clk open and the top ends SIGNOFF FAIL, and its
+five-block skew is over the limit (Status).
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Release 1.0 (R17) | Release 1.1 candidate (R28) |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.276 ns, hold +0.023 ns; top: setup +0.011 ns, hold +0.067 ns; flat: setup +0.011 ns, hold +0.063 ns, every mode and corner | R17 |
-| Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | R17 bench |
-| Pixel lanes | 1 or 2, nearest 19,000 cells per partition | 1 (40,902 cells synthesized, 97,560 with two lanes) | R01 |
-| Cells, partition | about 19,000 | 38,962 placed | R17 |
-| Cells, top | about 14,000 | 36,272 placed | R17 |
-| SRAMs | 17 | 17 | R17 |
-| Partition outline | about 1.2:1 at 52% | 1265.28 x 1054.62 um, 1.20:1, 56.8% routed; die-area goal met | R17 |
-| Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels; die-area goal met | R17 |
-| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | free below TopMetal1 (scripts/check_layout.tcl); the stand-in's six pins reach the north edge along the corridor (scripts/check_monitor.tcl) | R17 |
-| Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required (scripts/check_layout.tcl, both levels) | R17 |
-| Bin accumulator loop | closes within 4 cycles | every bin sum bit-exact against the model | bench |
-| Clock insertion | at most 5.1 ns | 2.48 to 3.17 ns slow, 1.08 to 1.48 ns fast, flat | R17 |
-| Clock skew | at most 0.7 ns across the five blocks, flat | 0.684 ns slow, 0.397 ns fast | R17 |
-| Clock slew | 150 ps at the typical corner | pass at both levels; clock stage worst 111 ps slow, 87 ps typical on estimated wires | R17 |
-| Hold buffers | under 10% of cell area | partition 1.51% (495 delay cells), top 2.11% (707) | R17 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.106%, top 0.148% | R17 |
-| Power | recorded | partition 68.9 mW, top 316.4 mW with the partitions | R17 |
-| Electrical | Liberty's limits | clean at both levels | R17 |
-| Antenna | the kit's rule | clean at both levels; the stricter deck (diodes counted only where they protect) finds 4 gates at 200.2 to 200.6, two of them inside the partition | R17 |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.276 ns, hold +0.023 ns; top: setup +0.011 ns, hold +0.067 ns; flat: setup +0.011 ns, hold +0.063 ns | partition: setup +0.140 ns, hold +0.052 ns; top: setup +0.096 ns, hold +0.080 ns; flat: setup +0.096 ns, hold +0.054 ns (reg_clk open) |
+| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.011 ns, +0.063 ns | +0.096 ns, +0.054 ns |
+| Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | the same (RTL unchanged) |
+| Pixel lanes | 1 or 2, nearest 19,000 cells per partition | 1 (40,902 cells synthesized, 97,560 with two lanes) | the same |
+| Cells, partition | about 19,000 | 38,962 placed | 38,495 placed |
+| Cells, top | about 14,000 | 36,272 placed | 35,855 placed |
+| SRAMs | 17 | 17 | 17 |
+| Partition outline | about 1.2:1 at 52% | 1265.28 x 1054.62 um, 1.20:1, 56.8% routed; die-area goal met | the same outline, 54.8% routed; die-area goal met |
+| Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels; die-area goal met | the same; die-area goal met |
+| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | free below TopMetal1; the stand-in's six pins reach the north edge along the corridor | free below TopMetal1 (check-layout); check-monitor not run, since the top's views failed |
+| Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required | as required |
+| Bin accumulator loop | closes within 4 cycles | every bin sum bit-exact against the model | the same |
+| Clock insertion | at most 5.1 ns | 2.48 to 3.17 ns slow, 1.08 to 1.48 ns fast, flat | 2.02 to 2.77 ns slow, 0.82 to 1.24 ns fast, flat |
+| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.684 ns slow, 0.397 ns fast | 0.752 ns slow (over the limit), 0.420 ns fast; 0.688 ns in R25 |
+| Clock slew | 150 ps at the typical corner | pass at both levels; clock stage worst 111 ps slow on estimated wires | pass at both levels (signoff's clocks check); clock stage worst 97 ps slow on estimated wires |
+| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 102.0 mW (4 x 20.56 + 19.80) | 40.5 mW (4 x 8.01 + 8.52) |
+| Power | recorded; at most 260 mW for release 1.1 | partition 68.9 mW, top 316.4 mW with the partitions | partition 56.0 mW, top 253.4 mW with the partitions |
+| Hold buffers | under 10% of cell area | partition 1.51% (495 delay cells), top 2.11% (707) | partition 1.01% (315 delay cells), top 2.05% (651) |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.106%, top 0.148% | partition 0.072%, top 0.077% |
+| Electrical | Liberty's limits | clean at both levels | partition clean; top one load at 307.4 fF against 300 fF |
+| Antenna | the kit's rule | clean at both levels; the stricter deck finds 4 gates at 200.2 to 200.6 | clean at both levels; the stricter deck was not run on R28 |
 
 ## Status
 
@@ -57,8 +60,8 @@ documents; the bit-exact reference model; the RTL of every unit (frozen at
 d804556); both levels through scan stitching, clock tree, routing, ECO and
 GDS from one `make signoff`; the clock plan in the top's clock stage (a
 partition branch built by construction, far clock sinks buffered, clock slew
-judged at three corners after the tree, clock wires estimated with figures
-fitted to the routed top); buffers at SRAM outputs with far loads; diodes at
+judged at three corners after the tree); the clock network report of both
+levels (scripts/clock_network.py); buffers at SRAM outputs with far loads; diodes at
 the partition inputs placed after the route stage's hold repair and beside
 far partition loads; the monitor corridor in the floorplan and abstract; pin antenna areas
 in the partition's abstract; stages stamped by content; hand-off views per
@@ -69,44 +72,69 @@ give the same partition bit for bit (R14), R16 and R17 built the same
 partition GDS, and R18, a second clean `make signoff` of the release commit,
 gave the same partition and top GDS as R17 and the same figures.
 
-**Release 1.0** is R17 and is **signed off**: SIGNOFF PASS at okbf_partition
+**Release 1.0** is R17 and is signed off: SIGNOFF PASS at okbf_partition
 (29 checks) and okotoks_bf (30 checks), `signoff: 27 passed, 0 failed` for
 the project's steps, in 119.5 minutes on eight threads from a clean checkout
-(runs/r17_release.rst). R16, the same flow without R17's three changes to the
-top's clock stage and diodes, passed both levels but failed the flat clock
-report at 0.789 ns of five-block skew.
+(runs/r17_release.rst).
+
+**Release 1.1** is not made yet. Its clock trees are built from their sinks
+(specification section 11.2): sg13g2_buf_4 leaves of up to eight sinks,
+sg13g2_buf_8 trunks with repeaters every 200 um in the partition and 300 um
+at the top, no dummy loads, trunk nets under a rule of twice the spacing on
+named layers (Metal4 and Metal5 in the partition, Metal4 to TopMetal1 at the
+top) and estimated by direction with those layers' figures, clock drivers
+held to eight loads, and sinks on trunk nets given a buffer of their own.
+Both ECOs time their routed base layouts on signoff's own extraction and
+repair hold there, and the top's also setup. The candidate run R28
+(runs/r28_release11.rst) cuts the clock-tree cell power of the block from
+102.0 mW to 40.5 mW and signoff's power figure of the top from 316.4 mW to
+253.4 mW, and meets the setup and hold targets, but is not signed off:
+`signoff: 21 passed, 10 failed`.
 
 Open:
 
-- The five-block skew keeps 0.016 ns of the 0.7 ns limit (0.684 ns slow).
-  The top's own flops set both ends; about 40 flops of u_reg_core, the
-  coordinate register interface and u_coord_arbiter come out up to 0.33 ns
-  later once routed than the clock stage's estimate, because one clock wire
-  figure per micron cannot fit both the long upper-metal nets and the
-  repeater nets (runs/r17_release.rst section 3, design review DR-19).
-  Routing the clock nets on Metal4 and Metal5 alone made it worse (0.756 ns,
-  trial R19); top clock repeaters every 300 um instead of 100 um gave
-  0.643 ns but broke setup at the map integrator by 0.304 ns (trial R20).
-  The top's flat setup slack is +0.011 ns.
-- The stricter antenna deck finds 4 gates at ratios of 200.2 to 203.1 (up to
-  1.6% over) in R16 and R17, against 21 at 200 to 623 in R15 under an earlier
-  copy of that deck that was not kept, so the two were not compared on one
-  layout (design review DR-24). signoff's check passes.
+- The top's ECO of R28 left reg_clk open (the router cut the net's run from
+  its port without an error), which fails the top's routing, lvs and
+  parasitics checks and every step that reads its views or flat timing; one
+  net of a buffer that the ECO added reads 307.4 fF against its 300 fF
+  limit. Commit 380f50a checks after the ECO's routing that every net with a
+  port reaches it and routes it again if not, and keeps sg13g2_buf_1 out of
+  the ECO's repair; it has not been through a whole run.
+- Five-block skew 0.752 ns at the slow corner in R28, over the 0.7 ns limit
+  (0.688 ns in R25, from the same settings), against the 0.60 ns target of
+  release 1.1. The top's own flops set both ends: FFT butterfly flops behind
+  the FFT's clock gate, which the tree builder hangs early on its tree for
+  gates and SRAMs, and the 64 geom_u and geom_v flops behind u_reg_core's
+  gates, at the end of a 12-stage delay chain that balances the gates' clock
+  pins without the levels behind them. The partitions' flops lie well inside.
+  Attempts so far: R21 (new trees, 0.768 ns), R24 (trunk on Metal5 and
+  TopMetal1, not routable), R25 and R28 (trunk on Metal4 to TopMetal1, 0.688
+  and 0.752 ns). Balancing each gate's branch in the clock stage is the next
+  step.
+- The clock stage's estimate closes within 0.08 ns for every group of the
+  top's own clock pins, but not for the four partition clk pins (+0.114 ns in
+  R28): the clock-estimate step fails.
+- SRAM clock pins keep a buffer of their own after the tree's balancing, and
+  the clock stage reads slew at the sinks only (design review DR-26, DR-27).
+- The stricter antenna deck (diodes counted only where they protect) was run
+  on R16 and R17 (4 gates at 200.2 to 203.1), not on R28. signoff's check
+  passes.
 - The top's drc runs the kit's main rules, the partition's the extra rules
   too; the cell counts are about twice the requirement's estimates
   (runs/r01_first_synthesis.rst).
 
 ## Release 1.0
 
-Release 1.0 is the layout, views and reports of run R17 at commit 45ffa54: the GDS, abstracts,
-Liberty models at the slow, typical and fast corners in func and shift mode,
-netlists with and without supply pins, SPEF at each extraction corner and the
-constraints of each mode of both levels, listed with their checksums in
-build/flow/handoff/MANIFEST.txt, and the integration notes
-(doc/integration.rst). No view is committed. `make signoff` rebuilds all of it
-from a clean checkout; `make handoff` rebuilds the views from a finished run.
-Both levels are signed off in that run; its open items are those of the
-Status section.
+Release 1.0 is the layout, views and reports of run R17 at commit 45ffa54
+(tag v1.0): the GDS, abstracts, Liberty models at the slow, typical and fast
+corners in func and shift mode, netlists with and without supply pins, SPEF
+at each extraction corner and the constraints of each mode of both levels,
+listed with their checksums in build/flow/handoff/MANIFEST.txt, and the
+integration notes (doc/integration.rst). No view is committed. It rebuilds
+from a new clone: `git checkout v1.0`, make build/ a link to an empty folder
+under /var/cache, then `make signoff`; `make handoff` rebuilds the views from
+a finished run. The integration notes and runs/signoff.csv stay those of
+R17 until release 1.1 is signed off.
 
 ## Tools
 
@@ -140,11 +168,16 @@ final layout and hold area checks, the flat timing and the flat clock report
 (scripts/flat_timing.sh), the top's model against the flat run
 (scripts/handoff_compare.tcl), the exit excerpts (scripts/exit_reports.py),
 the stand-in monitor in the keep-out (scripts/check_monitor.tcl), the
-partition abstract's antenna areas and the sixteen-snapshot bench run
-(scripts/bench_run.sh). Each check also runs once on a bad input that it
-must fail. Both signoff runs write their figures to runs/signoff.csv. Every step runs after a failure too, its log goes to
+partition abstract's antenna areas, the sixteen-snapshot bench run
+(scripts/bench_run.sh), the clock network of each level
+(scripts/clock_network.py) and the clock stage's estimate against the routed
+top (scripts/clock_arrivals.tcl, scripts/clock_compare.py). Each check also
+runs once on a bad input that it must fail; the clock estimate comparison
+was seen to fail on R17's databases (runs/r28_release11.rst). Both signoff runs write their figures to runs/signoff.csv. Every step runs after a failure too, its log goes to
 build/flow/steps, and the last line is `signoff: N passed, N failed`. It
-took 119.5 minutes on eight threads in R17 and ended `signoff: 27 passed, 0 failed`.
+took 119.5 minutes on eight threads in R17 and ended `signoff: 27 passed, 0
+failed`; R28, with the new steps, took 97.7 minutes and ended `signoff: 21
+passed, 10 failed`.
 
 Other targets: `make partition-views`, `make handoff`, `make
 okbf_partition-eco`, `make okotoks_bf-eco`, `make LEVEL-STAGE` for each stage
