@@ -143,8 +143,22 @@ flops behind u_reg_core's two gates, whose clock pins sit at the end of a
 pins against the register tree without counting the two levels of buffers
 behind each gate. Both ends are already there on the clock stage's estimate
 (FFT 2.29 ns, geom 2.79 ns in R28), so they come from the tree's balancing,
-not from the estimate. The next step is to balance each gate's branch in the
-clock stage, by its flops' mean arrival, ahead of the gate. The trimming of delay chains (flow/clock_trim.tcl)
+not from the estimate. The routed arrivals of R28 show how the top's pins
+spread (ns):
+
+==========================  =====  =====  =====  =====  =====  =====
+Pins                        Count  Min    5%     50%    95%    Max
+==========================  =====  =====  =====  =====  =====  =====
+FFT flops (gated)           1,257  2.022  2.057  2.089  2.472  2.566
+Other top flops             2,102  2.103  2.334  2.393  2.531  2.765
+==========================  =====  =====  =====  =====  =====  =====
+
+The FFT's gated tree as a whole comes about 0.3 ns ahead of the rest of the
+top, and its own flops spread by 0.54 ns, while the other top flops have a
+few outliers at each end (1% below 2.32 ns and 1% above 2.76 ns). A delay of
+the FFT gate's clock alone would move its late flops past the others, so
+the next step is to balance each gate's branch in the clock stage by its
+flops' arrivals, and to find the FFT's late flops and the other outliers. The trimming of delay chains (flow/clock_trim.tcl)
 does not take this chain, since the chain also clocks u_reg_core's other two
 gates, whose flops are not late.
 
