@@ -170,7 +170,7 @@ $(1)_HOOKS_FLOORPLAN    := flow/common.tcl flow/make_tracks.tcl flow/supply_nets
 $(1)_HOOKS_GLOBAL_PLACE := flow/common.tcl flow/scan_stitch.tcl flow/macro_outputs.tcl flow/connect.tcl \
   $$(wildcard flow/$(1)/global_place.tcl)
 $(1)_HOOKS_PLACE        := flow/connect.tcl
-$(1)_HOOKS_CTS          := constraints/$(1).func.sdc flow/connect.tcl flow/clock_sinks.tcl flow/clock_fanout.tcl flow/clock_trim.tcl flow/clock_slew.tcl \
+$(1)_HOOKS_CTS          := constraints/$(1).func.sdc flow/connect.tcl flow/clock_sinks.tcl flow/clock_fanout.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_slew.tcl \
   $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl)
 $(1)_HOOKS_ROUTE        := $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl flow/$(1)/route_diodes.tcl \
   flow/$(1)/diodes.tcl)

@@ -14,6 +14,8 @@ source [file join [file dirname [info script]] .. clock_fanout.tcl]
 source [file join [file dirname [info script]] .. clock_sinks.tcl]
 source [file join [file dirname [info script]] .. clock_trim.tcl]
 okbf_trim_delay_chains [[$block findBTerm clk] getNet]
+source [file join [file dirname [info script]] .. clock_balance.tcl]
+okbf_balance_leaves [[$block findBTerm clk] getNet] 0.15
 
 # ----------------------------------------------------------------------------
 # Partition branch

@@ -1,0 +1,96 @@
+# ============================================================================
+# clock_balance.tcl  Early leaves of the top's tree brought to its median
+# ============================================================================
+
+# The tree builder balances a clock gate's pin, not the flops behind it: in
+# R28 the FFT's gated tree came about 0.3 ns ahead of the rest of the top and
+# set the early end of the five-block skew. Each leaf buffer whose flops come
+# more than the allowance before the median flop gets a stage of its own
+# ahead of it, one round at a time on the placed estimate, until none is
+# that early or four rounds have passed. Sourced in the top's clock stage
+# after clock_trim.tcl, before the partition branch is centred.
+
+proc okbf_flop_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc okbf_median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc okbf_balance_leaves {tree_net allowance} {
+  set block [ord::get_db_block]
+  set index 0
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set table [okbf_clock_pin_table]
+    set sinks [okbf_sinks_below $tree_net $table]
+    set under [dict create]
+    foreach pin $sinks {
+      dict set under [get_full_name $pin] 1
+    }
+    set all [okbf_flop_arrivals $sinks]
+    set median [okbf_median $all]
+    set sorted [lsort -real $all]
+    utl::info FLW 51 [format "round %d: %d flops at %.3f to %.3f ns, median %.3f ns" \
+      $round [llength $all] [lindex $sorted 0] [lindex $sorted end] $median]
+    set early {}
+    foreach inst [$block getInsts] {
+      if {![okbf_tree_cell $inst] || [string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [okbf_output_net $inst]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [okbf_net_loads $net]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      # A leaf drives sinks only
+      set leaf 1
+      set pins {}
+      foreach iterm $loads {
+        if {[okbf_tree_cell [$iterm getInst]]} {
+          set leaf 0
+          break
+        }
+        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $table $key] && ![[[$iterm getInst] getMaster] isBlock]
+            && [dict exists $under [get_full_name [dict get $table $key]]]} {
+          lappend pins [dict get $table $key]
+        }
+      }
+      if {!$leaf || [llength $pins] == 0} {
+        continue
+      }
+      set arrivals [okbf_flop_arrivals $pins]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      if {$latest < $median - $allowance} {
+        lappend early $inst
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach inst $early {
+      set input [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/A]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $input]] \
+        -load_pins $input -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clk_balance_$index -net_name clk_balance_net_$index
+      incr index
+    }
+    utl::info FLW 52 "round $round: a stage ahead of [llength $early] early leaves"
+  }
+  utl::info FLW 53 "$index balance stages ahead of early leaves"
+}
