@@ -1215,7 +1215,12 @@ the flow.
 The clock stage estimates the trunk's wires with its two layers' own figures
 by direction (section 11.2). After the tree it removes stages from any delay
 chain of the tree builder whose sinks all come later than every other sink
-(flow/clock_trim.tcl).
+(flow/clock_trim.tcl). At the top it then gives every leaf of the clk tree
+whose flops all come more than 0.15 ns before the median flop a sg13g2_buf_2
+stage ahead of it, a round at a time on the estimate, because the tree
+builder balances a clock gate's pin and not the flops behind it
+(flow/clock_balance.tcl). This is added after R28 and has been through the
+trial R29 only.
 
 The clock stage then reports the slew at every clock sink at the slow,
 typical and fast corners on estimated wires and fails when one is over

@@ -329,13 +329,48 @@ on any endpoint it cannot find, and the same check then put 21 delay cells
 into the partition and signoff read its hold at +0.052 ns and setup at
 +0.137 ns. R28 is that commit.
 
-9 Not done and open
-===================
+9 Trial: early leaves brought to the median (R29)
+==================================================
+
+R29 (commit 4d2e3bf) rebuilt the top from its clock stage on R28's partition
+and placement with the ECO fix of 380f50a and one more step in the top's
+clock stage (flow/clock_balance.tcl): every leaf of the clk tree whose flops
+all come more than 0.15 ns before the median flop gets a sg13g2_buf_2 stage
+ahead of it, a round at a time on the estimate. It took three rounds and put
+336 stages (170, 160 and 6) ahead of early leaves, mostly the FFT's, and the
+clock stage then added one delay stage to the partition branch to centre the
+partitions again. The ECO's port check found reg_clk cut from its port again
+and routed it once more, after which every net with a port reached it. It
+was judged with signoff's extraction and the flat reports:
+
+=========================  ==========  ==========
+Figure                     R28         R29
+=========================  ==========  ==========
+Top flops, slow            2.022 to    2.248 to
+                           2.765       2.772
+Top's own skew             0.743       0.524
+Five-block skew, slow      0.752       0.615
+Five-block skew, fast      0.420       0.366
+Flat setup, slow           +0.096      +0.140
+Flat hold, fast            +0.054      +0.023
+=========================  ==========  ==========
+
+The flops of all five blocks now lie within 0.524 ns (2.248 to 2.772 ns),
+and the late end of the five-block figure is u_part0's SRAM clock pins
+(2.863 ns), 0.17 ns after its latest flop (design review DR-26). The worst
+flat hold is at the pix_data output ports (+0.023 ns), which the ECO leaves
+as ports. R29 is a trial, not a whole run; a whole ``make signoff`` of its
+commit is the next step toward release 1.1.
+
+10 Not done and open
+====================
 
 - The top's ECO fix of commit 380f50a (port check, no sg13g2_buf_1) has
-  not been through a whole run; R28's top is not signed off.
+  been through the trial R29 but not a whole run; R28's top is not signed
+  off.
 - Five-block skew 0.752 ns in R28 (0.688 ns in R25) against the 0.7 ns
-  limit and the 0.60 ns target (section 4).
+  limit and the 0.60 ns target (section 4); 0.615 ns in the trial R29, set by
+  a partition's SRAM clock pins.
 - The partition clk pins miss the clock estimate's 0.08 ns (section 5); the
   clock-estimate step fails.
 - SRAM clock pins keep a buffer of their own beside the pin, after the

@@ -99,7 +99,8 @@ Open:
   net of a buffer that the ECO added reads 307.4 fF against its 300 fF
   limit. Commit 380f50a checks after the ECO's routing that every net with a
   port reaches it and routes it again if not, and keeps sg13g2_buf_1 out of
-  the ECO's repair; it has not been through a whole run.
+  the ECO's repair; in the trial R29 it found reg_clk cut again and routed it
+  whole, but it has not been through a whole run.
 - Five-block skew 0.752 ns at the slow corner in R28, over the 0.7 ns limit
   (0.688 ns in R25, from the same settings), against the 0.60 ns target of
   release 1.1. The top's own flops set both ends: FFT butterfly flops behind
@@ -109,8 +110,12 @@ Open:
   pins without the levels behind them. The partitions' flops lie well inside.
   Attempts so far: R21 (new trees, 0.768 ns), R24 (trunk on Metal5 and
   TopMetal1, not routable), R25 and R28 (trunk on Metal4 to TopMetal1, 0.688
-  and 0.752 ns). Balancing each gate's branch in the clock stage is the next
-  step.
+  and 0.752 ns). The trial R29 (commit 4d2e3bf) puts a stage ahead of every
+  leaf whose flops come more than 0.15 ns before the median flop: the top's
+  own flops then spread by 0.524 ns and the five-block skew is 0.615 ns, set
+  by a partition's SRAM clock pins, with flat setup +0.140 ns and hold
+  +0.023 ns. A whole `make signoff` of that commit is the next step toward
+  release 1.1.
 - The clock stage's estimate closes within 0.08 ns for every group of the
   top's own clock pins, but not for the four partition clk pins (+0.114 ns in
   R28): the clock-estimate step fails.
