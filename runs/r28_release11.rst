@@ -359,8 +359,12 @@ The flops of all five blocks now lie within 0.524 ns (2.248 to 2.772 ns),
 and the late end of the five-block figure is u_part0's SRAM clock pins
 (2.863 ns), 0.17 ns after its latest flop (design review DR-26). The worst
 flat hold is at the pix_data output ports (+0.023 ns), which the ECO leaves
-as ports. R29 is a trial, not a whole run; a whole ``make signoff`` of its
-commit is the next step toward release 1.1.
+as ports. signoff's routing, electrical and power checks alone on R29's top
+pass: reg_clk is whole, no load is over its limit, and the top's own cells
+take 29.44 mW. Its clock network (scripts/clock_network.py) has 1,168 tree
+cells at 8.71 mW, 0.19 mW more than R28's for the 336 stages, which puts the
+block's clock-tree cells at 40.7 mW. R29 is a trial, not a whole run; a
+whole ``make signoff`` of its commit is the next step toward release 1.1.
 
 10 Not done and open
 ====================
