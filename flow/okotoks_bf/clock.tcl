@@ -45,6 +45,63 @@ set centre_x [expr {[tcl::mathop::+ {*}[lmap {name location} $partitions {lindex
 set centre_y [expr {[tcl::mathop::+ {*}[lmap {name location} $partitions {lindex $location 1}]] / 4.0}]
 set partition_pins [lmap name [dict keys $partitions] {get_pins $name/clk}]
 
+# Leg columns. Each leg runs from its corner buffer on the band's horizontal
+# centre line to the buffer beside its pin. The coordinate store lies across
+# the straight columns of both south legs, so the router took those two round
+# it (about 600 um each) while the north legs ran straight, and the pins came
+# 0.12 ns apart although the placed-wire estimate had them equal (design
+# review DR-19). Where a macro of the top lies across any column, every
+# column moves out beyond it by the same distance from the vertical centre
+# line, so that the four legs stay equal and route as they are estimated: an
+# L from the corner along the column and across to the pin.
+set column_clearance 20.0
+proc okbf_macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "okbf_partition"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$inst getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+        [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+  }
+  return $boxes
+}
+# Macros that a vertical run at x between y_a and y_b passes through or
+# within the clearance of
+proc okbf_column_blocks {x y_a y_b clearance} {
+  set blocks {}
+  foreach box [okbf_macro_boxes] {
+    lassign $box name xl yl xh yh
+    if {$x > $xl - $clearance && $x < $xh + $clearance && max($y_a, $y_b) > $yl && min($y_a, $y_b) < $yh} {
+      lappend blocks $box
+    }
+  }
+  return $blocks
+}
+set column_offset 0.0
+dict for {name location} $partitions {
+  lassign $location x y
+  foreach box [okbf_column_blocks $x $y $centre_y $column_clearance] {
+    lassign $box macro xl yl xh yh
+    set column_offset [expr {max($column_offset, $x < $centre_x ? $centre_x - $xl + $column_clearance : $xh + $column_clearance - $centre_x)}]
+  }
+}
+set columns {}
+dict for {name location} $partitions {
+  lassign $location x y
+  if {$column_offset > 0.0} {
+    set column_x [expr {$x < $centre_x ? $centre_x - $column_offset : $centre_x + $column_offset}]
+  } else {
+    set column_x $x
+  }
+  set blocks [okbf_column_blocks $column_x $y $centre_y 10.0]
+  if {[llength $blocks] > 0} {
+    utl::error FLW 37 [format "the clock leg of %s at x %.2f um still crosses %s" $name $column_x [lindex $blocks 0 0]]
+  }
+  dict set columns $name $column_x
+  utl::info FLW 36 [format "clock leg of %s: column at x %.2f um, pin at (%.2f, %.2f) um" $name $column_x $x $y]
+}
+
 insert_buffer -buffer_cell sg13g2_buf_16 -net [$clock_net getName] -load_pins $partition_pins \
   -location [list $centre_x $centre_y] -buffer_name clk_branch_root -net_name clk_branch_split
 
@@ -64,7 +121,7 @@ dict for {name location} $partitions {
   set toward [expr {$centre_y > $y ? 8.0 : -8.0}]
   set pin [get_pins $name/clk]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list $x $centre_y] -buffer_name clk_branch_corner_$name -net_name clk_branch_leg_$name
+    -location [list [dict get $columns $name] $centre_y] -buffer_name clk_branch_corner_$name -net_name clk_branch_leg_$name
   lappend corner_pins [input_of [driver_of $pin]]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $pin] -load_pins $pin \
     -location [list $x [expr {$y + $toward}]] -buffer_name clk_branch_pin_$name -net_name clk_branch_net_$name
