@@ -18,9 +18,10 @@ DR-30 the clock trees of release 1.1 (section 11.2), from a review of the
 changed clock plan against the requirements. The fixes of
 DR-20, DR-22, DR-24, DR-25, DR-28, DR-29 and DR-30 are in the specification
 as changed, and DR-23's wire across the corridor is a bad case of make
-check-monitor-bad. Those of DR-18, DR-19, DR-26 and DR-27 are not built, and
-their rows name the check that bounds them; DR-28's is built but does not
-close its check.
+check-monitor-bad. DR-19's legs are built round the coordinate store in
+release 1.1 (R30). Those of DR-18, DR-26 and DR-27 are not built, and
+their rows name the check that bounds them; DR-28's check closes once
+DR-19's legs are built (R30).
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -297,7 +298,18 @@ partition. Two lanes are supported by the RTL but not built.
        the clock nets on Metal4 and Metal5 alone gave 0.756 ns (trial R19),
        so it was not taken. Top clock repeaters every 300 um gave 0.643 ns
        but -0.304 ns of setup at the map integrator (trial R20), which needs
-       its repair on that tree first. Open.
+       its repair on that tree first. With the trees of release 1.1 the
+       south legs routed 1,210 and 1,253 um against 618 and 764 um for the
+       north legs, and the south pins came 0.12 ns late (trial R29). Fixed
+       in R30 by the second way: the clock stage moves all four legs' turns
+       out beyond the coordinate store, by the same distance either side of
+       the centre line (specification, section 11.1), so each leg is the
+       same L once routed. The flat clock report of R30 has the four pins at
+       0.877 to 0.894 ns and the five-block skew at 0.574 ns, and make
+       clock-estimate closes the four pins within +0.033 ns of the mean
+       shift (runs/r30_release11.rst, section 2). The legs are not fixed
+       wires and the stages are centred on the estimate, not on the routed
+       database.
    * - DR-20
      - Low
      - The stop window is half a nominal stage (0.06 ns), while a stage's
@@ -468,7 +480,9 @@ partition. Two lanes are supported by the RTL but not built.
      - Trunk wires are estimated by direction with each layer's own figures
        at both levels (flow/LEVEL/layer_rc.tcl, section 11.2).
      - make clock-estimate, partition clk pins group: +0.092 ns in R25 and
-       +0.114 ns against the 0.08 ns tolerance in R28. Open.
+       +0.114 ns against the 0.08 ns tolerance in R28, most of it the south
+       legs' detour round the coordinate store (DR-19); +0.033 ns in R30,
+       with the legs built round the store. Closed in R30.
    * - DR-29
      - High
      - The clock plan's figures in section 11.3 were those of release 1.0's
@@ -479,7 +493,7 @@ partition. Two lanes are supported by the RTL but not built.
        flow's nominal extraction, had passed those paths by 0.3 ns.
      - The top's ECO times the routed base layout on signoff's own slow and
        fast extraction and repairs setup to 0.15 ns (section 11.2, R21: flat
-       setup +0.202 ns). Section 11.3 gives the figures of R25.
+       setup +0.202 ns). Section 11.3 gives the figures of R30.
      - make flat-timing (R25).
    * - DR-30
      - Low

@@ -15,10 +15,12 @@ north half of the block where the block runs hottest.
 Every figure below names the run that made it, as listed in the table of runs
 in runs/. Geometry was read from the final database of R10; the floorplan
 scripts place the outline, pins, keep-out and corridor by the same rules in
-the release run R17, whose floorplan log gives the same keep-out and corridor
-coordinates. A figure marked "estimate" rests on the partition's abstract or
-timing model rather than on its layout. The block is signed off in R17, and
-section 10 lists what is open.
+the release runs R17 (release 1.0) and R30 (release 1.1), whose floorplan logs
+give the same keep-out and corridor coordinates. A figure marked "estimate"
+rests on the partition's abstract or timing model rather than on its layout.
+The block is signed off in R30 (release 1.1), as it was in R17 (release 1.0);
+the clock, power and timing figures below are R30's, and section 10 lists
+what is open.
 
 2 Outline and orientation
 =========================
@@ -301,9 +303,9 @@ The measured drops are given in the following table.
 ==================  ======  ================  ================  =====
 Level               Share   VDD               VSS               Run
 ==================  ======  ================  ================  =====
-Partition           1.5%    0.102% (1.23 mV)  0.107% (1.28 mV)  R12
-Top (estimate)      1.5%    0.097% (1.16 mV)  0.098% (1.18 mV)  R10
-Sum                 3.0%    0.199%            0.205%            R10, R12
+Partition           1.5%    0.057% (0.69 mV)  0.072% (0.86 mV)  R30
+Top (estimate)      1.5%    0.067% (0.81 mV)  0.067% (0.80 mV)  R30
+Sum                 3.0%    0.124%            0.138%            R30
 ==================  ======  ================  ================  =====
 
 The top's figure is an estimate, because it draws each partition's current
@@ -313,13 +315,16 @@ the following table, at the typical corner on the sustained workload.
 =====================================  ======================  =====
 Figure                                 Value                   Run
 =====================================  ======================  =====
-Partition, own run                     68.49 mW                R12
-Top with four partitions (estimate)    302.6 mW, partitions    R10
-                                       at 65.19 mW each
+Partition, own run                     56.04 mW                R30
+Top with four partitions (estimate)    253.6 mW, partitions    R30
+                                       at 56.04 mW each
+Clock-tree cells, whole block          40.70 mW (4 x 8.01      R30
+                                       + 8.67)
 =====================================  ======================  =====
 
-At 1.2 V the top's figure is about 0.25 A in each rail (estimate). With the
-partition power of R12 the top will read about 13 mW more (estimate).
+At 1.2 V the top's figure is about 0.21 A in each rail (estimate). Release
+1.0 read 68.92 mW for the partition and 316.4 mW for the top (R17); the
+difference is almost all clock-tree cells (102.0 mW in R17).
 
 6 Clocks
 ========
@@ -329,21 +334,21 @@ partition power of R12 the top will read about 13 mW more (estimate).
 
 The clock plan is the Okotoks-BF specification, section 11. clk enters on the
 west edge at the height of the band centre, and its tree root sits at the
-band centre.
-The four partition clk pins hang on a branch of
-their own from a root at the band centre, and the top's flops, clock gates and
-SRAMs on the tree builder's tree behind delay stages at the clk pin (two in
-R17). reg_clk enters at the centre of the south edge and runs north to the
-register block. The load of each clock and reset pin, from the timing
-models, is given in the following table (views of R08).
+band centre. The four partition clk pins hang on a branch of their own from a
+root at the band centre, whose four legs turn round the coordinate store
+alike, and the top's flops, clock gates and SRAMs on the tree builder's tree,
+with no delay stage at the clk pin in R30 (two in R17). reg_clk enters at
+the centre of the south edge and runs north to the register block. The load
+of each clock and reset pin, from the timing models, is given in the
+following table (views of R30).
 
 ==========  =====  =========  =========  =========  ==========
 Pin         Edge   Slow (fF)  Typ (fF)   Fast (fF)  Run
 ==========  =====  =========  =========  =========  ==========
-clk         W      158.9      161.1      163.7      R08
-reg_clk     S      313.7      314.8      316.1      R08
-rst_n       W      11.2       11.4       11.6       R08
-reg_rst_n   S      131.9      132.0      132.2      R08
+clk         W      190.8      176.1      161.7      R30
+reg_clk     S      172.4      155.6      138.9      R30
+rst_n       W      19.6       17.9       16.2       R30
+reg_rst_n   S      182.5      163.4      144.4      R30
 ==========  =====  =========  =========  =========  ==========
 
 The loads of reg_clk and reg_rst_n include more than 1 mm of wire from the
@@ -362,35 +367,36 @@ the following table.
 Corner                 Min (ns)  Mean      Max (ns)  Skew      Run
                                  (ns)                (ns)
 =====================  ========  ========  ========  ========  ========================
-clk, slow              2.483     2.785     3.167     0.684     R17, flat
-clk, typical           n/a       1.733     n/a       n/a       R17, top's own flops
-clk, fast              1.080     1.251     1.477     0.397     R17, flat
-reg_clk, slow          1.038     1.048     1.058     0.019     R17
-reg_clk, typical       n/a       0.649     n/a       n/a       R17
-reg_clk, fast          0.422     0.432     0.443     0.021     R17
+clk, slow              2.227     2.444     2.801     0.574     R30, flat
+clk, typical           n/a       1.458     n/a       n/a       R30, top's own flops
+clk, fast              0.904     1.040     1.200     0.296     R30, flat
+reg_clk, slow          0.762     0.775     0.792     0.030     R30
+reg_clk, typical       n/a       0.472     n/a       n/a       R30
+reg_clk, fast          0.293     0.299     0.307     0.015     R30
 =====================  ========  ========  ========  ========  ========================
 
 The flat clock report runs at the slow and fast corners only, so the typical
 corner has the sign-off figure of the top's own flops, without the
 partitions. The clock slew limit of 150 ps is checked at the typical corner
-and passes in R17 (76 ps at the worst flop).
+and passes in R30 (65 ps at the worst flop of the top, 58 ps in the
+partition).
 
 6.3 Insertion by instance
 -------------------------
 
 The flat report splits the insertion of clk by block, as given in the
 following table for the slow and fast corners. The pin column is the arrival
-at the partition's clk pin (R17).
+at the partition's clk pin (R30).
 
 ========  =================  ==========  ==========  =================  ==========  ==========
 Block     Slow, min to max   Slow skew   Slow pin    Fast, min to max   Fast skew   Fast pin
           (ns)               (ns)        (ns)        (ns)               (ns)        (ns)
 ========  =================  ==========  ==========  =================  ==========  ==========
-Top       2.500 to 3.167     0.667       n/a         1.080 to 1.477     0.397       n/a
-u_part0   2.634 to 3.097     0.464       0.967       1.200 to 1.419     0.220       0.449
-u_part1   2.573 to 3.038     0.465       0.909       1.155 to 1.376     0.221       0.406
-u_part2   2.483 to 2.949     0.466       0.820       1.097 to 1.319     0.221       0.348
-u_part3   2.498 to 2.964     0.466       0.835       1.110 to 1.331     0.221       0.361
+Top       2.227 to 2.801     0.574       n/a         0.904 to 1.200     0.296       n/a
+u_part0   2.360 to 2.721     0.361       0.886       1.012 to 1.193     0.182       0.386
+u_part1   2.369 to 2.730     0.361       0.894       1.018 to 1.200     0.182       0.393
+u_part2   2.351 to 2.713     0.361       0.877       1.008 to 1.190     0.182       0.383
+u_part3   2.359 to 2.721     0.361       0.885       1.012 to 1.194     0.182       0.387
 ========  =================  ==========  ==========  =================  ==========  ==========
 
 Each partition's figures include its SRAM clock pins, which arrive later than
@@ -409,17 +415,18 @@ earlier than those flops.
 ==========  ==========  ==========  ==========  ==========
 Pin         Slow (ns)   Typ (ns)    Fast (ns)   Run
 ==========  ==========  ==========  ==========  ==========
-clk         2.712       1.733       1.191       R17
-reg_clk     1.048       0.649       0.432       R17
+clk         2.367       1.458       0.959       R30
+reg_clk     0.775       0.472       0.299       R30
 ==========  ==========  ==========  ==========  ==========
 
-At the slow corner the block's port flops lie within 0.094 ns of this mean
-for clk and 0.010 ns for reg_clk, and the flops of all five blocks within
--0.229 to +0.455 ns of it (R17). The figures are taken with an
+At the slow corner the block's port flops lie within 0.138 ns of this mean
+for clk and 0.017 ns for reg_clk, and the flops of all five blocks within
+-0.140 to +0.434 ns of it (R30). The figures are taken with an
 sg13g2_buf_4 driving the pin. The timing models carry the insertion as
-clock-tree-path arcs, but the minimum arc of clk (1.09 ns at the slow corner
-in the views of R08) stops at the partitions' clk pins and leaves out their
-own insertion of 1.7 to 2.2 ns, so it must not be read as the earliest flop.
+clock-tree-path arcs, timed on both levels' netlists without a driving cell
+on the pin: clk 2.038 to 2.612 ns, 1.276 to 1.667 ns and 0.848 to 1.144 ns
+at the slow, typical and fast corners, reg_clk 0.569 to 0.599 ns at the slow
+corner (views of R30).
 
 7 Resets and scan
 =================
@@ -483,8 +490,8 @@ Total                                             14,731                        
 The longest chain takes 1,678 shift cycles, 67.1 us at 25 MHz. Chain 10 shifts
 on reg_clk, so the tester must pulse reg_clk as well as clk during shift. The
 scan shift simulation passed through every chain of both final netlists with
-no wrong bit (R09, R11, R17). In mode shift the flat run gives setup
-+27.539 ns at the slow corner and hold +0.063 ns at the fast corner (R17).
+no wrong bit (R09, R11, R17, R30). In mode shift the flat run gives setup
++29.176 ns at the slow corner and hold +0.055 ns at the fast corner (R30).
 
 8 Views
 =======
@@ -520,8 +527,8 @@ within 20 ps on every port's worst arrival and required time
 (``make handoff-compare``), with two exceptions that a timing model cannot
 carry: rst_n and reg_rst_n are bounded by a maximum delay that ignores the
 clock latency, so the model's bound at these two ports is later than the
-flat one by the capture clock's insertion (3.24 ns and 0.76 ns at the slow
-corner). The chip must time these two ports from the netlists or keep that
+flat one by the capture clock's insertion (2.17 ns and 0.59 ns at the slow
+corner in R30). The chip must time these two ports from the netlists or keep that
 insertion in hand. The comparison is made without derates, since the model
 writer sets them aside, and the chip applies its own on-chip variation to
 the model.
@@ -538,39 +545,46 @@ The results at the partition boundary are given in the following table.
 =====================================  ==================  ==========
 Figure                                 Value               Run
 =====================================  ==================  ==========
-Partition setup, slow                  +0.276 ns           R17
-Partition hold, fast                   +0.023 ns           R17
-Port flop spread from the mean, slow   0.132 ns            R12
-Mean insertion from the clk pin        2.105 ns slow,      R12
-                                       1.347 ns typical,
-                                       0.927 ns fast
-Worst hold across a partition edge     +0.151 ns fast,     R17, flat
-                                       into u_part0
-Worst setup across a partition edge    +0.540 ns slow,     R17, flat
-                                       into u_part1
+Partition setup, slow                  +0.140 ns           R30
+Partition hold, fast                   +0.052 ns           R30
+Port flop spread from the mean, slow   0.094 ns            R30
+Mean insertion from the clk pin        1.778 ns slow,      R30
+                                       1.109 ns typical,
+                                       0.738 ns fast
+Worst hold across a partition edge     +0.179 ns fast,     R30, flat
+                                       out of u_part3
+Worst setup across a partition edge    +0.977 ns slow,     R30, flat
+                                       into u_part3
 =====================================  ==================  ==========
 
 10 Open items
 =============
 
-The block is signed off: the release run R17 ended SIGNOFF PASS at both
-levels with every project check passing. The open items that concern the
-chip are listed in the following table, with the run that found each.
+The block is signed off: the release run R30 (release 1.1) ended SIGNOFF
+PASS at both levels with every project check passing, as R17 (release 1.0)
+did. The open items that concern the chip are listed in the following
+table, with the run that found each.
 
 ==================================  ============================================  ========
 Item                                State                                         Run
 ==================================  ============================================  ========
-Five-block skew                     0.684 ns against 0.7 ns at the slow corner;   R17
-                                    about 40 top flops come out up to 0.33 ns
-                                    later once routed than the clock stage's
-                                    estimate.
-Top setup margin                    +0.011 ns at the slow corner, flat; every     R17
-                                    path across a partition edge keeps 0.540
-                                    ns or more.
-Stricter antenna deck               4 gates at ratios of 200.2 to 203.1 (one net  R16, R17
-                                    inside the partition, one at the top);
-                                    signoff's antenna check passes.
-Top drc                             The kit's main rules only, without its extra  R17
+Five-block skew                     0.574 ns at the slow corner, against the 0.7  R30
+                                    ns limit and release 1.1's 0.60 ns target;
+                                    the top's own flops set both ends (FFT
+                                    flops early, the register block's geometry
+                                    registers late).
+Setup margin                        +0.140 ns at the slow corner, flat, set by    R30
+                                    the partition's own worst path; every path
+                                    across a partition edge keeps 0.977 ns or
+                                    more.
+Stricter antenna deck               The deck of the kit with a diode counted only R30
+                                    where it already protects marks four gates
+                                    at ratios of 201.3 to 221.3: two input
+                                    buffers of register write data ports (214.0
+                                    and 214.6) and two gates inside the FFT
+                                    stores (201.3 and 221.3). signoff's antenna
+                                    check passes.
+Top drc                             The kit's main rules only, without its extra  R30
                                     rules. The partition runs both.
 Scan budget of chain 10             The constraints give 0 to 9.0 ns against      none
                                     reg_clk, where the Okotoks-BF interface,

@@ -1182,11 +1182,20 @@ tree builder never sees the partition pins, because they are taken off the
 clock net before it runs and joined to the branch afterwards.
 
 The branch starts at a root buffer at the centre of the four clk pins, which
-is the band centre. From there a buffer at each end of the band's centre line
-turns toward its partition, and a buffer beside the pin drives it. The four
-pins face the band in mirror image, so the four legs have the same cells and
-the same wire lengths by construction. Every branch buffer is sg13g2_buf_16.
-The geometry is given in the following table.
+is the band centre. From there a buffer on the band's centre line turns each
+leg toward its partition, and a buffer beside the pin drives it. The four
+pins face the band in mirror image. The coordinate store lies across the
+straight run from the centre line to both south pins, and a leg held to the
+straight run is routed round it: in R29 each south leg routed 1,210 to
+1,253 um against 618 and 764 um for the north legs, and the south pins came
+0.12 ns after the north pins (design review DR-19). So the clock stage puts
+each leg's turn, its column, beyond every macro of the top that lies across
+any leg, 20 um out from the macro's edge, at the same distance either side
+of the vertical centre line. Each leg then runs as an L, along its column
+from the centre line and across to the buffer beside its pin, and the four
+legs have the same cells and the same wire lengths by construction and once
+routed. Every branch buffer is sg13g2_buf_16. The geometry is given in the
+following table.
 
 ==============================  ==============================================
 Item                            Value
@@ -1194,8 +1203,13 @@ Item                            Value
 Branch root (band centre)       x 1,300.44 um, y 1,689.66 um
 clk pins of u_part0, u_part1    x 1,180.32 and 1,420.56 um, y 1,073.12 um
 clk pins of u_part2, u_part3    x 1,180.32 and 1,420.56 um, y 2,306.20 um
-Leg, root to corner             120.12 um along the centre line
-Leg, corner to pin buffer       608.5 um, in the band clear of the keep-out
+Coordinate store                x 908.16 to 1,692.64 um, y 1,300.32 to
+                                1,364.68 um
+Leg columns                     x 888.16 um (u_part0, u_part2) and
+                                1,712.72 um (u_part1, u_part3)
+Leg, root to corner             412.28 um along the centre line
+Leg, corner to pin buffer       608.5 um along the column and 292.16 um
+                                across, clear of the macros and the keep-out
 Stages, port to partition pin   root, corner and pin buffer, plus the delay
                                 stages below
 ==============================  ==============================================
@@ -1219,8 +1233,8 @@ chain of the tree builder whose sinks all come later than every other sink
 whose flops all come more than 0.15 ns before the median flop a sg13g2_buf_2
 stage ahead of it, a round at a time on the estimate, because the tree
 builder balances a clock gate's pin and not the flops behind it
-(flow/clock_balance.tcl). This is added after R28 and has been through the
-trial R29 only.
+(flow/clock_balance.tcl). This is built in release 1.1 (R30), where it
+adds 336 stages.
 
 The clock stage then reports the slew at every clock sink at the slow,
 typical and fast corners on estimated wires and fails when one is over
@@ -1308,20 +1322,21 @@ leaves the skew as it was.
 11.3 Derived figures
 --------------------
 
-The figures of the top's clock stage in R28, the candidate run for release
-1.1, are given in the following table. They are estimates on placed wires at the slow corner; the
-flat clock report of the routed levels judges the limits.
+The figures of the top's clock stage in R30, the run of release 1.1, are
+given in the following table. They are estimates on placed wires at the slow
+corner; the flat clock report of the routed levels judges the limits.
 
 ==================================  ========================================
-Item                                Clock stage, R28 (estimate)
+Item                                Clock stage, R30 (estimate)
 ==================================  ========================================
-Top flops and SRAMs                 2.404 to 2.926 ns
-Partition clk pins                  1.035 to 1.036 ns, 1 ps apart
+Top flops and SRAMs                 2.632 to 2.926 ns
+Partition clk pins                  1.147 to 1.149 ns, 2 ps apart
 Partition insertion (timing view)   1.419 to 1.792 ns
-Partition flops (pin + insertion)   2.454 to 2.828 ns
+Partition flops (pin + insertion)   2.566 to 2.941 ns
 Delay stages                        none ahead of the top's tree, none in
                                     the branch
-Centres apart                       0.024 ns
+Centres apart                       0.026 ns
+Balance stages                      336 (170, 160 and 6 in three rounds)
 Clock slew, worst sink              0.097 ns slow, 0.064 ns typical,
                                     0.047 ns fast, limit 0.120 ns
 Clock drivers split                 1 (reg_clk's root, 32 loads, 4 groups)
@@ -1329,41 +1344,42 @@ Clock sinks buffered                31 (35 in the partition)
 Delay stages trimmed                0 of 6 chains
 ==================================  ========================================
 
-The clock limits and the flat figures of the routed levels in R28 are given
-in the following table. R28 is not signed off: its top's ECO left reg_clk
-open, which leaves clk as measured.
+The clock limits and the flat figures of the routed levels in R30 are given
+in the following table.
 
 ==================================  ==========  ======================  ============
 Item                                Limit       Measured, slow corner   Margin
 ==================================  ==========  ======================  ============
-Insertion, clk pin to each flop     5.1 ns      2.02 to 2.77 ns         2.33 ns
-and SRAM clock pin                              (0.82 to 1.24 ns fast)
-Skew across all five blocks, flat   0.7 ns      0.752 ns (0.420 ns      -0.052 ns
-                                                fast); 0.688 ns in R25
-Skew of the top's own flops         0.7 ns      0.743 ns                -0.043 ns
-Skew inside one partition, flops    0.7 ns      0.196 ns (0.362 ns      0.504 ns
+Insertion, clk pin to each flop     5.1 ns      2.23 to 2.80 ns         2.30 ns
+and SRAM clock pin                              (0.90 to 1.20 ns fast)
+Skew across all five blocks, flat   0.7 ns      0.574 ns (0.296 ns      0.126 ns
+                                                fast)
+Skew of the top's own flops         0.7 ns      0.574 ns                0.126 ns
+Skew inside one partition, flops    0.7 ns      0.196 ns (0.361 ns      0.504 ns
                                                 with its SRAMs)
+Partition clk pins, flat            none        0.877 to 0.894 ns       n/a
 SRAM read path at the slow corner   7.178 ns    6.1 ns (estimate)       about 1.1 ns
-Hold buffer area, top               10% of      2.05%                   7.95 points
+Hold buffer area, top               10% of      2.08%                   7.92 points
                                     cells
 ==================================  ==========  ======================  ============
 
-The top's own flops set the skew at both ends. The earliest are FFT
-butterfly flops behind the FFT's clock gate, whose clock pin the tree
-builder hangs on the first leaf of its tree for gates and SRAMs. The latest
-are the 64 geom_u and geom_v flops behind u_reg_core's two gates, whose
-clock pins sit at the end of a 12-stage delay chain that balances them
-against the register tree without the two levels of buffers behind each
-gate. Both ends show on the estimate (runs/r28_release11.rst, section 4).
-The chain is not trimmed, since it also clocks two other gates whose flops
-are not late.
+Release 1.1 also sets a five-block skew of at most 0.60 ns, which R30 meets
+with 0.026 ns in hand. The top's own flops set the skew at both ends. The
+earliest are FFT butterfly flops behind the FFT's clock gate (2.227 ns); the
+balance stages bring most of that tree to the median. The latest are the 64
+geom_u and geom_v flops and the shift and snapshots registers behind
+u_reg_core's gates (up to 2.801 ns), whose clock pins sit at the end of a
+12-stage delay chain that balances them against the register tree without
+the two levels of buffers behind each gate. The chain is not trimmed, since
+it also clocks two other gates whose flops are not late. The partitions'
+flops and SRAM pins lie inside (2.351 to 2.730 ns).
 
 The SRAM read path runs from the macro clock through the 5.3 ns access to the
 capture flop beside the macro, against the period less the setup uncertainty.
 Hold is repaired at the fast corner with minimum RC, and again in each
 level's ECO on signoff's own fast extraction. The hold paths between the top
 and the partitions are checked in the flat run, where the worst has
-0.162 ns (R28).
+0.179 ns (R30).
 
 12 Partition ports and budgets
 ==============================

@@ -11,47 +11,46 @@ of snapshots and streams it out. The design has two levels: the top
 
 <img src="doc/images/okotoks_bf_routed.png" width="320" alt="Routed top level: four partitions, the band of top logic with its SRAMs, and the monitor keep-out free of routing below TopMetal1">
 
-The picture shows the routed top of the release run R17 (the flow's final
-routing picture of the top's ECO): the four partitions two by two, the band of top
+The picture shows the routed top of the release run R30 (release 1.1, the
+flow's final routing picture of the top's ECO): the four partitions two by two, the band of top
 logic between them with the FFT stores west, the map stores east and the
 coordinate store south of the centre, and the monitor keep-out, the dark
 square north of the centre, with the corridor that runs from it up the north
-channel to the die edge. The routed partition of the candidate run R28,
-signed off at its own level, is in doc/images/okbf_partition_routed.png.
+channel to the die edge. The routed partition of R30 is in
+doc/images/okbf_partition_routed.png.
 
 ## Targets and results
 
 The table compares each target of the requirements, and the targets set for
 release 1.1, with the figures of release 1.0 (run R17, commit 45ffa54) and
-of release 1.1's candidate run R28 (commit 73ff3e5), each a `make signoff`
-from a clean checkout. Runs are recorded in runs/. Release 1.0 is **signed
-off**. R28 is **not signed off**: its partition ends SIGNOFF PASS, but the
-top's ECO left reg_clk open and the top ends SIGNOFF FAIL, and its
-five-block skew is over the limit (Status).
+release 1.1 (run R30, commit 41ecc59), each a `make signoff` from a clean
+checkout. Runs are recorded in runs/ (runs/r17_release.rst,
+runs/r30_release11.rst). Both releases are **signed off**: SIGNOFF PASS at
+both levels and every step of `make signoff` passing.
 
-| Target | Requirement | Release 1.0 (R17) | Release 1.1 candidate (R28) |
+| Target | Requirement | Release 1.0 (R17) | Release 1.1 (R30) |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.276 ns, hold +0.023 ns; top: setup +0.011 ns, hold +0.067 ns; flat: setup +0.011 ns, hold +0.063 ns | partition: setup +0.140 ns, hold +0.052 ns; top: setup +0.096 ns, hold +0.080 ns; flat: setup +0.096 ns, hold +0.054 ns (reg_clk open) |
-| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.011 ns, +0.063 ns | +0.096 ns, +0.054 ns |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.276 ns, hold +0.023 ns; top: setup +0.011 ns, hold +0.067 ns; flat: setup +0.011 ns, hold +0.063 ns | partition: setup +0.140 ns, hold +0.052 ns; top: setup +0.234 ns, hold +0.083 ns; flat: setup +0.140 ns, hold +0.055 ns |
+| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.011 ns, +0.063 ns | +0.140 ns, +0.055 ns (met) |
 | Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | the same (RTL unchanged) |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | 1 (40,902 cells synthesized, 97,560 with two lanes) | the same |
 | Cells, partition | about 19,000 | 38,962 placed | 38,495 placed |
-| Cells, top | about 14,000 | 36,272 placed | 35,855 placed |
+| Cells, top | about 14,000 | 36,272 placed | 36,189 placed |
 | SRAMs | 17 | 17 | 17 |
 | Partition outline | about 1.2:1 at 52% | 1265.28 x 1054.62 um, 1.20:1, 56.8% routed; die-area goal met | the same outline, 54.8% routed; die-area goal met |
 | Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels; die-area goal met | the same; die-area goal met |
-| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | free below TopMetal1; the stand-in's six pins reach the north edge along the corridor | free below TopMetal1 (check-layout); check-monitor not run, since the top's views failed |
+| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | free below TopMetal1; the stand-in's six pins reach the north edge along the corridor | the same (check-layout, check-monitor) |
 | Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required | as required |
 | Bin accumulator loop | closes within 4 cycles | every bin sum bit-exact against the model | the same |
-| Clock insertion | at most 5.1 ns | 2.48 to 3.17 ns slow, 1.08 to 1.48 ns fast, flat | 2.02 to 2.77 ns slow, 0.82 to 1.24 ns fast, flat |
-| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.684 ns slow, 0.397 ns fast | 0.752 ns slow (over the limit), 0.420 ns fast; 0.688 ns in R25 |
-| Clock slew | 150 ps at the typical corner | pass at both levels; clock stage worst 111 ps slow on estimated wires | pass at both levels (signoff's clocks check); clock stage worst 97 ps slow on estimated wires |
-| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 102.0 mW (4 x 20.56 + 19.80) | 40.5 mW (4 x 8.01 + 8.52) |
-| Power | recorded; at most 260 mW for release 1.1 | partition 68.9 mW, top 316.4 mW with the partitions | partition 56.0 mW, top 253.4 mW with the partitions |
-| Hold buffers | under 10% of cell area | partition 1.51% (495 delay cells), top 2.11% (707) | partition 1.01% (315 delay cells), top 2.05% (651) |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.106%, top 0.148% | partition 0.072%, top 0.077% |
-| Electrical | Liberty's limits | clean at both levels | partition clean; top one load at 307.4 fF against 300 fF |
-| Antenna | the kit's rule | clean at both levels; the stricter deck finds 4 gates at 200.2 to 200.6 | clean at both levels; the stricter deck was not run on R28 |
+| Clock insertion | at most 5.1 ns | 2.48 to 3.17 ns slow, 1.08 to 1.48 ns fast, flat | 2.23 to 2.80 ns slow, 0.90 to 1.20 ns fast, flat |
+| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.684 ns slow, 0.397 ns fast | 0.574 ns slow (met), 0.296 ns fast |
+| Clock slew | 150 ps at the typical corner | pass at both levels; clock stage worst 111 ps slow on estimated wires | 65 ps top, 58 ps partition; clock stage worst 97 ps slow on estimated wires (limit 120) |
+| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 102.0 mW (4 x 20.56 + 19.80) | 40.70 mW (4 x 8.01 + 8.67, met) |
+| Power | recorded; at most 260 mW for release 1.1 | partition 68.9 mW, top 316.4 mW with the partitions | partition 56.0 mW, top 253.6 mW with the partitions (met) |
+| Hold buffers | under 10% of cell area | partition 1.51% (495 delay cells), top 2.11% (707) | partition 1.01% (315 delay cells), top 2.08% (662) |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.106%, top 0.148% | partition 0.072%, top 0.067% |
+| Electrical | Liberty's limits | clean at both levels | clean at both levels |
+| Antenna | the kit's rule | clean at both levels; a stricter copy of the kit's deck finds 4 gates at 200.2 to 200.6 | clean at both levels; the kit's deck with diodes counted where they protect finds 4 gates at 201.3 to 221.3 |
 
 ## Status
 
@@ -70,76 +69,72 @@ port; the flat timing and clock reports with their exit excerpts; the
 sixteen-snapshot bench run as a project check. Two clean builds of one input
 give the same partition bit for bit (R14), R16 and R17 built the same
 partition GDS, and R18, a second clean `make signoff` of the release commit,
-gave the same partition and top GDS as R17 and the same figures.
+gave the same partition and top GDS as R17 and the same figures. R28 and
+R30 built the same partition GDS.
 
 **Release 1.0** is R17 and is signed off: SIGNOFF PASS at okbf_partition
 (29 checks) and okotoks_bf (30 checks), `signoff: 27 passed, 0 failed` for
 the project's steps, in 119.5 minutes on eight threads from a clean checkout
 (runs/r17_release.rst).
 
-**Release 1.1** is not made yet. Its clock trees are built from their sinks
-(specification section 11.2): sg13g2_buf_4 leaves of up to eight sinks,
-sg13g2_buf_8 trunks with repeaters every 200 um in the partition and 300 um
-at the top, no dummy loads, trunk nets under a rule of twice the spacing on
-named layers (Metal4 and Metal5 in the partition, Metal4 to TopMetal1 at the
-top) and estimated by direction with those layers' figures, clock drivers
-held to eight loads, and sinks on trunk nets given a buffer of their own.
-Both ECOs time their routed base layouts on signoff's own extraction and
-repair hold there, and the top's also setup. The candidate run R28
-(runs/r28_release11.rst) cuts the clock-tree cell power of the block from
-102.0 mW to 40.5 mW and signoff's power figure of the top from 316.4 mW to
-253.4 mW, and meets the setup and hold targets, but is not signed off:
-`signoff: 21 passed, 10 failed`.
+**Release 1.1** is R30 and is signed off: SIGNOFF PASS at okbf_partition (29
+checks) and okotoks_bf (30 checks), `signoff: 31 passed, 0 failed` for the
+project's steps, in 94.7 minutes on eight threads from a clean checkout at
+commit 41ecc59 (runs/r30_release11.rst). Its clock trees are built from their
+sinks (specification section 11.2): sg13g2_buf_4 leaves of up to eight
+sinks, sg13g2_buf_8 trunks with repeaters every 200 um in the partition and
+300 um at the top, no dummy loads, trunk nets under a rule of twice the
+spacing on named layers (Metal4 and Metal5 in the partition, Metal4 to
+TopMetal1 at the top) and estimated by direction with those layers' figures,
+clock drivers held to eight loads, sinks on trunk nets given a buffer of
+their own, a stage ahead of each early leaf of the top, and the four legs of
+the partition branch turned alike round the coordinate store. Both ECOs
+time their routed base layouts on signoff's own extraction and repair hold
+there, and the top's also setup; the top's ECO routes again any net that no
+longer reaches its port. Against release 1.0 the clock-tree cells of the
+block take 40.70 mW instead of 102.0 mW, signoff's power figure of the top
+is 253.6 mW instead of 316.4 mW, the five-block skew is 0.574 ns instead of
+0.684 ns, and flat setup is +0.140 ns instead of +0.011 ns. Every target of
+release 1.1 is met.
 
 Open:
 
-- The top's ECO of R28 left reg_clk open (the router cut the net's run from
-  its port without an error), which fails the top's routing, lvs and
-  parasitics checks and every step that reads its views or flat timing; one
-  net of a buffer that the ECO added reads 307.4 fF against its 300 fF
-  limit. Commit 380f50a checks after the ECO's routing that every net with a
-  port reaches it and routes it again if not, and keeps sg13g2_buf_1 out of
-  the ECO's repair; in the trial R29 it found reg_clk cut again and routed it
-  whole, but it has not been through a whole run.
-- Five-block skew 0.752 ns at the slow corner in R28, over the 0.7 ns limit
-  (0.688 ns in R25, from the same settings), against the 0.60 ns target of
-  release 1.1. The top's own flops set both ends: FFT butterfly flops behind
-  the FFT's clock gate, which the tree builder hangs early on its tree for
-  gates and SRAMs, and the 64 geom_u and geom_v flops behind u_reg_core's
-  gates, at the end of a 12-stage delay chain that balances the gates' clock
-  pins without the levels behind them. The partitions' flops lie well inside.
-  Attempts so far: R21 (new trees, 0.768 ns), R24 (trunk on Metal5 and
-  TopMetal1, not routable), R25 and R28 (trunk on Metal4 to TopMetal1, 0.688
-  and 0.752 ns). The trial R29 (commit 4d2e3bf) puts a stage ahead of every
-  leaf whose flops come more than 0.15 ns before the median flop: the top's
-  own flops then spread by 0.524 ns and the five-block skew is 0.615 ns, set
-  by a partition's SRAM clock pins, with flat setup +0.140 ns and hold
-  +0.023 ns. A whole `make signoff` of that commit is the next step toward
-  release 1.1.
-- The clock stage's estimate closes within 0.08 ns for every group of the
-  top's own clock pins, but not for the four partition clk pins (+0.114 ns in
-  R28): the clock-estimate step fails.
-- SRAM clock pins keep a buffer of their own after the tree's balancing, and
-  the clock stage reads slew at the sinks only (design review DR-26, DR-27).
-- The stricter antenna deck (diodes counted only where they protect) was run
-  on R16 and R17 (4 gates at 200.2 to 203.1), not on R28. signoff's check
-  passes.
+- The top's own flops set both ends of the five-block skew (0.574 ns): the
+  FFT's gated tree comes early, and the 64 geom_u and geom_v flops and the
+  shift and snapshots registers behind u_reg_core's gates sit at the end of
+  a 12-stage delay chain of the tree builder.
+- SRAM clock pins keep a buffer of their own after the tree's balancing and
+  come about 0.17 ns after their partition's flops, and the clock stage
+  reads slew at the sinks only (design review DR-26, DR-27).
+- The kit's antenna deck, changed to count a diode only where it already
+  protects, marks four gates in R30's top GDS at ratios of 201.3 to 221.3
+  against the rule's 200: the input buffers of reg_wdata[15] and
+  reg_wdata[18] (214.6 and 214.0, on the TopMetal1 runs from the south
+  edge) and a gate inside each FFT store (221.3 and 201.3). signoff's
+  antenna check passes; this deck is not part of it.
 - The top's drc runs the kit's main rules, the partition's the extra rules
   too; the cell counts are about twice the requirement's estimates
   (runs/r01_first_synthesis.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout, views and reports of run R17 at commit 45ffa54
-(tag v1.0): the GDS, abstracts, Liberty models at the slow, typical and fast
-corners in func and shift mode, netlists with and without supply pins, SPEF
-at each extraction corner and the constraints of each mode of both levels,
-listed with their checksums in build/flow/handoff/MANIFEST.txt, and the
-integration notes (doc/integration.rst). No view is committed. It rebuilds
-from a new clone: `git checkout v1.0`, make build/ a link to an empty folder
-under /var/cache, then `make signoff`; `make handoff` rebuilds the views from
-a finished run. The integration notes and runs/signoff.csv stay those of
-R17 until release 1.1 is signed off.
+| Release | Run | Commit | Tag | Record |
+|---|---|---|---|---|
+| 1.0 | R17 | 45ffa54 | v1.0 | runs/r17_release.rst |
+| 1.1 | R30 | 41ecc59 | v1.1 | runs/r30_release11.rst |
+
+A release is the layout, views and reports of its run: the GDS, abstracts,
+Liberty models at the slow, typical and fast corners in func and shift mode,
+netlists with and without supply pins, SPEF at each extraction corner and the
+constraints of each mode of both levels, listed with their checksums in
+build/flow/handoff/MANIFEST.txt, and the integration notes
+(doc/integration.rst). The notes and run records were written from each
+run after its commit, so they are newer than the tag: those of release 1.1
+are on main, and those of release 1.0 (R17's figures) are doc/integration.rst
+at commit 12d2b1c. No view is committed. Each rebuilds from a new clone: `git checkout v1.0` or
+`git checkout v1.1`, make build/ a link to an empty folder under /var/cache,
+then `make signoff`; `make handoff` rebuilds the views from a finished run.
+runs/signoff.csv holds the figures of R30.
 
 ## Tools
 
@@ -181,8 +176,8 @@ runs once on a bad input that it must fail; the clock estimate comparison
 was seen to fail on R17's databases (runs/r28_release11.rst). Both signoff runs write their figures to runs/signoff.csv. Every step runs after a failure too, its log goes to
 build/flow/steps, and the last line is `signoff: N passed, N failed`. It
 took 119.5 minutes on eight threads in R17 and ended `signoff: 27 passed, 0
-failed`; R28, with the new steps, took 97.7 minutes and ended `signoff: 21
-passed, 10 failed`.
+failed`; R30, with the clock network and clock estimate steps, took 94.7
+minutes and ended `signoff: 31 passed, 0 failed`.
 
 Other targets: `make partition-views`, `make handoff`, `make
 okbf_partition-eco`, `make okotoks_bf-eco`, `make LEVEL-STAGE` for each stage
