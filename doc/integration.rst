@@ -582,7 +582,8 @@ Stricter antenna deck               The deck of the kit with a diode counted onl
                                     at ratios of 201.3 to 221.3: two input
                                     buffers of register write data ports (214.0
                                     and 214.6) and two gates inside the FFT
-                                    stores (201.3 and 221.3). signoff's antenna
+                                    stores (201.3 and 221.3); R17 under the same
+                                    deck: 200.2 to 200.6. signoff's antenna
                                     check passes.
 Top drc                             The kit's main rules only, without its extra  R30
                                     rules. The partition runs both.

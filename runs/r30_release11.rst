@@ -8,7 +8,7 @@ threads, and is release 1.1. It builds the clock trees of release 1.1
 top's clock stage stages early leaves toward the median flop (commit
 4d2e3bf, the trial R29), and it turns each leg of the partition branch
 round the coordinate store (commit 41ecc59, section 2). R31 repeats it
-(section 9). Release 1.0 (R17, commit 45ffa54) stays buildable from its tag.
+(section 10). Release 1.0 (R17, commit 45ffa54) stays buildable from its tag.
 
 1 Release run (R30)
 ===================
@@ -48,8 +48,9 @@ either side of the centre line (flow/okotoks_bf/clock.tcl, FLW-0036): the
 columns are at x 888.16 and 1,712.72 um, and each leg is an L of 608.5 um
 along its column and 292.16 um across to the buffer beside its pin. The
 longer legs replace the branch's delay stage (no stage at either side in
-R30). In the global route of a trial on R29's placement the four legs took
-965, 950, 965 and 950 um of guides.
+R30). Routed in R30, the legs of u_part0 to u_part3 take 907, 891, 907 and
+883 um of wire (Metal4 along the columns, Metal5 across), and
+the root's net 850 um along the centre line.
 
 The partition clk pins of R30 are given in the following table (ns, slow
 corner, routed, from the flat clock report).
@@ -225,13 +226,41 @@ Hold buffers                    1.01% (315 cells)       2.08% (662 cells)
 Clock slew, typical             58 ps                   65 ps
 ==============================  ======================  ======================
 
-9 Repeat (R31)
-==============
+9 Antenna under the stricter deck
+=================================
+
+The kit's antenna deck, changed so that a diode counts only where it is
+joined to the gate by the layer being judged, ran outside the repository on
+one thread on the top GDS of R30 (21 minutes) and of R17 (22 minutes). It
+marks four gates in each (ratio against the rule's 200):
+
+===========  ==========================================================
+Run          Gates
+===========  ==========================================================
+R17          200.6 (two gates, x 1,137 um, y 146 um, inside u_part0) and
+             200.2 (two gates at x 658 um, y 1,646 um)
+R30          221.3 and 201.3 inside the FFT stores (u_fft_store0 at x 433
+             um, u_fft_store1 at x 355 um, near their address pins, whose
+             nets run about 190 um on Metal3 from a wire buffer), and 214.6
+             and 214.0 at the input buffers of reg_wdata[15] and
+             reg_wdata[18], at the end of about 1,080 um of TopMetal1 from
+             the south edge
+===========  ==========================================================
+
+signoff's antenna check passes at both levels in both runs. The four gates
+of R30 are new since R17 and over the rule by up to 10.7%; the address pins
+of the top's SRAMs and the register port's input buffers carry no diode of
+their own. A rule for them (a diode beside an SRAM input or a port's first
+gate when its driver lies more than 100 um away) would take 204 SRAM inputs
+and 74 port loads on R30's layout, and is not built in release 1.1.
+
+10 Repeat (R31)
+===============
 
 R31 is a second clean ``make signoff`` of commit 41ecc59, started while
-R30's record was written. Its result is given in section 10 once it ends.
+R30's record was written.
 
-10 Open
+11 Open
 =======
 
 - The top's own tree sets both ends of the five-block skew, and the 64
@@ -239,3 +268,4 @@ R30's record was written. Its result is given in section 10 once it ends.
   the tree builder's delay chain (runs/r28_release11.rst, section 4).
 - SRAM clock pins keep a buffer of their own after the tree's balancing and
   come about 0.17 ns after their partition's flops (design review DR-26).
+- The four gates of section 9 under the stricter antenna deck.

@@ -50,7 +50,7 @@ both levels and every step of `make signoff` passing.
 | Hold buffers | under 10% of cell area | partition 1.51% (495 delay cells), top 2.11% (707) | partition 1.01% (315 delay cells), top 2.08% (662) |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.106%, top 0.148% | partition 0.072%, top 0.067% |
 | Electrical | Liberty's limits | clean at both levels | clean at both levels |
-| Antenna | the kit's rule | clean at both levels; a stricter copy of the kit's deck finds 4 gates at 200.2 to 200.6 | clean at both levels; the kit's deck with diodes counted where they protect finds 4 gates at 201.3 to 221.3 |
+| Antenna | the kit's rule | clean at both levels; the kit's deck with diodes counted where they protect finds 4 gates at 200.2 to 200.6 | clean at both levels; the kit's deck with diodes counted where they protect finds 4 gates at 201.3 to 221.3 |
 
 ## Status
 
@@ -110,8 +110,11 @@ Open:
   protects, marks four gates in R30's top GDS at ratios of 201.3 to 221.3
   against the rule's 200: the input buffers of reg_wdata[15] and
   reg_wdata[18] (214.6 and 214.0, on the TopMetal1 runs from the south
-  edge) and a gate inside each FFT store (221.3 and 201.3). signoff's
-  antenna check passes; this deck is not part of it.
+  edge) and a gate inside each FFT store near its address pins (221.3 and
+  201.3). The same deck marks R17's top GDS at 200.2 to 200.6, so these are
+  new in release 1.1; the SRAM inputs and the register port's input buffers
+  have no diode rule (runs/r30_release11.rst, section 9). signoff's antenna
+  check passes; this deck is not part of it.
 - The top's drc runs the kit's main rules, the partition's the extra rules
   too; the cell counts are about twice the requirement's estimates
   (runs/r01_first_synthesis.rst).
@@ -131,8 +134,8 @@ build/flow/handoff/MANIFEST.txt, and the integration notes
 (doc/integration.rst). The notes and run records were written from each
 run after its commit, so they are newer than the tag: those of release 1.1
 are on main, and those of release 1.0 (R17's figures) are doc/integration.rst
-at commit 12d2b1c. No view is committed. Each rebuilds from a new clone: `git checkout v1.0` or
-`git checkout v1.1`, make build/ a link to an empty folder under /var/cache,
+at commit 12d2b1c. No view is committed. Each rebuilds from a new clone: `git checkout 45ffa54` (tag v1.0) or
+`git checkout 41ecc59` (tag v1.1), make build/ a link to an empty folder under /var/cache,
 then `make signoff`; `make handoff` rebuilds the views from a finished run.
 runs/signoff.csv holds the figures of R30.
 
