@@ -577,7 +577,7 @@ Setup margin                        +0.140 ns at the slow corner, flat, set by  
                                     the partition's own worst path; every path
                                     across a partition edge keeps 0.977 ns or
                                     more.
-Stricter antenna deck               The deck of the kit with a diode counted only R30
+Stricter antenna deck               The kit's deck with a diode counted only      R30
                                     where it already protects marks four gates
                                     at ratios of 201.3 to 221.3: two input
                                     buffers of register write data ports (214.0
