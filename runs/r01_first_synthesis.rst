@@ -16,12 +16,12 @@ copies of the sources with only rtl/okbf_params.vh changed. Commit 7d436ad.
 The study gives the counts below. Cells without buffers leave out the buffers
 and tie cells that synthesis adds.
 
-=========  ===================  ======================  ===================  ==================
-LANES      Cells as synthesized Cells without buffers   Cell area (um2)      Outline at 52%
-=========  ===================  ======================  ===================  ==================
-1          40,902               34,728                  469,850              1262.88 x 1054.62
-2          97,560               52,180                  740,310              1493.28 x 1247.40
-=========  ===================  ======================  ===================  ==================
+=========  ====================  ======================  ===================  ===================
+LANES      Cells as synthesized  Cells without buffers   Cell area (um2)      Outline at 52%
+=========  ====================  ======================  ===================  ===================
+1          40,902                34,728                  469,850              1262.88 x 1054.62
+2          97,560                52,180                  740,310              1493.28 x 1247.40
+=========  ====================  ======================  ===================  ===================
 
 A plain Yosys count of the same RTL (``synth -booth``, no scan) gave 21,628
 cells for one lane and 32,328 for two. Each 16 x 17 Booth product costs about
