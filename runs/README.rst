@@ -51,6 +51,7 @@ R28  73ff3e5  okotoks_bf      make signoff, FAIL  +0.096    0.000     +0.080    
 R29  4d2e3bf  okotoks_bf      trial, leaf stages  +0.140    0.000     +0.023     0         n/a  not counted     n/a
 R30  41ecc59  okbf_partition  make signoff, PASS  +0.140    0.000     +0.052     0         0    38,495 placed   508,623
 R30  41ecc59  okotoks_bf      make signoff, PASS  +0.234    0.000     +0.083     0         0    36,189 placed   520,963
+R31  41ecc59  both levels     repeat of R30       +0.234    0.000     +0.083     0         0    equal GDS       520,963
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -72,7 +73,7 @@ Records:
 - r15_release.rst: make signoff for release 1.0, its verdicts, project checks and exit reports.
 - r17_release.rst: R16 to R20, make signoff side by side with and without the top's new clock estimate and diodes; R17 is release 1.0, SIGNOFF PASS at both levels with every project check passing; R18 repeats it bit for bit; R19 (clock nets on Metal4 and Metal5) and R20 (top clock repeaters every 300 um) are trials not taken.
 - r28_release11.rst: R21 to R29, the clock trees for release 1.1 built from their sinks, the clock network report before and after, the ECOs on signoff's own extraction; R28, the candidate for release 1.1, passes at the partition and fails at the top (reg_clk left open by the ECO, five-block skew 0.752 ns); the trial R29 brings early leaves to the median and the skew to 0.615 ns.
-- r30_release11.rst: R30, make signoff for release 1.1 with the partition branch's legs turned alike round the coordinate store; SIGNOFF PASS at both levels and every project check passing, with the targets of release 1.1 met (clock-tree cells 40.70 mW, top power 253.6 mW, five-block skew 0.574 ns, flat setup +0.140 ns, flat hold +0.055 ns).
+- r30_release11.rst: R30, make signoff for release 1.1 with the partition branch's legs turned alike round the coordinate store; SIGNOFF PASS at both levels and every project check passing, with the targets of release 1.1 met (clock-tree cells 40.70 mW, top power 253.6 mW, five-block skew 0.574 ns, flat setup +0.140 ns, flat hold +0.055 ns); R31 repeats it bit for bit; the stricter antenna deck on R17 and R30.
 
 The RTL is frozen at commit d804556, after R06. The first full pass of both
 levels (R06 to R09) asked for no RTL change.

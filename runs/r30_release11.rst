@@ -247,7 +247,11 @@ R30          221.3 and 201.3 inside the FFT stores (u_fft_store0 at x 433
              the south edge
 ===========  ==========================================================
 
-signoff's antenna check passes at both levels in both runs. The four gates
+signoff's antenna check passes at both levels in both runs. The net of
+u_fft_store0's A_ADDR[5] shows the cause: from its pin it runs 146 um on
+Metal3 to a Metal4 jog 37 um from its driver (a wire buffer), so at the
+Metal3 step the SRAM's input gate carries that wire without the driver's
+diffusion, which the kit's deck counts on the whole net. The four gates
 of R30 are new since R17 and over the rule by up to 10.7%; the address pins
 of the top's SRAMs and the register port's input buffers carry no diode of
 their own. A rule for them (a diode beside an SRAM input or a port's first
@@ -257,8 +261,13 @@ and 74 port loads on R30's layout, and is not built in release 1.1.
 10 Repeat (R31)
 ===============
 
-R31 is a second clean ``make signoff`` of commit 41ecc59, started while
-R30's record was written.
+R31 is a second clean ``make signoff`` of commit 41ecc59 on eight threads,
+run after R30 on the same machine. It ran for 89.4 minutes and ended
+SIGNOFF PASS at both levels and ``signoff: 31 passed, 0 failed``. Its GDS
+are R30's bit for bit (ea563ece and 5af95847), every hand-off view in
+build/flow/handoff/MANIFEST.txt has R30's checksum except the six SPEF
+files, which differ only in their ``*DATE`` line, and runs/signoff.csv, the
+flat timing and clock summaries and the clock estimate table are R30's.
 
 11 Open
 =======

@@ -70,7 +70,9 @@ sixteen-snapshot bench run as a project check. Two clean builds of one input
 give the same partition bit for bit (R14), R16 and R17 built the same
 partition GDS, and R18, a second clean `make signoff` of the release commit,
 gave the same partition and top GDS as R17 and the same figures. R28 and
-R30 built the same partition GDS.
+R30 built the same partition GDS, and R31, a second clean `make signoff` of
+release 1.1's commit, gave the same partition and top GDS as R30 and the
+same figures.
 
 **Release 1.0** is R17 and is signed off: SIGNOFF PASS at okbf_partition
 (29 checks) and okotoks_bf (30 checks), `signoff: 27 passed, 0 failed` for
