@@ -167,13 +167,14 @@ $(1)_LEVEL    := $$($(1)_SETTINGS) $$($(1)_VIEW_MODELS)
 $(1)_HOOKS_NETLIST      := constraints/$(1).func.sdc
 $(1)_HOOKS_FLOORPLAN    := flow/common.tcl flow/make_tracks.tcl flow/supply_nets.tcl \
   $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/tracks.tcl flow/$(1)/setup.tcl)
-$(1)_HOOKS_GLOBAL_PLACE := flow/common.tcl flow/scan_stitch.tcl flow/macro_outputs.tcl flow/connect.tcl \
+$(1)_HOOKS_GLOBAL_PLACE := flow/common.tcl flow/scan_stitch.tcl flow/macro_outputs.tcl flow/spares.tcl flow/connect.tcl \
   $$(wildcard flow/$(1)/global_place.tcl)
 $(1)_HOOKS_PLACE        := flow/connect.tcl
 $(1)_HOOKS_CTS          := constraints/$(1).func.sdc flow/connect.tcl flow/clock_sinks.tcl flow/clock_fanout.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_slew.tcl \
+  flow/clock_pins.tcl flow/clock_entry.tcl flow/clock_repair.tcl \
   $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl)
-$(1)_HOOKS_ROUTE        := $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl flow/$(1)/route_diodes.tcl \
-  flow/$(1)/diodes.tcl)
+$(1)_HOOKS_ROUTE        := flow/far_diodes.tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl \
+  flow/$(1)/route_diodes.tcl flow/$(1)/diodes.tcl)
 $(1)_HOOKS_FILL         := $$(wildcard flow/$(1)/fill.tcl)
 
 $$(call input_stamp,$$($(1)_STAMPS)/netlist,$(BUILD)/$(1)/stamps/synth=$(BUILD)/$(1)/synth/synth.v $(2),\
@@ -260,11 +261,16 @@ $(1)-picture: $$($(1)_RESULTS)/3_place.odb
 	$$(call picture,$(1),3_place,$$(word 1,$$($(1)_PICTURE_SIZE)),$$(word 2,$$($(1)_PICTURE_SIZE)))
 endef
 
-# Clock slew at the sinks after the tree, one session per corner. Every
-# corner is held to signoff's typical-corner limit less the margin.
-CLOCK_SLEW_MARGIN := 20
+# Clock slew at every pin of the trees after the tree is built, one session
+# per corner. Every corner is held to the constraints' clock-path limit
+# less the margin. The register port's clock pin lies on the south edge,
+# with no row within 1 mm of it (floorplan.tcl), so its run to the first
+# buffer is reported apart by the final check (CLOCK_PORT_RUNS).
+CLOCK_SLEW_MARGIN := 10
+okotoks_bf_CLOCK_PORT_RUNS := reg_clk
 clock_slew = for view in "slow slow_1p08V_125C slow_1p08V_125C" "typ typ_1p20V_25C typ_1p20V_25C" \
                          "fast fast_1p32V_m40C fast_1p32V_m55C"; do set -- $$view; \
+  OKBF_PORT_RUNS="$($(1)_CLOCK_PORT_RUNS)" \
   OKBF_CORNER=$$1 OKBF_DB=$(call results,$(1))/4_cts.odb OKBF_SDC=$(ROOT)/constraints/$(1).func.sdc \
   OKBF_LAYER_RC=$(or $(wildcard $(ROOT)/flow/$(1)/layer_rc.tcl),$(PLATFORM_DIR)/setRC.tcl) \
   OKBF_SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) OKBF_LIBS="$(call $($(1)_VIEW_LIBS),$$2,$$3,$$1)" \
@@ -313,7 +319,7 @@ top:       $(TOP)-timing $(TOP)-picture
 define eco_stages
 $(1)_ECO := $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 
-$$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/port_routes.py flow/scan_ports.tcl \
+$$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/port_routes.py flow/scan_ports.tcl flow/far_diodes.tcl \
   $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl) $$($(1)_SETTINGS),$$(flow_settings))
 
 $$($(1)_ECO)/6_1_fill.odb: $$($(1)_STAMPS)/eco
@@ -442,7 +448,9 @@ handoff_views = mkdir -p $(HANDOFF)/$(1)/work && \
   done && \
   cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
   cp $(SIGNOFF_OUT)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v && \
-  cp $(SIGNOFF_OUT)/$(1)/layout/final.pg.v $(HANDOFF)/$(1)/$(1).pg.v
+  cp $(SIGNOFF_OUT)/$(1)/layout/final.pg.v $(HANDOFF)/$(1)/$(1).pg.v && \
+  { $(call check_spares,$(1),$(2)/6_final.odb,$(HANDOFF)/$(1)/$(1).spares.txt) > $(HANDOFF)/$(1)/work/spares.log 2>&1 || \
+    { echo "spare list of $(1) failed, see $(HANDOFF)/$(1)/work/spares.log"; exit 1; }; }
 
 # The top's models come from both levels' signoff netlists and parasitics,
 # one sta session per corner and mode, with the input slews taken above
@@ -560,6 +568,107 @@ clock-network-bad:
 	  > $(BUILD)/check/clock_network_bad.log 2>&1; then echo "FAIL  the clock network passed without its buffers' power"; exit 1; fi
 	grep -m1 "^FAIL  clock cell clkbuf_.* is not in the power table" $(BUILD)/check/clock_network_bad.log
 	grep "^CLOCK NETWORK FAIL" $(BUILD)/check/clock_network_bad.log
+
+# Slew at every pin of the clock trees on the final layout, with signoff's
+# extraction, at each corner and mode, one session each, against the
+# constraints' clock-path limit. The bad case must fail on the partition
+# held to 0.06 ns and on a missing extraction.
+CLOCK_PATH_LIMIT := 0.15
+CLOCK_PATH_VIEWS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
+                    fast:fast_1p32V_m40C:fast_1p32V_m55C
+clock_path_slew = OKBF_DB=$(2) OKBF_SDC=$(ROOT)/constraints/$(1).$(3).sdc OKBF_MODE=$(3) OKBF_CORNER=$(4) \
+  OKBF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(5).spef OKBF_LIBS="$(call $($(1)_VIEW_LIBS),$(5),$(6),$(4))" \
+  OKBF_LIMIT=$(7) OKBF_PORT_RUNS="$($(1)_CLOCK_PORT_RUNS)" OKBF_REPORT=$(8).txt \
+  openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_path_slew.tcl > $(8).log 2>&1
+clock_path_all = mkdir -p $(BUILD)/$(1)/clock_path_slew; failed=0; \
+  for view in $(CLOCK_PATH_VIEWS); do set -- $$(echo $$view | tr : ' '); for mode in func shift; do \
+    out=$(BUILD)/$(1)/clock_path_slew/$${mode}_$$1; \
+    $(call clock_path_slew,$(1),$(2),$$mode,$$1,$$2,$$3,$(CLOCK_PATH_LIMIT),$$out) || failed=1; \
+    grep -E "^(pass|FAIL|CHECK|  run|  over|Error)" $$out.log; \
+  done; done; [ $$failed = 0 ]
+
+.PHONY: clock-path-slew-partition clock-path-slew-top clock-path-slew-bad
+clock-path-slew-partition:
+	$(call clock_path_all,$(PARTITION),$(ECO_RESULTS)/6_final.odb)
+clock-path-slew-top:
+	$(call clock_path_all,$(TOP),$(TOP_FINAL)/6_final.odb)
+clock-path-slew-bad:
+	mkdir -p $(BUILD)/check
+	if $(call clock_path_slew,$(PARTITION),$(ECO_RESULTS)/6_final.odb,func,slow,slow_1p08V_125C,slow_1p08V_125C,0.06,$(BUILD)/check/clock_path_tight); then \
+	  echo "FAIL  the clock path check passed at 0.06 ns"; exit 1; fi
+	grep "^FAIL  slew_func/slow " $(BUILD)/check/clock_path_tight.log
+	if $(call clock_path_slew,$(PARTITION),$(ECO_RESULTS)/6_final.odb,func,typ,missing,typ_1p20V_25C,$(CLOCK_PATH_LIMIT),$(BUILD)/check/clock_path_missing); then \
+	  echo "FAIL  the clock path check passed without its extraction"; exit 1; fi
+	grep "^FAIL  inputs .*missing.spef" $(BUILD)/check/clock_path_missing.log
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare groups of each level against the spare plan, with the list of spares
+# for the hand-off
+check_spares = OKBF_LEVEL=$(1) OKBF_DB=$(2) OKBF_LIST=$(3) \
+  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_spares.tcl
+
+.PHONY: spares-partition spares-top spares-bad
+spares-partition: $(ECO_RESULTS)/6_final.gds
+	$(call check_spares,$(PARTITION),$(ECO_RESULTS)/6_final.odb,$(BUILD)/$(PARTITION)/spares.txt) \
+	  > $(BUILD)/$(PARTITION)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|info|CHECK|Error)" $(BUILD)/$(PARTITION)/check_spares.log; exit $$status
+
+spares-top: $(TOP_FINAL)/6_final.gds
+	$(call check_spares,$(TOP),$(TOP_FINAL)/6_final.odb,$(BUILD)/$(TOP)/spares.txt) \
+	  > $(BUILD)/$(TOP)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|info|CHECK|Error)" $(BUILD)/$(TOP)/check_spares.log; exit $$status
+
+# The check must fail on a partition with the spare groups around one flop
+# removed, a spare output on a signal net and a spare input left open
+spares-bad: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(BUILD)/check
+	OKBF_DB=$(ECO_RESULTS)/6_final.odb OKBF_OUT=$(BUILD)/check/bad_spares.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) tests/cases/bad_spares.tcl > $(BUILD)/check/bad_spares.log 2>&1
+	if $(call check_spares,$(PARTITION),$(BUILD)/check/bad_spares.odb,$(BUILD)/check/bad_spares.txt) \
+	  > $(BUILD)/check/check_spares_bad.log 2>&1; then \
+	  echo "check_spares passed bad spares"; exit 1; fi
+	for name in flop_reach spare_outputs spare_inputs; do \
+	  grep -q "^FAIL  $$name " $(BUILD)/check/check_spares_bad.log || exit 1; done
+	grep -E "^(FAIL|CHECK)" $(BUILD)/check/check_spares_bad.log
+
+# ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck, made strict at run time so that a diode counts only
+# on the layers where it is already joined to the gate. Left alone, the deck
+# takes a thread per processor; on four the partition takes 6 minutes.
+ANTENNA_THREADS := 4
+antenna_strict   = scripts/antenna_strict.sh $(1) $(2) $(3) $(ANTENNA_THREADS)
+
+.PHONY: antenna-strict-partition antenna-strict-top antenna-strict-bad
+antenna-strict-partition: $(ECO_RESULTS)/6_final.gds
+	$(call antenna_strict,$<,$(PARTITION),$(BUILD)/$(PARTITION)/antenna_strict) \
+	  > $(BUILD)/$(PARTITION)/antenna_strict.log 2>&1; status=$$?; \
+	  grep -E "^(antenna deck|pass|FAIL|CHECK|gate|marker|Traceback)" $(BUILD)/$(PARTITION)/antenna_strict.log; exit $$status
+
+antenna-strict-top: $(TOP_FINAL)/6_final.gds
+	$(call antenna_strict,$<,$(TOP),$(BUILD)/$(TOP)/antenna_strict) \
+	  > $(BUILD)/$(TOP)/antenna_strict.log 2>&1; status=$$?; \
+	  grep -E "^(antenna deck|pass|FAIL|CHECK|gate|marker|Traceback)" $(BUILD)/$(TOP)/antenna_strict.log; exit $$status
+
+# The check must fail on two inverters with 500 um of Metal2 on their input,
+# one of them with a diode joined only on Metal3, at x 10.7 and 50.7 um, and
+# not on a third with 5 um at x 30.7 um. Every other verdict must pass.
+antenna-strict-bad:
+	mkdir -p $(BUILD)/check/antenna_bad
+	OKBF_OUT=$(BUILD)/check/antenna_bad/antenna_bad.gds klayout -b -r tests/cases/antenna_bad.py \
+	  > $(BUILD)/check/antenna_bad/build.log 2>&1
+	if $(call antenna_strict,$(BUILD)/check/antenna_bad/antenna_bad.gds,antenna_bad,$(BUILD)/check/antenna_bad) \
+	  > $(BUILD)/check/antenna_bad.log 2>&1; then echo "FAIL  the strict antenna check passed gates over 200"; exit 1; fi
+	grep -E "^gate +[0-9.]+ +Ant\.b_Metal2 +10\.7[0-9] +11\.89 " $(BUILD)/check/antenna_bad.log
+	grep -E "^gate +[0-9.]+ +Ant\.b_Metal2 +50\.7[0-9] +11\.89 " $(BUILD)/check/antenna_bad.log
+	[ $$(grep -c "^gate " $(BUILD)/check/antenna_bad.log) = 2 ]
+	grep -q "^FAIL  Ant.b  2 gates" $(BUILD)/check/antenna_bad.log
+	grep -x "CHECK FAIL 1 of 8" $(BUILD)/check/antenna_bad.log
 
 # ----------------------------------------------------------------------------
 # Final layout checks
@@ -874,15 +983,17 @@ early-top: $(BUILD)/$(TOP)/synth/synth.v
 
 # Both levels from their netlists to GDS, a whole signoff run of each, the
 # hand-off views and the project's own checks. The partition's signoff run
-# goes alongside the top's layout, and the top's run waits for it, since it
-# reads the partition's verdict. Every step runs even after a failure, its
+# and strict antenna deck go alongside the top's layout, and the top's run
+# waits for them, since it reads the partition's verdict. The top's strict
+# antenna deck goes alongside the top's checks. Every step runs even after a failure, its
 # log goes to build/flow/steps, and the count closes the log.
 STEP_LOGS     := $(BUILD)/steps
 SIGNOFF_TOP    := signoff-top handoff scan-shift-top check-layout-top check-layout-bad \
   hold-area-top flat-timing clock-report handoff-compare handoff-compare-bad exit-reports exit-reports-bad \
-  check-monitor check-monitor-bad clock-network-top clock-estimate
+  check-monitor check-monitor-bad clock-network-top clock-estimate clock-path-slew-top spares-top
 SIGNOFF_CHECKS := scan-shift-partition scan-shift-bad x-check x-check-bad check-layout-partition \
-  hold-area-partition partition-antenna-test saturation16 saturation16-bad clock-network-partition clock-network-bad
+  hold-area-partition partition-antenna-test saturation16 saturation16-bad clock-network-partition clock-network-bad \
+  clock-path-slew-partition clock-path-slew-bad spares-partition spares-bad antenna-strict-bad
 
 step = echo "=== make $(1)"; \
   if $(MAKE) --no-print-directory $(1) > $(STEP_LOGS)/$(1).log 2>&1; then echo "pass  $(1)" >> $(STEP_LOGS)/status; \
@@ -892,10 +1003,12 @@ step = echo "=== make $(1)"; \
 signoff:
 	@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS); \
 	$(call step,partition-layout); $(call step,partition-views); \
-	( $(call step,signoff-partition) ) & \
+	( $(call step,signoff-partition); $(call step,antenna-strict-partition) ) & \
 	$(call step,top-layout); \
 	wait; \
+	( $(call step,antenna-strict-top) ) & \
 	for target in $(SIGNOFF_TOP) $(SIGNOFF_CHECKS); do $(call step,$$target); done; \
+	wait; \
 	cat $(STEP_LOGS)/status; \
 	passed=$$(grep -c "^pass" $(STEP_LOGS)/status); failed=$$(grep -c "^FAIL" $(STEP_LOGS)/status); \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

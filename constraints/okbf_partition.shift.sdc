@@ -15,6 +15,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# Every pin of the clock trees, at every corner (scripts/clock_path_slew.tcl)
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

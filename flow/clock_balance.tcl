@@ -27,10 +27,10 @@ proc okbf_median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-proc okbf_balance_leaves {tree_net allowance} {
+proc okbf_balance_leaves {tree_net allowance rounds} {
   set block [ord::get_db_block]
   set index 0
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set table [okbf_clock_pin_table]
     set sinks [okbf_sinks_below $tree_net $table]
@@ -93,4 +93,47 @@ proc okbf_balance_leaves {tree_net allowance} {
     utl::info FLW 52 "round $round: a stage ahead of [llength $early] early leaves"
   }
   utl::info FLW 53 "$index balance stages ahead of early leaves"
+}
+
+# A gated tree whose flops come well before the rest gets its delay at the
+# gate, one stage for all its flops, ahead of the leaf balance. Once the
+# FFT's clock gate drove a short net behind a buffer of its own, its 910
+# flops came about 0.5 ns before the median, and the leaf balance took 786
+# stages to lift them.
+proc okbf_delay_gated_trees {tree_net allowance} {
+  set block [ord::get_db_block]
+  set table [okbf_clock_pin_table]
+  set index 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set median [okbf_median [okbf_flop_arrivals [okbf_sinks_below $tree_net $table]]]
+    set added 0
+    foreach inst [$block getInsts] {
+      if {![string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [okbf_output_net $inst]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set arrivals [okbf_flop_arrivals [okbf_sinks_below $net $table]]
+      if {[llength $arrivals] == 0 || [okbf_median $arrivals] >= $median - $allowance} {
+        continue
+      }
+      utl::info FLW 54 [format "round %d: %d flops behind %s at a median of %.3f ns against %.3f ns" \
+        $round [llength $arrivals] [$inst getName] [okbf_median $arrivals] $median]
+      lassign [$inst getLocation] x y
+      set loads [lmap iterm [okbf_net_loads $net] {
+        sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clk_gate_delay_$index -net_name clk_gate_delay_net_$index
+      incr index
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  utl::info FLW 55 "$index delay stages behind clock gates"
 }

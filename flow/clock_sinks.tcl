@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 set far {}
 foreach pin $sinks {
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getInst] isDoNotTouch]} {
     continue
   }
   set driver [net_driver [$iterm getNet]]

@@ -1,11 +1,11 @@
 # ============================================================================
-# clock_slew.tcl  Clock slew at the sinks after the tree, one corner
+# clock_slew.tcl  Clock slew at every tree pin, one corner
 # ============================================================================
 
-# signoff holds every register's clock pin to 150 ps at the typical corner.
-# The tree is judged here on estimated wires, which read long clock nets
-# lighter than the extraction, so the stage keeps the flow's slew margin in
-# hand and holds every corner to the same figure.
+# The constraints hold every pin of the clock trees to 150 ps at every
+# corner. The tree is judged here on estimated wires, which read long clock
+# nets lighter than the extraction, so the stage keeps the flow's slew margin
+# in hand.
 
 foreach lib $::env(OKBF_LIBS) {
   read_liberty $lib
@@ -18,20 +18,32 @@ estimate_parasitics -placement
 
 set limit [expr {0.150 * (1.0 - $::env(OKBF_SLEW_MARGIN) / 100.0)}]
 
-# Flops and SRAMs, clock gates and hardened blocks
-set sinks [all_registers -clock_pins]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[string match *lgcp* [$master getName]]} {
-    lappend sinks [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
-  } elseif {[$master isBlock] && [$inst findITerm clk] ne "NULL"} {
-    lappend sinks [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/clk]
+# Every pin of the trees, from each clock port down to the clock pins of
+# flops, SRAMs and hardened blocks
+source [file join [file dirname [info script]] clock_pins.tcl]
+set block [ord::get_db_block]
+set tree [okbf_clock_tree $block [okbf_clock_sources]]
+
+# A listed port's own run, from the pin to its first cell, is left to the
+# final check, which reports it apart
+set run_pins [dict create]
+foreach port [expr {[info exists ::env(OKBF_PORT_RUNS)] ? $::env(OKBF_PORT_RUNS) : ""}] {
+  dict set run_pins $port 1
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    dict set run_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
   }
 }
 
 set rows {}
-foreach pin $sinks {
-  lappend rows [list [get_property $pin slew_max] [get_full_name $pin]]
+foreach entry [dict get $tree pins] {
+  if {[dict exists $run_pins [lindex $entry 1]]} {
+    continue
+  }
+  set pin [okbf_sta_pin $entry]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 15 "clock pin [lindex $entry 1] is not in the timing graph"
+  }
+  lappend rows [list [get_property $pin slew_max] [lindex $entry 1]]
 }
 set rows [lsort -real -decreasing -index 0 $rows]
 set over 0

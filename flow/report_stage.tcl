@@ -93,11 +93,15 @@ figure clock_tree_um2     [format %.0f $clock_area]
 # Clock arrivals
 # ----------------------------------------------------------------------------
 
-# Late rising arrival at each flop and SRAM clock pin, from the clk port
+# Late rising arrival at each flop and SRAM clock pin, from the clk port.
+# Spare flops have their clock pins tied and no arrival.
 proc arrivals {pins} {
   set times {}
   foreach pin $pins {
-    lappend times [get_property $pin arrival_max_rise]
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
   }
   return $times
 }

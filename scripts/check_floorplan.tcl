@@ -339,7 +339,8 @@ if {$level eq "okotoks_bf"} {
 # ----------------------------------------------------------------------------
 
 # Chains are stitched after placement, here every flop must be a scan flop and
-# every scan enable must come from the scan_en port
+# every scan enable must come from the scan_en port. Spare flops have theirs
+# tied low and are judged by scripts/check_spares.tcl.
 set plain {}
 set loose {}
 set flops 0
@@ -348,7 +349,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_(dfrbp|dfrbpq|dlhq|dlhr|dlhrq|dllr|dllrq)_} $master]} {
     lappend plain [$inst getName]
   }
-  if {[regexp {^sg13g2_(sdfrbpq|sdfrbp|sdfbbp|slgcp)_} $master]} {
+  if {[regexp {^sg13g2_(sdfrbpq|sdfrbp|sdfbbp|slgcp)_} $master] && ![string match spare_* [$inst getName]]} {
     incr flops
     set net [[$inst findITerm SCE] getNet]
     if {$net eq "NULL" || [source_port $net] ne "scan_en"} {

@@ -31,7 +31,7 @@ missing=0
 notes=()
 files=()
 for level in "$@"; do
-  expected="$level.gds $level.lef $level.v $level.pg.v $level.func.sdc $level.shift.sdc"
+  expected="$level.gds $level.lef $level.v $level.pg.v $level.func.sdc $level.shift.sdc $level.spares.txt"
   for corner in slow typ fast; do
     expected="$expected ${level}_$corner.spef ${level}_${corner}_func.lib ${level}_${corner}_shift.lib"
   done

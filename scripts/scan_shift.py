@@ -531,12 +531,18 @@ def trace_chains(design, top, chains):
             if flop in owner:
                 failures.append(f"flop {flop} lies on chains {owner[flop]} and {chain}")
             owner[flop] = chain
+    # Spare flops stay off the chains (specification, spare cells)
     flops = design.scan_flops(top)
-    unchained = [flop for flop in flops if flop not in owner]
+    spares = [flop for flop in flops if flop.split("/")[-1].startswith("spare_")]
+    for flop in spares:
+        if flop in owner:
+            failures.append(f"spare flop {flop} lies on chain {owner[flop]}")
+    unchained = [flop for flop in flops if flop not in owner and flop not in spares]
     if unchained:
         failures.append(f"{len(unchained)} of {len(flops)} scan flops lie on no chain, "
                         f"for example {unchained[0]}")
-    return traced, len(flops), len(owner), failures
+    print(f"spares     {len(spares)} spare flops, off the chains")
+    return traced, len(flops) - len(spares), len(owner), failures
 
 
 def simulate(options, netlists, sram_files, work, bound):

@@ -11,6 +11,8 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. clock_fanout.tcl]
 source [file join [file dirname [info script]] .. clock_sinks.tcl]
+source [file join [file dirname [info script]] .. clock_repair.tcl]
+okbf_repair_clock_slew 0.135 200.0 clk_slew
 
 repair_timing_helper
 detailed_placement

@@ -62,12 +62,18 @@ export HOLD_SLACK_MARGIN    = 0.1
 # Routing and fill
 # ----------------------------------------------------------------------------
 
+# Diodes beside SRAM inputs and port loads far from their drivers
+export POST_GLOBAL_ROUTE_TCL = $(OKBF_ROOT)/flow/okbf_partition/route_diodes.tcl
+
 export USE_FILL             = 1
 export FILL_CONFIG          = $(OKBF_BUILD)/okbf_partition/fill.json
 
 # ----------------------------------------------------------------------------
 # Clock tree (specification section 11.1)
 # ----------------------------------------------------------------------------
+
+# Repeaters from the clk port toward the sinks before the tree is built
+export PRE_CTS_TCL          = $(OKBF_ROOT)/flow/okbf_partition/clock_prepare.tcl
 
 # Leaves of up to eight sinks within 50 um on sg13g2_buf_4, trunk repeaters of
 # sg13g2_buf_8 every 200 um, no dummy loads; every net above the leaves

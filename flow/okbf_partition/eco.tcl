@@ -58,8 +58,11 @@ source [file join [file dirname [info script]] .. scan_ports.tcl]
 
 okbf_eco_hold_cells $pins
 
+# A buffer ahead of a far SRAM input takes the diode's place
+source [file join [file dirname [info script]] .. far_diodes.tcl]
+
 # insert_buffer appends a number to each name
-set new_cells {}
+set new_cells $::okbf_far_diode_cells
 foreach inst [$block getInsts] {
   if {[string match eco_* [$inst getName]]} {
     lappend new_cells [$inst getName]

@@ -12,10 +12,13 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] .. clock_fanout.tcl]
 source [file join [file dirname [info script]] .. clock_sinks.tcl]
+source [file join [file dirname [info script]] .. clock_repair.tcl]
+okbf_repair_clock_slew 0.135 200.0 clk_slew
 source [file join [file dirname [info script]] .. clock_trim.tcl]
 okbf_trim_delay_chains [[$block findBTerm clk] getNet]
 source [file join [file dirname [info script]] .. clock_balance.tcl]
-okbf_balance_leaves [[$block findBTerm clk] getNet] 0.15
+okbf_delay_gated_trees [[$block findBTerm clk] getNet] 0.15
+okbf_balance_leaves [[$block findBTerm clk] getNet] 0.10 8
 
 # ----------------------------------------------------------------------------
 # Partition branch
@@ -34,7 +37,7 @@ foreach entry $::partition_clock_pins {
   set iterm [[$block findInst $name] findITerm clk]
   dict set partitions $name [pin_centre $iterm]
 }
-set clock_net [[$block findBTerm clk] getNet]
+set clock_net [$block findNet $::clock_entry_net]
 foreach name [dict keys $partitions] {
   [[$block findInst $name] findITerm clk] connect $clock_net
 }
@@ -166,18 +169,10 @@ utl::info FLW 93 [format "partition insertion %.3f to %.3f ns" $insertion_early 
 
 # Delay stages go to the side that leads: between the root and the corners
 # when the partitions' flops would come early, and ahead of the top's tree,
-# beside the clk port, when they would come late. Each stage is a clock
-# buffer of about 0.12 ns, and the stages stop once the two centres lie
-# within half a stage or a stage would pass the other side.
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set die [$block getDieArea]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2000.0}]
-if {$port_x <= [$die xMin] / 1000.0 + 1.0 || $port_x >= [$die xMax] / 1000.0 - 1.0} {
-  set port_x [expr {$port_x + ($port_x < $centre_x ? 10.0 : -10.0)}]
-} else {
-  set port_y [expr {$port_y + ($port_y < $centre_y ? 10.0 : -10.0)}]
-}
+# beside the last clk entry repeater, when they would come late. Each stage
+# is a clock buffer of about 0.12 ns, and the stages stop once the two
+# centres lie within half a stage or a stage would pass the other side.
+lassign [pin_centre [net_driver $clock_net]] entry_x entry_y
 set tree_roots {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getInst] ne $branch_root} {
@@ -214,7 +209,7 @@ for {set round 0} {1} {incr round} {
     incr branch_stages
   } else {
     insert_buffer -buffer_cell sg13g2_buf_16 -net $tree_net -load_pins $tree_roots \
-      -location [list $port_x $port_y] -buffer_name clk_tree_delay_$tree_stages \
+      -location [list $entry_x $entry_y] -buffer_name clk_tree_delay_$tree_stages \
       -net_name clk_tree_stage_$tree_stages
     set tree_net [get_full_name [get_nets -of_objects [lindex $tree_roots 0]]]
     incr tree_stages
@@ -225,6 +220,9 @@ for {set round 0} {1} {incr round} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# The branch and the balance stages came after the first slew repair
+okbf_repair_clock_slew 0.135 200.0 clk_slew_final
 
 # The band's long wires read about 0.2 ns worse once routed and extracted,
 # and the map integrator's read-modify-write adder came out of this stage with

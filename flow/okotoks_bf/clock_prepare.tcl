@@ -14,3 +14,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 90 "[llength $::partition_clock_pins] partition clock pins kept off the tree"
+
+# Repeaters from each clock port toward its sinks
+source [file join [file dirname [info script]] .. clock_entry.tcl]
+set ::clock_entry_net [okbf_clock_entry clk 200.0]
+okbf_clock_entry reg_clk 200.0

@@ -198,11 +198,12 @@ dict for {key entry} $drivers {
 okbf_eco_hold_cells $pins
 
 # ----------------------------------------------------------------------------
-# Diodes at the partition edges
+# Diodes at the partition edges and beside far gates
 # ----------------------------------------------------------------------------
 
 # A delay cell or buffer ahead of a partition pin leaves its diode behind
 source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] .. far_diodes.tcl]
 
 # ----------------------------------------------------------------------------
 # Route and fill

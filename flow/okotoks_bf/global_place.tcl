@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl  Top scan chains, SRAM buffers and supplies
+# global_place.tcl  Top scan chains, SRAM buffers, spares, supplies
 # ============================================================================
 
 # Chains 0 to 7 pass through the partitions in the netlist. The top's own
@@ -8,4 +8,5 @@ set ::scan_plan {8 clk 9 clk 10 reg_clk}
 
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 source [file join [file dirname [info script]] .. macro_outputs.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
 source [file join [file dirname [info script]] .. connect.tcl]

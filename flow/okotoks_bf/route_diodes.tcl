@@ -6,6 +6,7 @@
 # diodes follow it; their nets are routed again incrementally
 global_route -start_incremental
 source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] .. far_diodes.tcl]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,0 +1,146 @@
+# ============================================================================
+# clock_repair.tcl  Clock nets held to the clock-path slew limit
+# ============================================================================
+
+# Every pin of the trees is held to the clock-path limit, not only the
+# sinks. In R30 the tree builder left fanout nets of 370 to 780 um behind
+# one sg13g2_buf_8, and sink buffers 900 um from a leaf, whose input pins
+# read 0.21 to 0.27 ns at the slow corner once extracted. On the placed
+# estimate each net over the target gets, in rounds: a buffer beside a clock
+# gate, else a larger driver, which moves all its loads alike, else a
+# repeater toward its far loads, else a buffer for its farther half. The
+# estimate is kept up to date by each edit, and a new full estimate between
+# rounds reads stale slews (EST-0104), so none is made. Sourced in the clock
+# stage with the slow corner loaded.
+
+source [file join [file dirname [info script]] clock_pins.tcl]
+
+proc okbf_iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Instance names may already hold escaped brackets, so pins are found by
+# their path and never by pattern
+proc okbf_iterm_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc okbf_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set slew [get_property [okbf_iterm_pin $iterm] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc okbf_repair_clock_slew {target span prefix} {
+  set block   [ord::get_db_block]
+  set sources [okbf_clock_sources]
+  set larger  [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+  set counts  [dict create repeater 0 resize 0 driver 0 split 0]
+  set index   0
+  for {set round 1} {$round <= 12} {incr round} {
+    set slow {}
+    foreach net [dict get [okbf_clock_tree $block $sources] nets] {
+      if {[llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set slew [okbf_net_slew $net]
+      if {$slew > $target} {
+        utl::info FLW 14 [format "  %s %.3f ns" [$net getName] $slew]
+        lappend slow [list $net $slew]
+      }
+    }
+    utl::info FLW 7 [format "round %d: %d clock nets over %.3f ns" $round [llength $slow] $target]
+    if {[llength $slow] == 0} {
+      break
+    }
+
+    foreach entry $slow {
+      lassign $entry net slew
+      set driver ""
+      set loads  {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || [llength $loads] == 0} {
+        continue
+      }
+      lassign [okbf_iterm_xy $driver] driver_x driver_y
+      set far   {}
+      set reach 0.0
+      foreach iterm $loads {
+        lassign [okbf_iterm_xy $iterm] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 1.2 * $span} {
+          lappend far $iterm
+        }
+      }
+      set inst   [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set next   [expr {[dict exists $larger $master] ? [dict get $larger $master] : ""}]
+
+      if {![string match sg13g2_buf_* $master] && $reach > 20.0} {
+        # A clock gate has one size: a buffer beside it takes the loads
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap iterm $loads {okbf_iterm_pin $iterm}] \
+          -location [list $driver_x $driver_y] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+        dict incr counts driver
+      } elseif {$next ne ""} {
+        replace_cell [$inst getName] $next
+        dict incr counts resize
+      } elseif {[llength $far] > 0} {
+        # Repeater one span out toward the farthest load and its neighbours
+        set farthest [lindex [lsort -real -decreasing -index 1 [lmap iterm $far {
+          lassign [okbf_iterm_xy $iterm] x y
+          list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
+        }]] 0]
+        lassign $farthest - - far_x far_y
+        set group {}
+        foreach iterm $far {
+          lassign [okbf_iterm_xy $iterm] x y
+          if {abs($x - $far_x) + abs($y - $far_y) <= $span} {
+            lappend group [list $iterm $x $y]
+          }
+        }
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+        set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        set step [expr {$distance > $span ? $span / $distance : 1.0}]
+        set x [expr {$driver_x + ($centre_x - $driver_x) * $step}]
+        set y [expr {$driver_y + ($centre_y - $driver_y) * $step}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+          -load_pins [lmap entry $group {okbf_iterm_pin [lindex $entry 0]}] \
+          -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+        dict incr counts repeater
+      } elseif {[llength $loads] > 1} {
+        # Farther half behind a buffer at its centre
+        set sorted [lsort -real -index 1 [lmap iterm $loads {
+          lassign [okbf_iterm_xy $iterm] x y
+          list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
+        }]]
+        set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $half {lindex $entry 2}]] / [llength $half]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $half {lindex $entry 3}]] / [llength $half]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+          -load_pins [lmap entry $half {okbf_iterm_pin [lindex $entry 0]}] \
+          -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+        dict incr counts split
+      } else {
+        utl::warn FLW 8 [format "clock net %s at %.3f ns has no repair left" [$net getName] $slew]
+        continue
+      }
+      incr index
+    }
+  }
+  utl::info FLW 9 [format "clock slew repair: %d repeaters, %d drivers resized, %d gates buffered, %d nets split" \
+    [dict get $counts repeater] [dict get $counts resize] [dict get $counts driver] [dict get $counts split]]
+}
