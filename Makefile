@@ -572,12 +572,12 @@ clock-network-bad:
 # Slew at every pin of the clock trees on the final layout, with signoff's
 # extraction, at each corner and mode, one session each, against the
 # constraints' clock-path limit. The bad case must fail on the partition
-# held to 0.06 ns and on a missing extraction.
+# held to 0.06 ns, on a missing extraction and on the top's extraction.
 CLOCK_PATH_LIMIT := 0.15
 CLOCK_PATH_VIEWS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
                     fast:fast_1p32V_m40C:fast_1p32V_m55C
 clock_path_slew = OKBF_DB=$(2) OKBF_SDC=$(ROOT)/constraints/$(1).$(3).sdc OKBF_MODE=$(3) OKBF_CORNER=$(4) \
-  OKBF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(5).spef OKBF_LIBS="$(call $($(1)_VIEW_LIBS),$(5),$(6),$(4))" \
+  OKBF_SPEF=$(or $(9),$(SIGNOFF_OUT)/$(1)/parasitics/$(5).spef) OKBF_LIBS="$(call $($(1)_VIEW_LIBS),$(5),$(6),$(4))" \
   OKBF_LIMIT=$(7) OKBF_PORT_RUNS="$($(1)_CLOCK_PORT_RUNS)" OKBF_REPORT=$(8).txt \
   openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_path_slew.tcl > $(8).log 2>&1
 clock_path_all = mkdir -p $(BUILD)/$(1)/clock_path_slew; failed=0; \
@@ -600,6 +600,9 @@ clock-path-slew-bad:
 	if $(call clock_path_slew,$(PARTITION),$(ECO_RESULTS)/6_final.odb,func,typ,missing,typ_1p20V_25C,$(CLOCK_PATH_LIMIT),$(BUILD)/check/clock_path_missing); then \
 	  echo "FAIL  the clock path check passed without its extraction"; exit 1; fi
 	grep "^FAIL  inputs .*missing.spef" $(BUILD)/check/clock_path_missing.log
+	if $(call clock_path_slew,$(PARTITION),$(ECO_RESULTS)/6_final.odb,func,slow,slow_1p08V_125C,slow_1p08V_125C,$(CLOCK_PATH_LIMIT),$(BUILD)/check/clock_path_foreign,$(SIGNOFF_OUT)/$(TOP)/parasitics/slow_1p08V_125C.spef); then \
+	  echo "FAIL  the clock path check passed on the top's extraction"; exit 1; fi
+	grep "^FAIL  parasitics " $(BUILD)/check/clock_path_foreign.log
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -52,8 +52,27 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename strict_$command $command
 }
 
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-  fail "check_setup finds unconstrained endpoints, unclocked registers or loops"
+if {![check_setup -verbose -unconstrained_endpoints -loops -generated_clocks]} {
+  fail "check_setup finds unconstrained endpoints or loops"
+}
+
+# Unclocked registers, less the spare flops, whose clock pins are tied
+set unclocked {}
+set spares 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    incr spares
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "unclocked register pins: [llength $unclocked], spare flops left out: $spares"
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] unclocked registers, [lindex $unclocked 0] first"
 }
 
 # ----------------------------------------------------------------------------

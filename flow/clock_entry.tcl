@@ -9,6 +9,19 @@
 # among the tree builder's buffers, so it follows the chain and builds its
 # tree below the last one (with its own buffers on the chain it skips every
 # net, CTS-0105). Sourced ahead of the tree builder.
+proc okbf_on_rows {x y} {
+  set block [ord::get_db_block]
+  set dbu_x [expr {round($x * [$block getDbUnitsPerMicron])}]
+  set dbu_y [expr {round($y * [$block getDbUnitsPerMicron])}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$dbu_x >= [$box xMin] && $dbu_x <= [$box xMax] && $dbu_y >= [$box yMin] && $dbu_y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc okbf_clock_entry {port span} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -39,18 +52,35 @@ proc okbf_clock_entry {port span} {
   set centre_x [expr {$sum_x / [llength $loads]}]
   set centre_y [expr {$sum_y / [llength $loads]}]
 
-  # One buffer beside the port, then one every span toward the sinks' centre
+  # One buffer beside the port, then one every span toward the sinks' centre.
+  # A place with no row (a channel between partitions) gets none, since the
+  # legalizer would only heap those buffers at the next row.
   set index 0
+  set step  [expr {$span / 10.0}]
+  set last_x ""
   while {1} {
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
-      -load_pins $loads -location [list $x $y] -buffer_name ${port}_entry_$index -net_name ${port}_entry_net_$index
-    incr index
+    if {[okbf_on_rows $x $y]} {
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
+        -load_pins $loads -location [list $x $y] -buffer_name ${port}_entry_$index -net_name ${port}_entry_net_$index
+      incr index
+      set last_x $x
+      set last_y $y
+    }
     set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
-    if {$distance <= $span} {
+    if {$distance <= $span && $last_x ne ""} {
       break
     }
-    set x [expr {$x + ($centre_x - $x) * $span / $distance}]
-    set y [expr {$y + ($centre_y - $y) * $span / $distance}]
+    if {$distance < 1.0} {
+      utl::error FLW 16 "no row on the way from clock port $port to its sinks"
+    }
+    set advance [expr {$last_x ne "" && abs($x - $last_x) + abs($y - $last_y) < 1.0 ? $span : $step}]
+    if {$distance <= $advance} {
+      set x $centre_x
+      set y $centre_y
+    } else {
+      set x [expr {$x + ($centre_x - $x) * $advance / $distance}]
+      set y [expr {$y + ($centre_y - $y) * $advance / $distance}]
+    }
   }
   utl::info FLW 6 [format "clock port %s: %d entry repeaters toward (%.0f, %.0f) um" $port $index $centre_x $centre_y]
   return [get_full_name [get_nets -of_objects [lindex $loads 0]]]

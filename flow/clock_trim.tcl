@@ -8,8 +8,11 @@
 # after the latest of the top's other 3,200 flops, and the top's own spread
 # of 0.56 ns took most of the five-block skew (0.667 ns of 0.7 ns). Each
 # chain loses the stages by which its sinks come later than every other sink
-# of the tree, as long as they do not then come earlier than every other
-# sink. Sinks are timed on placed wires, one chain at a time.
+# of the tree that no chain feeds, as long as they do not then come earlier
+# than every such sink. SRAM clock pins count as sinks: in the partition of
+# the first clean run of release 1.2, chains of 22 stages clocked its four
+# SRAMs, and one of 15 its 538 free flops, 0.5 ns after the lane flops.
+# Sinks are timed on placed wires, one chain at a time.
 #
 # Sourced in a clock stage after the tree is built, before anything that is
 # centred on the tree's arrivals.
@@ -54,7 +57,7 @@ proc okbf_clock_pin_table {} {
 }
 
 # Clock sink pins (sta pins) below a net of the tree
-proc okbf_sinks_below {net table} {
+proc okbf_sinks_below {net table {macros 0}} {
   set sinks {}
   set queue [list $net]
   set seen [dict create]
@@ -71,7 +74,7 @@ proc okbf_sinks_below {net table} {
         if {$next ne "NULL"} {
           lappend queue $next
         }
-      } elseif {![[$inst getMaster] isBlock] && [dict exists $table "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+      } elseif {($macros || ![[$inst getMaster] isBlock]) && [dict exists $table "[$inst getName]/[[$iterm getMTerm] getName]"]} {
         lappend sinks [dict get $table "[$inst getName]/[[$iterm getMTerm] getName]"]
       }
     }
@@ -96,11 +99,22 @@ proc okbf_remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# A chain runs from its head while a stage drives the next one alone
+proc okbf_chain_of {head} {
+  set chain [list [[ord::get_db_block] findInst $head]]
+  while 1 {
+    set loads [okbf_net_loads [okbf_output_net [lindex $chain end]]]
+    if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
+      return $chain
+    }
+    lappend chain [[lindex $loads 0] getInst]
+  }
+}
+
 proc okbf_trim_delay_chains {tree_net} {
   set block [ord::get_db_block]
 
-  # Chains in name order: a chain starts at a delay buffer whose driver is
-  # none and runs while a stage drives the next one alone
+  # A chain starts at a delay buffer whose driver is none
   set heads {}
   foreach inst [$block getInsts] {
     if {![string match delaybuf_* [$inst getName]]} {
@@ -117,31 +131,28 @@ proc okbf_trim_delay_chains {tree_net} {
     }
   }
 
+  # Sinks that no chain feeds
+  estimate_parasitics -placement
+  set table [okbf_clock_pin_table]
+  set chained [dict create]
+  foreach head $heads {
+    foreach pin [okbf_sinks_below [okbf_output_net [lindex [okbf_chain_of $head] end]] $table 1] {
+      dict set chained [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin [okbf_sinks_below $tree_net $table 1] {
+    if {![dict exists $chained [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+
   set removed 0
   foreach head [lsort -dictionary $heads] {
-    set chain [list [$block findInst $head]]
-    while 1 {
-      set loads [okbf_net_loads [okbf_output_net [lindex $chain end]]]
-      if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
-        break
-      }
-      lappend chain [[lindex $loads 0] getInst]
-    }
-
+    set chain [okbf_chain_of $head]
     estimate_parasitics -placement
-    set table [okbf_clock_pin_table]
-    set below [okbf_sinks_below [okbf_output_net [lindex $chain end]] $table]
-    set all   [okbf_sinks_below $tree_net $table]
-    set below_names [dict create]
-    foreach pin $below {
-      dict set below_names [get_full_name $pin] 1
-    }
-    set rest {}
-    foreach pin $all {
-      if {![dict exists $below_names [get_full_name $pin]]} {
-        lappend rest $pin
-      }
-    }
+    set below [okbf_sinks_below [okbf_output_net [lindex $chain end]] $table 1]
+    set rest  $free
     if {![llength $below] || ![llength $rest]} {
       continue
     }
@@ -154,7 +165,7 @@ proc okbf_trim_delay_chains {tree_net} {
     set stage [expr {([get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]) / [llength $chain]}]
     set count [expr {min([llength $chain], int(floor(($late_below - $late_rest) / $stage)),
                          int(floor(($early_below - $early_rest) / $stage)))}]
-    utl::info FLW 66 [format "delay chain %s of %d stages of %.3f ns: %d sinks at %.3f to %.3f ns, the other %d at %.3f to %.3f ns, %d stages removed" \
+    utl::info FLW 66 [format "delay chain %s of %d stages of %.3f ns: %d sinks at %.3f to %.3f ns, the %d free sinks at %.3f to %.3f ns, %d stages removed" \
       $head [llength $chain] $stage [llength $below] $early_below $late_below [llength $rest] $early_rest $late_rest \
       [expr {max($count, 0)}]]
     for {set index 0} {$index < $count} {incr index} {

@@ -308,7 +308,7 @@ verdict [expr {![llength $over]}] tie_fanout "$ties tie cells, [llength $over] o
 # ----------------------------------------------------------------------------
 
 # Each chain is walked back from its output port through the flops' scan
-# inputs, past a port buffer at either end
+# inputs, past port buffers and hold cells
 set chains 0
 set chained 0
 set in_chain {}
@@ -326,7 +326,7 @@ foreach bterm [$block getBTerms] {
       break
     }
     set inst [$driver getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
       continue
     }

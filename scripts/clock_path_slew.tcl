@@ -65,6 +65,37 @@ foreach port $port_runs {
 }
 
 # ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+# A clock net left without parasitics (a stale or foreign extraction) would
+# read an optimistic slew
+set annotation [file rootname $::env(OKBF_REPORT)]_annotation.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set section ""
+set bare_names [dict create]
+set channel [open $annotation]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section bare
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set section bare
+  } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "bare"} {
+    dict set bare_names $name 1
+  }
+}
+close $channel
+set bare {}
+foreach entry $pins {
+  lassign $entry kind name
+  if {$kind in {port driver} && [dict exists $bare_names $name]} {
+    lappend bare $name
+  }
+}
+verdict [expr {![llength $bare]}] parasitics \
+  "[llength $bare] clock nets unannotated or partly annotated[expr {[llength $bare] ? ": [lrange $bare 0 2]" : ""}]"
+
+# ----------------------------------------------------------------------------
 # Slew at each pin
 # ----------------------------------------------------------------------------
 

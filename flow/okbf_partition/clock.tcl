@@ -14,6 +14,16 @@ source [file join [file dirname [info script]] .. clock_sinks.tcl]
 source [file join [file dirname [info script]] .. clock_repair.tcl]
 okbf_repair_clock_slew 0.135 200.0 clk_slew
 
+# The tree builder pads the free tree against its estimate of the gated lane
+# tree, whose gate drove its root through a long net before the repair: in
+# the first clean run the 538 free flops and the SRAMs came 0.5 ns after the
+# lane flops. The top's trim and balance serve here too.
+source [file join [file dirname [info script]] .. clock_trim.tcl]
+okbf_trim_delay_chains [[$block findBTerm clk] getNet]
+source [file join [file dirname [info script]] .. clock_balance.tcl]
+okbf_delay_gated_trees [[$block findBTerm clk] getNet] 0.15
+okbf_balance_leaves [[$block findBTerm clk] getNet] 0.10 8
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -175,7 +175,7 @@ utl::info FLW 93 [format "partition insertion %.3f to %.3f ns" $insertion_early 
 lassign [pin_centre [net_driver $clock_net]] entry_x entry_y
 set tree_roots {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm getInst] ne $branch_root} {
+  if {[$iterm getInst] ne $branch_root && [$iterm isInputSignal]} {
     lappend tree_roots [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
   }
 }
