@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Port buffers and data-pin slew fix on the routed partition
+# eco.tcl  Port buffers, drive and hold fixes on the routed partition
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -36,6 +36,11 @@ foreach fill [$block getFills] {
 
 global_route -start_incremental
 
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -45,12 +50,24 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net {u_step.k3[11]} \
   -load_pins [get_ports {scan_out[0]}] -location {1168 1038} \
   -buffer_name eco_scan_out_buffer -net_name eco_scan_out
 
-# The hold cell ahead of u_spec_bank1's A_DIN[15] also drives a long branch
-# to u_spec_bank0, which pushed the pin's slew over its limit: a buffer beside
-# the hold cell takes that branch
-insert_buffer -buffer_cell sg13g2_buf_2 -net net13046 \
-  -load_pins [get_pins place12365/A] -location {1004 146} \
-  -buffer_name eco_bank0_data_buffer -net_name eco_bank0_data
+# Drivers over their slew or load limit on the extracted wires: in R30 and
+# R40 a hold cell ahead of u_spec_bank1's data pins also drove a long branch
+# to u_spec_bank0, 0.004 ns over the pin's limit in R40
+source [file join [file dirname [info script]] .. eco_drive.tcl]
+set driven [okbf_eco_drive_fix 20 20]
+
+# A stronger drive brings its loads' data earlier: in the trial of that fix
+# A_DIN[14] then missed hold by 0.037 ns at the fast corner. Each load of a
+# mended net under the hold margin gets a delay cell too.
+set chosen [lmap pin $pins {get_full_name $pin}]
+foreach net $driven {
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+    if {[get_property $pin slack_min] < 0.05 && [get_full_name $pin] ni $chosen} {
+      utl::info FLW 17 [format "%s: hold %.4f ns behind a mended driver" [get_full_name $pin] [get_property $pin slack_min]]
+      lappend pins $pin
+    }
+  }
+}
 
 # Scan ports that meet logic, found by query, since the release layout of R15
 # had scan_in[0] on its first flop with no buffer
@@ -58,14 +75,15 @@ source [file join [file dirname [info script]] .. scan_ports.tcl]
 
 okbf_eco_hold_cells $pins
 
-# A buffer ahead of a far SRAM input takes the diode's place
+# A hold cell ahead of a far SRAM input needs a diode of its own
 source [file join [file dirname [info script]] .. far_diodes.tcl]
 
-# insert_buffer appends a number to each name
-set new_cells $::okbf_far_diode_cells
+# New and resized cells
+set new_cells {}
 foreach inst [$block getInsts] {
-  if {[string match eco_* [$inst getName]]} {
-    lappend new_cells [$inst getName]
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend new_cells $name
   }
 }
 
