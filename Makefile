@@ -319,7 +319,8 @@ top:       $(TOP)-timing $(TOP)-picture
 define eco_stages
 $(1)_ECO := $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 
-$$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_drive.tcl flow/port_routes.py flow/scan_ports.tcl flow/far_diodes.tcl \
+$$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_drive.tcl flow/clock_repair.tcl flow/clock_pins.tcl \
+  flow/port_routes.py flow/scan_ports.tcl flow/far_diodes.tcl \
   $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl) $$($(1)_SETTINGS),$$(flow_settings))
 
 $$($(1)_ECO)/6_1_fill.odb: $$($(1)_STAMPS)/eco

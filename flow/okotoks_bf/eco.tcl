@@ -76,6 +76,13 @@ source [file join [file dirname [info script]] .. eco_drive.tcl]
 okbf_eco_drive_fix $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 
 # ----------------------------------------------------------------------------
+# Clock slew on the extracted wires
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. clock_repair.tcl]
+okbf_eco_clock_slew 0.135
+
+# ----------------------------------------------------------------------------
 # Hold cells
 # ----------------------------------------------------------------------------
 
