@@ -148,10 +148,11 @@ proc okbf_repair_clock_slew {target span prefix} {
 # In an ECO on signoff's extraction of the routed layout. The top's trunk
 # and leaf-level nets read 2 to 3 times their placed estimate once routed
 # (R40: 0.075 ns estimated, 0.206 ns extracted on a net of 302 um), so the
-# routed top is judged again here: a clock buffer takes the next size up to
-# sg13g2_buf_16, and a net still over gets a buffer for its farther half.
-# The new wires are timed once routed, by the final measurement.
-proc okbf_eco_clock_slew {target} {
+# routed top is judged again here: a clock buffer over the target takes the
+# next size up to sg13g2_buf_16, and a net still over the limit gets a buffer
+# for its farther half, which clocks those loads a stage later. The new
+# wires are timed once routed, by the final measurement.
+proc okbf_eco_clock_slew {target limit} {
   set block   [ord::get_db_block]
   set sources [okbf_clock_sources]
   set larger  [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
@@ -191,6 +192,10 @@ proc okbf_eco_clock_slew {target} {
       if {[dict exists $larger $master]} {
         utl::info FLW 19 [format "%s at %.3f ns: %s to %s" [$net getName] $slew $master [dict get $larger $master]]
         replace_cell [$inst getName] [dict get $larger $master]
+        continue
+      }
+      if {$slew <= $limit} {
+        dict set split [$net getName] 1
         continue
       }
       if {[llength $loads] < 2} {
