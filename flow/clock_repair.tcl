@@ -147,76 +147,51 @@ proc okbf_repair_clock_slew {target span prefix} {
 
 # In an ECO on signoff's extraction of the routed layout. The top's trunk
 # and leaf-level nets read 2 to 3 times their placed estimate once routed
-# (R40: 0.075 ns estimated, 0.206 ns extracted on a net of 302 um), so the
-# routed top is judged again here: a clock buffer over the target takes the
-# next size up to sg13g2_buf_16, and a net still over the limit gets a buffer
-# for its farther half, which clocks those loads a stage later. The new
-# wires are timed once routed, by the final measurement.
-proc okbf_eco_clock_slew {target limit} {
+# (R40: 0.075 ns estimated, 0.206 ns extracted on a net of 302 um, routed
+# 1,082 um round the coordinate store), so the routed top is judged again
+# here: a clock buffer over the target takes the next size up to
+# sg13g2_buf_16. A net still over is left as it is and reported. A buffer
+# for the farther half of such a net (R44) clocked those loads a stage
+# later, and eight FFT flops behind it missed hold at the fast corner.
+proc okbf_eco_clock_slew {target} {
   set block   [ord::get_db_block]
   set sources [okbf_clock_sources]
   set larger  [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
-  set split   [dict create]
-  set index   0
+  set left    [dict create]
   for {set round 1} {$round <= 4} {incr round} {
-    set slow {}
+    set resized 0
     foreach net [dict get [okbf_clock_tree $block $sources] nets] {
-      if {[llength [$net getBTerms]] > 0 || [dict exists $split [$net getName]]} {
+      if {[llength [$net getBTerms]] > 0} {
         continue
       }
       set slew [okbf_net_slew $net]
-      if {$slew > $target} {
-        lappend slow [list $net $slew]
-      }
-    }
-    utl::info FLW 18 [format "round %d: %d clock nets over %.3f ns on the extraction" $round [llength $slow] $target]
-    if {![llength $slow]} {
-      break
-    }
-    foreach entry $slow {
-      lassign $entry net slew
-      set driver ""
-      set loads  {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-          lappend loads $iterm
-        }
-      }
-      if {$driver eq "" || ![llength $loads]} {
+      if {$slew <= $target} {
         continue
       }
-      set inst   [$driver getInst]
+      set inst "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+      if {$inst eq "NULL"} {
+        continue
+      }
       set master [[$inst getMaster] getName]
       if {[dict exists $larger $master]} {
         utl::info FLW 19 [format "%s at %.3f ns: %s to %s" [$net getName] $slew $master [dict get $larger $master]]
         replace_cell [$inst getName] [dict get $larger $master]
-        continue
+        incr resized
+      } else {
+        dict set left [$net getName] $slew
       }
-      if {$slew <= $limit} {
-        dict set split [$net getName] 1
-        continue
-      }
-      if {[llength $loads] < 2} {
-        utl::warn FLW 24 [format "%s at %.3f ns has no repair left" [$net getName] $slew]
-        dict set split [$net getName] 1
-        continue
-      }
-      lassign [okbf_iterm_xy $driver] driver_x driver_y
-      set sorted [lsort -real -index 1 [lmap iterm $loads {
-        lassign [okbf_iterm_xy $iterm] x y
-        list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
-      }]]
-      set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
-      set x [expr {[tcl::mathop::+ {*}[lmap entry $half {lindex $entry 2}]] / [llength $half]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap entry $half {lindex $entry 3}]] / [llength $half]}]
-      utl::info FLW 25 [format "%s at %.3f ns: %d of its %d loads behind a buffer" [$net getName] $slew [llength $half] [llength $loads]]
-      insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
-        -load_pins [lmap entry $half {okbf_iterm_pin [lindex $entry 0]}] \
-        -location [list $x $y] -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
-      dict set split [$net getName] 1
-      incr index
     }
+    utl::info FLW 18 [format "round %d: %d clock drivers resized on the extraction" $round $resized]
+    if {!$resized} {
+      break
+    }
+  }
+  dict for {name slew} $left {
+    utl::warn FLW 24 [format "%s left at %.3f ns with an sg13g2_buf_16 driver" $name $slew]
   }
 }

@@ -80,10 +80,10 @@ okbf_eco_drive_fix $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. clock_repair.tcl]
-okbf_eco_clock_slew 0.135 0.15
+okbf_eco_clock_slew 0.135
 
-# A larger or split clock driver moves its flops' clock: each pin that it
-# brings under the hold margin gets a delay cell as well
+# A larger clock driver moves its flops' clock: each pin that it brings
+# under the hold margin gets a delay cell as well
 set chosen [lmap pin $pins {get_full_name $pin}]
 foreach pin [okbf_eco_hold_pins 0.08] {
   if {[get_full_name $pin] ni $chosen} {
