@@ -15,13 +15,17 @@ to DR-17 are part of the Okotoks-BF specification. DR-18 to DR-21 cover the
 clock plan of section 11, DR-22 and DR-23 the monitor corridor of section 10.2,
 DR-24 the antenna rule at the partition pins of section 10.3, and DR-25 to
 DR-30 the clock trees of release 1.1 (section 11.2), from a review of the
-changed clock plan against the requirements. The fixes of
+changed clock plan against the requirements. DR-31 to DR-38 cover release
+1.2's clock-path slew, spare cells and diodes beside far gates (sections
+10.4, 11 and 14), from a review of those changes against the requirements. The fixes of
 DR-20, DR-22, DR-24, DR-25, DR-28, DR-29 and DR-30 are in the specification
 as changed, and DR-23's wire across the corridor is a bad case of make
 check-monitor-bad. DR-19's legs are built round the coordinate store in
-release 1.1 (R30). Those of DR-18, DR-26 and DR-27 are not built, and
-their rows name the check that bounds them; DR-28's check closes once
-DR-19's legs are built (R30).
+release 1.1 (R30), and DR-27's repeaters and clock-path limit in release
+1.2 (R45). Those of DR-18 and DR-26 are not built, and their rows name the
+check that bounds them; DR-28's check closes once DR-19's legs are built
+(R30). The fixes of DR-31 to DR-38 are built in release 1.2 (R45), except
+DR-34, which stays open.
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -462,12 +466,13 @@ partition. Two lanes are supported by the RTL but not built.
        clk pin runs 851 um to its root with no repeater (0.311 ns at the
        root's input, slow corner, estimate), and the top's clk port runs
        1,312 um to the branch root (0.363 ns).
-     - No repeater is added on these runs. The kit's Liberty limit at every
-       pin of the tree is judged by signoff's electrical check, and the
-       150 ps limit at the sinks by its clock check; the SDC sets no clock
-       path slew limit.
-     - signoff electrical and clocks at both levels (R25). Open, as
-       DR-18.
+     - Release 1.2 sets a clock-path limit of 0.15 ns in both levels'
+       constraints, puts a chain of sg13g2_buf_16 repeaters from each clock
+       port ahead of the tree builder, repairs every clock net over 0.135 ns
+       after the tree, and sizes the top's clock drivers again on signoff's
+       extraction in its ECO (section 11.1).
+     - make clock-path-slew-partition and clock-path-slew-top at every
+       corner and mode (R45). Closed for the partition and the top's clk in R45; at the top 3 pins stay over the limit and reg_clk's port run is DR-34.
    * - DR-28
      - Medium
      - The clock stage centres the partition branch on one mean wire figure
@@ -504,6 +509,87 @@ partition. Two lanes are supported by the RTL but not built.
        2,814 in the clock slew report.
      - The text is corrected.
      - Review of sections 11.1 to 11.3.
+
+   * - DR-31
+     - High
+     - With the clk entry chain, the net that the top's clock stage centres
+       on is driven by the last entry repeater. The late-side delay stage
+       took every pin of that net but the branch root as its loads, the
+       repeater's output among them, so the stage net got two drivers and
+       the branch root and the stage's input none.
+     - The late-side stage takes only the net's input pins
+       (flow/okotoks_bf/clock.tcl).
+     - Top clock stage log of R40 (FLW-0094, one tree stage); signoff lvs
+       and routing at okotoks_bf (R40).
+   * - DR-32
+     - High
+     - After the partition's clock stage its flops spread over 0.80 ns on
+       the slow estimate (2.548 to 3.346 ns): the tree builder padded the
+       538 free flops and the four SRAMs with delay chains of 15 and 22
+       stages against its estimate of the gated lane tree, whose gate drove
+       its root over 766 um until the slew repair buffered it. The
+       partition had no trim or balance.
+     - Both levels trim the tree builder's chains against the sinks that no
+       chain feeds, SRAM clock pins included, then delay early clock gates
+       and balance early leaves (section 11.1). On the trial partition the
+       flops come within 0.18 ns and the SRAMs 0.04 ns after them.
+     - make clock-report and the five-block skew of R40.
+   * - DR-33
+     - Medium
+     - The slew repair's repeater for a net's far loads delays them against
+       the near loads of the same net (0.17 ns on 16 sinks of one trial
+       partition net), and the partition never rebalanced them.
+     - The repair now takes a larger driver before it adds a repeater, which
+       moves all loads of the net alike, and both levels balance early
+       leaves after it (section 11.1).
+     - Clock stage logs of R40 (FLW-0009); make clock-report (R40).
+   * - DR-34
+     - High
+     - The final clock slew measurement reports reg_clk's run from its pin
+       to its first repeater apart and does not judge it: in the trial the
+       pin read 0.323 ns and the first repeater's input 0.351 ns at the slow
+       corner on the estimate. The six entry repeaters planned along the
+       channel had no row and were all legalized into the band.
+     - No fix in this release: the register port lies on the south edge by
+       the requirements, and the channel below the band has no row or
+       supply rail for a repeater. The run is listed as open with its
+       figures, and entry repeaters now go only where a row lies (one for
+       reg_clk).
+     - make clock-path-slew-top (port run lines, R40); signoff/pending.
+   * - DR-35
+     - High
+     - The spare flops' tied clock pins are unclocked register pins, so the
+       flow's check_setup -no_clock in make check-place failed on every
+       level with spares (51 in the partition).
+     - check_place judges unclocked registers itself and leaves out only
+       the dont_touch spare flops. signoff's constrained check passes them
+       (early run on the partition's placed database).
+     - make check-place in CI.
+   * - DR-36
+     - Low
+     - check_spares walked each scan chain back only through buffers and
+       stopped at the first hold cell (126 of the partition's 2,809 scan
+       flops reached in R30), so a spare behind a hold cell went unseen.
+     - The walk passes hold cells, and the scan shift check fails where a
+       spare flop lies on a chain.
+     - make spares-partition, spares-top, scan-shift-partition and
+       scan-shift-top (R40).
+   * - DR-37
+     - Low
+     - The final clock slew measurement did not check that the extraction
+       annotates the clock nets, so a stale or foreign SPEF read optimistic
+       slews and passed.
+     - It fails on any clock net left unannotated or partly annotated.
+     - make clock-path-slew-bad, on the top's extraction (606 nets).
+   * - DR-38
+     - Low
+     - Section 11.1 placed the late-side delay stages beside the clk port and
+       ran reg_clk over u_part0 and the entry chain to the sinks' centre;
+       section 14 gave group areas of 245 and 142 um² (223.2 and 137.9 as
+       built), the cover order as least crowded first and no figures table;
+       clock_balance.tcl still said four rounds.
+     - The text is corrected.
+     - Review of sections 11 and 14.
 
 2 Checks not upheld
 ===================

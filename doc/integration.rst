@@ -15,12 +15,13 @@ north half of the block where the block runs hottest.
 Every figure below names the run that made it, as listed in the table of runs
 in runs/. Geometry was read from the final database of R10; the floorplan
 scripts place the outline, pins, keep-out and corridor by the same rules in
-the release runs R17 (release 1.0) and R30 (release 1.1), whose floorplan logs
-give the same keep-out and corridor coordinates. A figure marked "estimate"
-rests on the partition's abstract or timing model rather than on its layout.
-The block is signed off in R30 (release 1.1), as it was in R17 (release 1.0);
-the clock, power and timing figures below are R30's, and section 10 lists
-what is open.
+the release runs R17 (release 1.0), R30 (release 1.1) and R45 (release
+1.2), whose floorplan logs give the same keep-out and corridor coordinates.
+A figure marked "estimate" rests on the partition's abstract or timing model
+rather than on its layout. The block is signed off in R45 (release 1.2), as
+it was in R30 and R17; the figures of sections 5.2, 6.2 and 6.3 are R45's,
+those of sections 6.1, 6.4 and 9 still R30's where a table says so, and
+section 11 lists what is open.
 
 2 Outline and orientation
 =========================
@@ -303,9 +304,9 @@ The measured drops are given in the following table.
 ==================  ======  ================  ================  =====
 Level               Share   VDD               VSS               Run
 ==================  ======  ================  ================  =====
-Partition           1.5%    0.057% (0.69 mV)  0.072% (0.86 mV)  R30
-Top (estimate)      1.5%    0.067% (0.81 mV)  0.067% (0.80 mV)  R30
-Sum                 3.0%    0.124%            0.138%            R30
+Partition           1.5%    0.069% (0.82 mV)  0.065% (0.78 mV)  R45
+Top (estimate)      1.5%    0.068% (0.82 mV)  0.066% (0.80 mV)  R45
+Sum                 3.0%    0.137%            0.131%            R45
 ==================  ======  ================  ================  =====
 
 The top's figure is an estimate, because it draws each partition's current
@@ -315,11 +316,11 @@ the following table, at the typical corner on the sustained workload.
 =====================================  ======================  =====
 Figure                                 Value                   Run
 =====================================  ======================  =====
-Partition, own run                     56.04 mW                R30
-Top with four partitions (estimate)    253.6 mW, partitions    R30
-                                       at 56.04 mW each
-Clock-tree cells, whole block          40.70 mW (4 x 8.01      R30
-                                       + 8.67)
+Partition, own run                     56.33 mW                R45
+Top with four partitions (estimate)    254.9 mW, partitions    R45
+                                       at 56.33 mW each
+Clock-tree cells, whole block          41.77 mW (4 x 8.235     R45
+                                       + 8.831)
 =====================================  ======================  =====
 
 At 1.2 V the top's figure is about 0.21 A in each rail (estimate). Release
@@ -333,14 +334,17 @@ difference is almost all clock-tree cells (102.0 mW in R17).
 ---------------
 
 The clock plan is the Okotoks-BF specification, section 11. clk enters on the
-west edge at the height of the band centre, and its tree root sits at the
-band centre. The four partition clk pins hang on a branch of their own from a
-root at the band centre, whose four legs turn round the coordinate store
-alike, and the top's flops, clock gates and SRAMs on the tree builder's tree,
-with no delay stage at the clk pin in R30 (two in R17). reg_clk enters at
-the centre of the south edge and runs north to the register block. The load
-of each clock and reset pin, from the timing models, is given in the
-following table (views of R30).
+west edge at the height of the band centre, and a chain of eight
+sg13g2_buf_16 repeaters, the first 10 um inside the pin, carries it toward
+the band centre. The four partition clk pins hang on a branch of their own
+from a root at the band centre, whose four legs turn round the coordinate
+store alike, and the top's flops, clock gates and SRAMs on the tree
+builder's tree, with eight delay stages between the last repeater and the
+tree in R45. reg_clk enters at the centre of the south edge, runs
+north up the channel between the south partitions to one repeater in the
+band and on to the register block. Each clock pin therefore drives one
+buffer. The load of each clock and reset pin, from the timing models, is
+given in the following table (views of R45).
 
 ==========  =====  =========  =========  =========  ==========
 Pin         Edge   Slow (fF)  Typ (fF)   Fast (fF)  Run
@@ -367,37 +371,39 @@ the following table.
 Corner                 Min (ns)  Mean      Max (ns)  Skew      Run
                                  (ns)                (ns)
 =====================  ========  ========  ========  ========  ========================
-clk, slow              2.227     2.444     2.801     0.574     R30, flat
+clk, slow              3.454     n/a       3.926     0.472     R45, flat
 clk, typical           n/a       1.458     n/a       n/a       R30, top's own flops
-clk, fast              0.904     1.040     1.200     0.296     R30, flat
-reg_clk, slow          0.762     0.775     0.792     0.030     R30
+clk, fast              1.514     n/a       1.767     0.254     R45, flat
+reg_clk, slow          n/a       n/a       1.020     n/a       R45
 reg_clk, typical       n/a       0.472     n/a       n/a       R30
-reg_clk, fast          0.293     0.299     0.307     0.015     R30
+reg_clk, fast          n/a       n/a       0.415     n/a       R45
 =====================  ========  ========  ========  ========  ========================
 
 The flat clock report runs at the slow and fast corners only, so the typical
 corner has the sign-off figure of the top's own flops, without the
 partitions. The clock slew limit of 150 ps is checked at the typical corner
-and passes in R30 (65 ps at the worst flop of the top, 58 ps in the
-partition).
+and passes in R45 (62 ps at the worst flop of the top, 60 ps in the
+partition). Release 1.2 also holds every pin of the trees to 0.15 ns at
+every corner: the partition meets it, and the top misses it at three leaf
+buffer inputs at the slow corner (0.193 ns at most) and two at the typical
+corner (0.153 ns), and on reg_clk's run from its pin (section 11).
 
 6.3 Insertion by instance
 -------------------------
 
 The flat report splits the insertion of clk by block, as given in the
-following table for the slow and fast corners. The pin column is the arrival
-at the partition's clk pin (R30).
+following table for the slow and fast corners (R45).
 
-========  =================  ==========  ==========  =================  ==========  ==========
-Block     Slow, min to max   Slow skew   Slow pin    Fast, min to max   Fast skew   Fast pin
-          (ns)               (ns)        (ns)        (ns)               (ns)        (ns)
-========  =================  ==========  ==========  =================  ==========  ==========
-Top       2.227 to 2.801     0.574       n/a         0.904 to 1.200     0.296       n/a
-u_part0   2.360 to 2.721     0.361       0.886       1.012 to 1.193     0.182       0.386
-u_part1   2.369 to 2.730     0.361       0.894       1.018 to 1.200     0.182       0.393
-u_part2   2.351 to 2.713     0.361       0.877       1.008 to 1.190     0.182       0.383
-u_part3   2.359 to 2.721     0.361       0.885       1.012 to 1.194     0.182       0.387
-========  =================  ==========  ==========  =================  ==========  ==========
+========  =================  ==========  =================  ==========
+Block     Slow, min to max   Slow skew   Fast, min to max   Fast skew
+          (ns)               (ns)        (ns)               (ns)
+========  =================  ==========  =================  ==========
+Top       3.455 to 3.883     0.428       1.514 to 1.741     0.227
+u_part0   3.598 to 3.926     0.328       1.604 to 1.767     0.163
+u_part1   3.588 to 3.915     0.327       1.597 to 1.760     0.163
+u_part2   3.578 to 3.905     0.327       1.593 to 1.756     0.163
+u_part3   3.587 to 3.914     0.327       1.598 to 1.761     0.163
+========  =================  ==========  =================  ==========
 
 Each partition's figures include its SRAM clock pins, which arrive later than
 its flops. The SRAM Liberty files carry no internal clock delay, so the SRAM
@@ -557,35 +563,56 @@ Worst setup across a partition edge    +0.977 ns slow,     R30, flat
                                        into u_part3
 =====================================  ==================  ==========
 
-10 Open items
+10 Metal-only fixes
+===================
+
+Both levels carry spare cell groups, placed by query from their control
+logic so that every flop lies within 150 um of a spare flop (Okotoks-BF
+specification, section 14). Each level's spares are listed by name, master,
+location and orientation in the hand-off view LEVEL.spares.txt. A spare has
+its inputs tied through its group's tie cells and its outputs open, its
+flop's clock pin is tied, and it is on no clock net and no scan chain.
+
+A fix is made on this layout in metal alone: Metal1 to TopMetal2 and their
+vias may change, and Activ, GatPoly, Cont and the layers below them stay as
+they are. No Metal1 inside a cell outline may change. A spare input is cut
+from its tie net and joined to the fix's nets, a spare output joined to its
+loads, and the touched nets routed again. A spare flop takes its clock from a
+leaf net with fewer than eight sinks near its group, or from its group's
+sg13g2_buf_4 joined to the trunk net above the leaves, and a fix must time
+hold into it. No diode can be added in metal, so an antenna break on a fixed
+net is mended by a jumper to an upper metal. The four partitions share one
+layout, so a partition fix changes all four instances alike and gives one
+new partition GDS and abstract.
+
+11 Open items
 =============
 
-The block is signed off: the release run R30 (release 1.1) ended SIGNOFF
-PASS at both levels with every project check passing, as R17 (release 1.0)
-did. The open items that concern the chip are listed in the following
-table, with the run that found each.
+The block is signed off: the release run R45 (release 1.2) ended SIGNOFF
+PASS at both levels, as R30 (release 1.1) and R17 (release 1.0) did. Every
+project check of R45 passed except the clock-path slew at the top. The open
+items that concern the chip are listed in the following table, with the run
+that found each.
 
 ==================================  ============================================  ========
 Item                                State                                         Run
 ==================================  ============================================  ========
-Five-block skew                     0.574 ns at the slow corner, against the 0.7  R30
-                                    ns limit and release 1.1's 0.60 ns target;
-                                    the top's own flops set both ends (FFT
-                                    flops early, the register block's geometry
-                                    registers late).
-Setup margin                        +0.140 ns at the slow corner, flat, set by    R30
-                                    the partition's own worst path; every path
-                                    across a partition edge keeps 0.977 ns or
-                                    more.
-Stricter antenna deck               The kit's deck with a diode counted only      R30
-                                    where it already protects marks four gates
-                                    at ratios of 201.3 to 221.3: two input
-                                    buffers of register write data ports (214.0
-                                    and 214.6) and two gates inside the FFT
-                                    stores (201.3 and 221.3); R17 under the same
-                                    deck: 200.2 to 200.6. signoff's antenna
-                                    check passes.
-Top drc                             The kit's main rules only, without its extra  R30
+Clock-path slew at the top          0.193 ns at the inputs of two FFT leaf        R45
+                                    buffers and 0.156 ns at clkbuf_leaf_1 at the
+                                    slow corner, 0.153 ns at the two FFT pins at
+                                    the typical corner, against 0.15 ns; the
+                                    nets route round the FFT stores.
+reg_clk's port run                  About 1 mm of TopMetal1 from the pin to its   R45
+                                    first repeater: 0.381 ns at the pin and
+                                    0.413 ns at the repeater at the slow corner
+                                    with an sg13g2_buf_4 at the pin. A stronger
+                                    chip driver at the pin lowers both.
+Five-block skew                     0.472 ns at the slow corner, against the 0.7  R45
+                                    ns limit and the 0.60 ns target.
+Setup margin                        +0.216 ns at the slow corner, flat; every     R45
+                                    path across a partition edge keeps 0.812
+                                    ns or more.
+Top drc                             The kit's main rules only, without its extra  R45
                                     rules. The partition runs both.
 Scan budget of chain 10             The constraints give 0 to 9.0 ns against      none
                                     reg_clk, where the Okotoks-BF interface,

@@ -1168,18 +1168,63 @@ ANTENNAMAXAREACAR, so the ratio that the partition's own wires build up below
 the pin layer is not added at the top. Each partition net passes the rule on
 its own (R05).
 
+10.4 Diodes beside far gates
+----------------------------
+
+The kit's antenna deck counts a diode on a net for every metal layer, even
+where only a higher layer joins it to the gate. Changed so that a diode
+counts only on the layers that already join it to the gate, the deck marked
+four gates of R30's top GDS at ratios of 201.3 to 221.3 against the rule's
+200: a gate inside u_fft_store0 at its A_ADDR[5] input, behind 146 um of
+Metal3 whose Metal4 jog lay next to its driver 180 um away, one inside
+u_fft_store1, and the first gates of reg_wdata[15] and reg_wdata[18], at
+the end of about 1,080 um of TopMetal1 from their pins. The SRAM LEFs give
+their inputs no antenna area, and the flow's repair counts the port as a
+driver, so neither was protected.
+
+At both levels every SRAM input, and every gate on a net from an input port,
+that lies more than 100 um from its driver gets a sg13g2_antennanp beside it,
+unless the net already has one within 30 um (flow/far_diodes.tcl). A diode
+for an SRAM pin goes just outside the macro edge nearest the pin. The diodes
+go in after global routing and again in each ECO. The strict deck runs on
+both final GDS in make signoff (make antenna-strict-partition and
+antenna-strict-top, built at run time from the installed deck) and fails on
+any gate over 200. make antenna-strict-bad shows it failing on a layout of
+three inverters built at run time: two with 500 um of Metal2 on the input,
+one of them with a diode joined only on Metal3, are marked, and one with
+5 um is not.
+
 11 Clocking and hold
 ====================
 
 11.1 Clock plan
 ---------------
 
-The clk port enters on the west edge on the band's centre line. It feeds two
-structures: the top's own tree, which the tree builder makes for the top's
-flops, clock gates and SRAMs, and a branch to the four partition clock pins,
-which the clock stage builds after the tree (flow/okotoks_bf/clock.tcl). The
-tree builder never sees the partition pins, because they are taken off the
-clock net before it runs and joined to the branch afterwards.
+The clk port enters on the west edge on the band's centre line. A chain of
+sg13g2_buf_16 repeaters carries it from a buffer 10 um inside the port to
+within 200 um of the centre of its sinks, one every 200 um where a row lies,
+before the tree is built (flow/clock_entry.tcl). The last repeater feeds two structures: the top's
+own tree, which the tree builder makes for the top's flops, clock gates and
+SRAMs, and a branch to the four partition clock pins, which the clock stage
+builds after the tree (flow/okotoks_bf/clock.tcl). The tree builder never
+sees the partition pins, because they are taken off the clock net before it
+runs and joined to the branch afterwards. reg_clk and the partition's clk
+get the same entry chain. The repeaters are of a size that the tree builder
+does not use, so it follows the chain and builds its tree below the last
+repeater; with its own sg13g2_buf_8 on the chain it skips every net
+(CTS-0105).
+
+Every pin of each clock tree is held to 0.15 ns at every corner, the
+clock-path limit of both levels' constraints. Without the entry chains the
+partition's clk port drove 851 um to its tree's root and the top's clk port
+1,312 um, and in R30 the roots' inputs read 0.215 and 0.337 ns at the slow
+corner on signoff's extraction. Fanout nets of the tree builder of 370 to
+780 um behind one sg13g2_buf_8, and sink buffers 900 um from their leaf, read
+up to 0.27 ns. The register port's clock pin lies on the south edge with the
+rest of the port, and no row lies within 1 mm of it, so reg_clk runs about
+1,080 um of TopMetal1 up the channel between u_part0 and u_part1 to its
+first repeater in the band. That run is
+reported apart by the final measurement and is listed as open (section 11.3).
 
 The branch starts at a root buffer at the centre of the four clk pins, which
 is the band centre. From there a buffer on the band's centre line turns each
@@ -1221,24 +1266,43 @@ the top's tree so that the centre of the partitions' flop arrivals (pin
 arrival plus the mean of those arcs) meets the centre of the top's flop and
 SRAM arrivals. Delay stages of about 0.12 ns each go between the root and the
 corners when the partitions would come early, and ahead of the top's tree,
-beside the clk port, when they would come late. The stages stop once the two
+beside the last clk entry repeater, when they would come late. The stages stop once the two
 centres lie within 0.06 ns, or once a stage has carried one side past the
 other, which leaves them less than a stage apart. More than 16 stages stop
 the flow.
 
 The clock stage estimates the trunk's wires with its two layers' own figures
-by direction (section 11.2). After the tree it removes stages from any delay
-chain of the tree builder whose sinks all come later than every other sink
-(flow/clock_trim.tcl). At the top it then gives every leaf of the clk tree
-whose flops all come more than 0.15 ns before the median flop a sg13g2_buf_2
-stage ahead of it, a round at a time on the estimate, because the tree
-builder balances a clock gate's pin and not the flops behind it
-(flow/clock_balance.tcl). This is built in release 1.1 (R30), where it
-adds 336 stages.
+by direction (section 11.2). After the tree, each clock net whose slowest
+pin is over 0.135 ns at the slow corner on the estimate is repaired, in
+rounds until none is (flow/clock_repair.tcl): a clock gate gets a
+sg13g2_buf_8 beside it that takes its loads, since the kit has one size of
+gate; else the net's buffer takes the next size up to sg13g2_buf_16, which
+moves all its loads alike; else the loads more than 240 um from the driver
+get a sg13g2_buf_8 repeater 200 um out toward the farthest of them; else the
+farther half of the loads gets a buffer at its centre. At the top the repair
+runs again after the partition branch.
 
-The clock stage then reports the slew at every clock sink at the slow,
+At both levels the clock stage then shortens each delay chain of the tree
+builder by the stages by which all its sinks, SRAM clock pins included, come
+later than every sink that no chain feeds (flow/clock_trim.tcl). The tree
+builder pads the free tree and the SRAMs against its own estimate of the
+gated trees, which the repair of a clock gate's long root net makes wrong:
+in the first clean run of this release the partition's 538 free flops and
+its four SRAMs came 0.5 ns after its 2,271 lane flops. A clock gate whose
+flops still come more than 0.15 ns before the median flop then gets a
+sg13g2_buf_8 stage beside it, one stage for all its flops, a round at a time
+(flow/clock_balance.tcl). Every leaf of the clk tree whose flops all come
+more than 0.10 ns before the median flop then gets a sg13g2_buf_2 stage
+ahead of it, in up to eight rounds, because the tree builder balances a
+clock gate's pin and not the flops behind it.
+
+The clock stage then reports the slew at every pin of the trees at the slow,
 typical and fast corners on estimated wires and fails when one is over
-0.120 ns, the 150 ps limit less the 20% that extraction adds to long wires.
+0.135 ns, the 0.15 ns limit less 10%. On R30 the estimate read the roots'
+inputs within 0.01 ns of signoff's extraction. The final layout is measured
+at every pin, corner and mode on signoff's extraction
+(scripts/clock_path_slew.tcl, make clock-path-slew-partition and
+clock-path-slew-top), and make signoff fails where one is over 0.15 ns.
 
 11.2 Clock trees
 ----------------
@@ -1264,6 +1328,8 @@ Trunk nets                        twice the spacing,          twice the spacing,
 Trunk estimate, horizontal        0.684 ohm/um, 0.159 fF/um   0.684 ohm/um, 0.159 fF/um
 Trunk estimate, vertical          0.631 ohm/um, 0.166 fF/um   0.631 ohm/um, 0.166 fF/um
 Partition branch                  none                        sg13g2_buf_16, 3 stages
+Entry chain                       sg13g2_buf_16 every 200 um  sg13g2_buf_16 every 200 um,
+                                                              clk and reg_clk
 ================================  ==========================  ==========================
 
 The leaves are held to eight sinks by the kit's fanout limit. The leaf
@@ -1381,6 +1447,13 @@ level's ECO on signoff's own fast extraction. The hold paths between the top
 and the partitions are checked in the flat run, where the worst has
 0.179 ns (R30).
 
+Release 1.2 (R45) changes these figures: the entry chains add about 0.5 ns
+of insertion at the top and in each partition, the partitions' timing view
+gives 2.114 to 2.464 ns, the clock stage puts eight delay stages ahead of
+the top's tree, and the flat report gives 3.454 to 3.926 ns of insertion and
+0.472 ns of five-block skew at the slow corner (1.514 to 1.767 ns and
+0.254 ns fast). The figures of R45 are in runs/r45_release12.rst.
+
 12 Partition ports and budgets
 ==============================
 
@@ -1488,4 +1561,114 @@ LEVEL_CORNER.spef                 Extracted parasitics per corner, signoff's
 MANIFEST.txt                      Every file with its checksum and commit
 LEVEL.func.sdc, LEVEL.shift.sdc   Constraints as written by the timer, with
                                   the port budgets of section 12 resolved
+LEVEL.spares.txt                  Spare cells by name, master, location and
+                                  orientation (section 14)
 ================================  ==========================================
+
+14 Spare cells
+==============
+
+14.1 Groups
+-----------
+
+Both levels carry spare groups, so that a later fix can be made in metal
+alone. A group holds one spare flop and the gates that a fix around a flop
+needs, chosen from the level's own netlist: the cells within three logic
+levels ahead of the narrow registers (counters, state and handshakes of 16
+bits or fewer) are 17 to 19% inverters, 15 to 16% NAND2, 13 to 14% OAI21, 11
+to 12% NOR2 and 6 to 9% AOI21, with buffers, MUX2 and XNOR2 next. Every flop
+of both levels is sg13g2_sdfrbpq_1 (the top also has 72 sg13g2_sdfrbpq_2),
+so the spare flop is sg13g2_sdfrbpq_1, and sg13g2_dlygate4sd3_1 is the
+cell that hold repair uses. Two mixes are placed, as given in the following
+table.
+
+==========================  ==========================================  =========
+Group                       Cells                                       Area
+==========================  ==========================================  =========
+Full (control targets)      1 sg13g2_sdfrbpq_1, 2 inv_1, 2 nand2_1,     223.2 um²
+                            2 nor2_1, 1 a21oi_1, 1 o21ai_1, 1 mux2_1,
+                            1 xnor2_1, 1 buf_2, 1 buf_4,
+                            1 dlygate4sd3_1, 1 tiehi, 3 tielo
+Cover (every other group)   1 sg13g2_sdfrbpq_1, 1 inv_1, 1 nand2_1,     137.9 um²
+                            1 nor2_1, 1 a21oi_1, 1 o21ai_1, 1 buf_4,
+                            1 tiehi, 2 tielo
+==========================  ==========================================  =========
+
+Every input of a spare is tied through its group's tie cells, each of which
+drives at most eight pins (the kit's fanout limit). The spare flop's reset is
+tied high and its clock, D, scan input and scan enable low, so it is no
+clock sink, and no spare sits on a clock net. Outputs are left open. Each
+spare and each spare tie net is marked dont_touch, so that resizing and the
+timing, slew and hold repairs of the flow and the ECOs leave them alone, and
+the groups are placed after the scan chains are stitched, so that no spare
+flop is on a chain (flow/spares.tcl).
+
+14.2 Placement
+--------------
+
+The groups are placed by query from each level's logic once the flops are
+placed. A full group goes at the median of each control target's narrow
+registers, two where its halves lie more than 230 um apart. The targets are
+the lane, read, bank and power control of the partition, and at the top the
+register core and port, the sequencer, the seed generator's control, the map
+integrator's read-modify-write control, the coordinate arbiter, the frame
+input and the pixel output. Cover groups then go on a 20 um grid of free
+sites that hold three rows of 36 um clear of macros and blockages, each at
+the site that reaches the most flops still uncovered (the least crowded of
+equal sites), until every flop lies within 115 um (Manhattan) of a spare
+flop. The spare share is held to 3% of the level's standard-cell area, and
+the flow stops if it would be over (FLW-0128).
+
+Every flop must lie within 150 um of a spare flop on the routed layout,
+which leaves 35 um for legalization and the moves of later repair, and every
+standard cell within 300 um of a group, the reach of a gate fix at about
+60 fF of wire. make spares-partition and spares-top judge both, the share,
+the ties, the open outputs, dont_touch and the chains, and write the list of
+spares (name, master, location) that goes into the hand-off views. make
+spares-bad shows the check failing on a partition with two groups removed,
+one spare output joined to a net and one input untied.
+
+14.3 Metal-only fixes
+---------------------
+
+The base layers are Activ, GatPoly, Cont and those below them. A fix may
+change Metal1 to TopMetal2 and their vias, and no Metal1 inside a cell
+outline: the kit's cells keep their pins and their own wiring on Metal1, so
+a tie connection is a routed wire outside the cell that can be cut and made
+again in metal. No diode can be added in metal alone, so an antenna break
+on a fix is mended by a jumper to an upper metal. The four partitions share
+one layout, so a partition fix changes all four alike.
+
+A spare flop gets its clock in one of two ways, without passing the fanout
+limit of eight. Where a leaf net with fewer than eight sinks lies near the
+group, the flop's clock pin is cut from the tie net and joined to it: one
+more sink adds about 13 fF to a sg13g2_buf_4 leaf, or about 16 ps at the
+slow corner on its other sinks, and the spare flop arrives with them.
+Otherwise the group's sg13g2_buf_4 is joined to the trunk net above the
+nearest leaves and drives the flop alone, which makes the flop about 60 ps
+earlier than its neighbours and adds a few picoseconds to that branch. A fix
+must time hold into a spare flop in either case and may use the group's delay
+cell on its D. A spare flop used for function keeps its scan input and
+enable tied, so it holds its D in shift mode and is left out of the scan
+test. Joining it to a chain would cut a chain net between two neighbours,
+route scan_en to its enable and need the scan shift check again.
+
+14.4 Figures
+------------
+
+The figures of the release run R45 are given in the following table.
+
+==============================  ==================  ==================
+Figure                          okbf_partition      okotoks_bf
+==============================  ==================  ==================
+Groups (full, cover)            51 (4, 47)          85 (10, 75)
+Spare cells                     542                 930
+Spare flops                     51                  85
+Spare area                      7,374 um²           12,574 um²
+Share of standard-cell area     1.43%               2.37%
+Farthest flop from a spare      124.2 um            121.6 um
+flop (limit 150 um)
+Farthest logic gate from a      256.3 um            273.8 um
+group (limit 300 um)
+Tie cells over 8 loads          0                   0
+==============================  ==================  ==================

@@ -75,5 +75,7 @@ Records:
 - r28_release11.rst: R21 to R29, the clock trees for release 1.1 built from their sinks, the clock network report before and after, the ECOs on signoff's own extraction; R28, the candidate for release 1.1, passes at the partition and fails at the top (reg_clk left open by the ECO, five-block skew 0.752 ns); the trial R29 brings early leaves to the median and the skew to 0.615 ns.
 - r30_release11.rst: R30, make signoff for release 1.1 with the partition branch's legs turned alike round the coordinate store; SIGNOFF PASS at both levels and every project check passing, with the targets of release 1.1 met (clock-tree cells 40.70 mW, top power 253.6 mW, five-block skew 0.574 ns, flat setup +0.140 ns, flat hold +0.055 ns); R31 repeats it bit for bit; the stricter antenna deck on R17 and R30.
 
+- r45_release12.rst: R40 to R45, spare cells at both levels, clock slew held at every pin of the trees, diodes beside far gates and the strict antenna deck in make signoff; R40 misses at the partition's electrical check, the spare check's reach and the top's clock slew once routed, R44 at the top's hold behind a split clock net; R45 is release 1.2.
+
 The RTL is frozen at commit d804556, after R06. The first full pass of both
 levels (R06 to R09) asked for no RTL change.

@@ -11,46 +11,51 @@ of snapshots and streams it out. The design has two levels: the top
 
 <img src="doc/images/okotoks_bf_routed.png" width="320" alt="Routed top level: four partitions, the band of top logic with its SRAMs, and the monitor keep-out free of routing below TopMetal1">
 
-The picture shows the routed top of the release run R30 (release 1.1, the
+The picture shows the routed top of the release run R45 (release 1.2, the
 flow's final routing picture of the top's ECO): the four partitions two by two, the band of top
 logic between them with the FFT stores west, the map stores east and the
 coordinate store south of the centre, and the monitor keep-out, the dark
 square north of the centre, with the corridor that runs from it up the north
-channel to the die edge. The routed partition of R30 is in
+channel to the die edge. The routed partition of R45 is in
 doc/images/okbf_partition_routed.png.
 
 ## Targets and results
 
 The table compares each target of the requirements, and the targets set for
-release 1.1, with the figures of release 1.0 (run R17, commit 45ffa54) and
-release 1.1 (run R30, commit 41ecc59), each a `make signoff` from a clean
-checkout. Runs are recorded in runs/ (runs/r17_release.rst,
-runs/r30_release11.rst). Both releases are **signed off**: SIGNOFF PASS at
-both levels and every step of `make signoff` passing.
+releases 1.1 and 1.2, with the figures of release 1.1 (run R30, commit
+41ecc59) and release 1.2 (run R45, commit e11bb02), each a `make signoff`
+from a clean checkout. Runs are recorded in runs/ (runs/r30_release11.rst,
+runs/r45_release12.rst; release 1.0 is runs/r17_release.rst). All three
+releases are **signed off**: SIGNOFF PASS at both levels. Every step of
+`make signoff` passed in releases 1.0 and 1.1; in release 1.2 every step
+passed but clock-path-slew-top, which measures the one missed target.
 
-| Target | Requirement | Release 1.0 (R17) | Release 1.1 (R30) |
+| Target | Requirement | Release 1.1 (R30) | Release 1.2 (R45) |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.276 ns, hold +0.023 ns; top: setup +0.011 ns, hold +0.067 ns; flat: setup +0.011 ns, hold +0.063 ns | partition: setup +0.140 ns, hold +0.052 ns; top: setup +0.234 ns, hold +0.083 ns; flat: setup +0.140 ns, hold +0.055 ns |
-| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.011 ns, +0.063 ns | +0.140 ns, +0.055 ns (met) |
-| Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | 262,144 cycles with one lane, 131,072 two-lane equivalent | the same (RTL unchanged) |
-| Pixel lanes | 1 or 2, nearest 19,000 cells per partition | 1 (40,902 cells synthesized, 97,560 with two lanes) | the same |
-| Cells, partition | about 19,000 | 38,962 placed | 38,495 placed |
-| Cells, top | about 14,000 | 36,272 placed | 36,189 placed |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.140 ns, hold +0.052 ns; top: setup +0.234 ns, hold +0.083 ns; flat: setup +0.140 ns, hold +0.055 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.243 ns, hold +0.071 ns; flat: setup +0.216 ns, hold +0.053 ns |
+| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.140 ns, +0.055 ns (met) | +0.216 ns, +0.053 ns (met) |
+| Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | the same (RTL unchanged) | the same (RTL unchanged) |
+| Pixel lanes | 1 or 2, nearest 19,000 cells per partition | the same | the same |
+| Cells, partition | about 19,000 | 38,495 placed | 39,145 placed, 542 of them spares |
+| Cells, top | about 14,000 | 36,189 placed | 36,917 placed, 930 of them spares |
 | SRAMs | 17 | 17 | 17 |
-| Partition outline | about 1.2:1 at 52% | 1265.28 x 1054.62 um, 1.20:1, 56.8% routed; die-area goal met | the same outline, 54.8% routed; die-area goal met |
-| Top outline | about 1.3:1, channels of 30 um at most | 2601.12 x 3379.32 um, 1.30:1, 30 um channels; die-area goal met | the same; die-area goal met |
-| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | free below TopMetal1; the stand-in's six pins reach the north edge along the corridor | the same (check-layout, check-monitor) |
+| Partition outline | about 1.2:1 at 52% | the same outline, 54.8% routed; die-area goal met | the same outline, 55.4% routed; die-area goal met |
+| Top outline | about 1.3:1, channels of 30 um at most | the same; die-area goal met | the same; die-area goal met |
+| Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | the same (check-layout, check-monitor) | the same (check-layout, check-monitor) |
 | Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required | as required |
-| Bin accumulator loop | closes within 4 cycles | every bin sum bit-exact against the model | the same |
-| Clock insertion | at most 5.1 ns | 2.48 to 3.17 ns slow, 1.08 to 1.48 ns fast, flat | 2.23 to 2.80 ns slow, 0.90 to 1.20 ns fast, flat |
-| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.684 ns slow, 0.397 ns fast | 0.574 ns slow (met), 0.296 ns fast |
-| Clock slew | 150 ps at the typical corner | pass at both levels; clock stage worst 111 ps slow on estimated wires | 65 ps top, 58 ps partition; clock stage worst 97 ps slow on estimated wires (limit 120) |
-| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 102.0 mW (4 x 20.56 + 19.80) | 40.70 mW (4 x 8.01 + 8.67, met) |
-| Power | recorded; at most 260 mW for release 1.1 | partition 68.9 mW, top 316.4 mW with the partitions | partition 56.0 mW, top 253.6 mW with the partitions (met) |
-| Hold buffers | under 10% of cell area | partition 1.51% (495 delay cells), top 2.11% (707) | partition 1.01% (315 delay cells), top 2.08% (662) |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.106%, top 0.148% | partition 0.072%, top 0.067% |
+| Bin accumulator loop | closes within 4 cycles | the same | the same |
+| Clock insertion | at most 5.1 ns | 2.23 to 2.80 ns slow, 0.90 to 1.20 ns fast, flat | 3.45 to 3.93 ns slow, 1.51 to 1.77 ns fast, flat (met) |
+| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.574 ns slow (met), 0.296 ns fast | 0.472 ns slow (met), 0.254 ns fast |
+| Clock slew | 150 ps at the typical corner | 65 ps top, 58 ps partition; clock stage worst 97 ps slow on estimated wires (limit 120) | 62 ps top, 60 ps partition |
+| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 40.70 mW (4 x 8.01 + 8.67, met) | 41.77 mW (4 x 8.235 + 8.831, met) |
+| Power | recorded; at most 260 mW for release 1.1 | partition 56.0 mW, top 253.6 mW with the partitions (met) | partition 56.3 mW, top 254.9 mW with the partitions (met) |
+| Hold buffers | under 10% of cell area | partition 1.01% (315 delay cells), top 2.08% (662) | partition 1.04%, top 1.55% (505 delay cells) |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.072%, top 0.067% | partition 0.069%, top 0.068% |
 | Electrical | Liberty's limits | clean at both levels | clean at both levels |
-| Antenna | the kit's rule | clean at both levels; the kit's deck with diodes counted where they protect finds 4 gates at 200.2 to 200.6 | clean at both levels; the kit's deck with diodes counted where they protect finds 4 gates at 201.3 to 221.3 |
+| Antenna | the kit's rule | clean at both levels; the kit's deck with diodes counted where they protect finds 4 gates at 201.3 to 221.3 | clean at both levels |
+| Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | none | partition 1.43%, 124.2 um; top 2.37%, 121.6 um (met) |
+| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | not measured (0.337 ns at the top's branch root, slow) | partition 0.132 ns slow (met); top 0.193 ns at 3 pins slow, 0.153 ns at 2 pins typical, 0.126 ns fast (missed, listed); reg_clk's port run 0.413 ns (listed) |
+| Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | 4 gates at 201.3 to 221.3 at the top | no gate over 200 at either level (met) |
 
 ## Status
 
@@ -83,40 +88,44 @@ the project's steps, in 119.5 minutes on eight threads from a clean checkout
 checks) and okotoks_bf (30 checks), `signoff: 31 passed, 0 failed` for the
 project's steps, in 94.7 minutes on eight threads from a clean checkout at
 commit 41ecc59 (runs/r30_release11.rst). Its clock trees are built from their
-sinks (specification section 11.2): sg13g2_buf_4 leaves of up to eight
-sinks, sg13g2_buf_8 trunks with repeaters every 200 um in the partition and
-300 um at the top, no dummy loads, trunk nets under a rule of twice the
-spacing on named layers (Metal4 and Metal5 in the partition, Metal4 to
-TopMetal1 at the top) and estimated by direction with those layers' figures,
-clock drivers held to eight loads, sinks on trunk nets given a buffer of
-their own, a stage ahead of each early leaf of the top, and the four legs of
-the partition branch turned alike round the coordinate store. Both ECOs
-time their routed base layouts on signoff's own extraction and repair hold
-there, and the top's also setup; the top's ECO routes again any net that no
-longer reaches its port. Against release 1.0 the clock-tree cells of the
-block take 40.70 mW instead of 102.0 mW, signoff's power figure of the top
-is 253.6 mW instead of 316.4 mW, the five-block skew is 0.574 ns instead of
-0.684 ns, and flat setup is +0.140 ns instead of +0.011 ns. Every target of
-release 1.1 is met.
+sinks (specification section 11.2), and against release 1.0 its clock-tree
+cells take 40.70 mW instead of 102.0 mW.
+
+**Release 1.2** is R45, `make signoff` from a clean checkout at commit
+e11bb02 (runs/r45_release12.rst). Both levels are signed off: SIGNOFF PASS
+at okbf_partition (29 checks) and okotoks_bf (30 checks). The project's
+steps ended `signoff: 39 passed, 1 failed` in 98.3 minutes on eight threads; the
+step that failed, clock-path-slew-top, measures a target of release 1.2 that
+is missed and listed below. Release 1.2 adds, at both levels, spare cell
+groups placed by query from the control logic (specification section 14),
+with their list as a hand-off view; a clock-path slew limit of 0.15 ns in
+the constraints, with repeater chains from the clock ports, a repair of slow
+clock nets after the tree, the top's clock drivers sized again on signoff's
+extraction in its ECO, and the slew measured at every pin of the trees at
+every corner and mode (section 11.1); and diodes beside SRAM inputs and port
+loads far from their drivers, with the kit's antenna deck, counting a diode
+only where it protects, run on both final GDS (section 10.4). The four
+gates that this deck marked in release 1.1 are gone, and neither level has
+a gate over 200.
 
 Open:
 
-- The top's own flops set both ends of the five-block skew (0.574 ns): the
-  FFT's gated tree comes early, and the 64 geom_u and geom_v flops and the
-  shift and snapshots registers behind u_reg_core's gates sit at the end of
-  a 12-stage delay chain of the tree builder.
-- SRAM clock pins keep a buffer of their own after the tree's balancing and
-  come about 0.17 ns after their partition's flops, and the clock stage
-  reads slew at the sinks only (design review DR-26, DR-27).
-- The kit's antenna deck, changed to count a diode only where it already
-  protects, marks four gates in R30's top GDS at ratios of 201.3 to 221.3
-  against the rule's 200: the input buffers of reg_wdata[15] and
-  reg_wdata[18] (214.6 and 214.0, on the TopMetal1 runs from the south
-  edge) and a gate inside each FFT store near its address pins (221.3 and
-  201.3). The same deck marks R17's top GDS at 200.2 to 200.6, so these are
-  new in release 1.1; the SRAM inputs and the register port's input buffers
-  have no diode rule (runs/r30_release11.rst, section 9). signoff's antenna
-  check passes; this deck is not part of it.
+- Clock-path slew at the top (release 1.2 target, missed): at the slow
+  corner 3 pins are over 0.15 ns, the inputs of two FFT leaf buffers behind
+  clknet_5_7 (0.193 ns) and of clkbuf_leaf_1 (0.156 ns), and at the
+  typical corner the same two FFT pins (0.153 ns); the fast corner and the
+  partition meet it (R45). The nets route round the FFT stores and the
+  coordinate store, whose Metal5 straps block the clock layers, and read 2
+  to 3 times their placed estimate, so the clock stage's repair does not see
+  them; the ECO's sizing to sg13g2_buf_16 brought 42 pins (R40) to these 3,
+  and a split of such nets in the ECO (R44) cost hold at eight FFT flops.
+  reg_clk's run from its south-edge pin to its first repeater, about 1 mm of
+  TopMetal1 up the channel between the south partitions where no row lies,
+  reads 0.381 ns at the pin and 0.413 ns at the repeater (slow corner, with
+  the budget's sg13g2_buf_4 at the pin); the measurement reports it apart
+  (design review DR-34). Listed in signoff/pending.
+- SRAM clock pins come after their partition's flops (design review DR-26),
+  now by about 0.09 ns (R45).
 - The top's drc runs the kit's main rules, the partition's the extra rules
   too; the cell counts are about twice the requirement's estimates
   (runs/r01_first_synthesis.rst).
@@ -127,19 +136,23 @@ Open:
 |---|---|---|---|---|
 | 1.0 | R17 | 45ffa54 | v1.0 | runs/r17_release.rst |
 | 1.1 | R30 | 41ecc59 | v1.1 | runs/r30_release11.rst |
+| 1.2 | R45 | e11bb02 | v1.2 | runs/r45_release12.rst |
 
 A release is the layout, views and reports of its run: the GDS, abstracts,
 Liberty models at the slow, typical and fast corners in func and shift mode,
 netlists with and without supply pins, SPEF at each extraction corner and the
 constraints of each mode of both levels, listed with their checksums in
 build/flow/handoff/MANIFEST.txt, and the integration notes
-(doc/integration.rst). The notes and run records were written from each
-run after its commit, so they are newer than the tag: those of release 1.1
-are on main, and those of release 1.0 (R17's figures) are doc/integration.rst
-at commit 12d2b1c. No view is committed. Each rebuilds from a new clone: `git checkout 45ffa54` (tag v1.0) or
-`git checkout 41ecc59` (tag v1.1), make build/ a link to an empty folder under /var/cache,
-then `make signoff`; `make handoff` rebuilds the views from a finished run.
-runs/signoff.csv holds the figures of R30.
+(doc/integration.rst), and from release 1.2 the spare cell lists. The
+notes and run records were written from each run after its commit, so they
+are newer than the tag: those of release 1.2 are on main, those of release
+1.1 (R30's figures) are doc/integration.rst at commit e024a3e, and those of
+release 1.0 (R17's figures) at commit 12d2b1c. No view is committed. Each
+rebuilds from a new clone: `git checkout 45ffa54` (tag v1.0),
+`git checkout 41ecc59` (tag v1.1) or `git checkout e11bb02` (tag v1.2), make
+build/ a link to an empty folder under /var/cache, then `make signoff`;
+`make handoff` rebuilds the views from a finished run. runs/signoff.csv
+holds the figures of R45.
 
 ## Tools
 
