@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_balance.tcl  Early leaves of the top's tree brought to its median
+# clock_balance.tcl  Early leaves and gated trees brought to the median
 # ============================================================================
 
 # The tree builder balances a clock gate's pin, not the flops behind it: in
@@ -7,8 +7,9 @@
 # set the early end of the five-block skew. Each leaf buffer whose flops come
 # more than the allowance before the median flop gets a stage of its own
 # ahead of it, one round at a time on the placed estimate, until none is
-# that early or four rounds have passed. Sourced in the top's clock stage
-# after clock_trim.tcl, before the partition branch is centred.
+# that early or the given rounds have passed. Sourced in each level's clock
+# stage after clock_trim.tcl, and at the top before the partition branch is
+# centred.
 
 proc okbf_flop_arrivals {pins} {
   set arrivals {}
