@@ -789,6 +789,40 @@ x-check-bad:
 	grep "^FAIL  reg_ack is x" $(BUILD)/check/x_check_bad.log
 
 # ----------------------------------------------------------------------------
+# Register crossing
+# ----------------------------------------------------------------------------
+
+# The register port and core alone in Icarus, with the port reset asserted in
+# each clk cycle of a write's crossing. The bad input is a copy of the port
+# whose transfer words are cleared by the port reset, and the bench must see
+# them change while the clk side's synchronized request is 1.
+REG_CROSSING_OUT := $(BUILD)/check/reg_crossing
+REG_CROSSING_BAD := $(BUILD)/check/reg_crossing_bad
+CELL_MODELS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+reg_crossing = iverilog -g2012 -DFUNCTIONAL -I$(ROOT)/rtl -s okbf_reg_tb -o $(2)/reg_tb.vvp \
+  tb/okbf_reg_tb.sv $(1) rtl/okbf_reg_core.v rtl/okbf_sync_bit.v rtl/okbf_clock_gate.v \
+  $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v > $(2)/compile.log 2>&1 || \
+  { echo "iverilog failed, see $(2)/compile.log"; exit 1; }; \
+  vvp -n $(2)/reg_tb.vvp > $(2)/sim.log 2>&1 || { echo "vvp failed, see $(2)/sim.log"; exit 1; }
+
+.PHONY: reg-crossing reg-crossing-bad
+reg-crossing:
+	rm -rf $(REG_CROSSING_OUT) && mkdir -p $(REG_CROSSING_OUT)
+	$(call reg_crossing,rtl/okbf_reg_port.v,$(REG_CROSSING_OUT))
+	grep "^REG FAIL" $(REG_CROSSING_OUT)/sim.log | head -4; tail -1 $(REG_CROSSING_OUT)/sim.log | grep "^REG PASS"
+
+reg-crossing-bad:
+	rm -rf $(REG_CROSSING_BAD) && mkdir -p $(REG_CROSSING_BAD)
+	cp rtl/okbf_reg_port.v $(REG_CROSSING_BAD)/okbf_reg_port.v
+	patch --fuzz=0 --batch --silent --no-backup-if-mismatch $(REG_CROSSING_BAD)/okbf_reg_port.v \
+	  tests/cases/reg_port_reset_words.patch
+	$(call reg_crossing,$(REG_CROSSING_BAD)/okbf_reg_port.v,$(REG_CROSSING_BAD))
+	if tail -1 $(REG_CROSSING_BAD)/sim.log | grep -q "^REG PASS"; then \
+	  echo "reg_crossing passed a port that clears its transfer words in reset"; exit 1; fi
+	grep -m 1 "^REG FAIL .* changed .* while req_sync is 1" $(REG_CROSSING_BAD)/sim.log
+
+# ----------------------------------------------------------------------------
 # Input stamp check
 # ----------------------------------------------------------------------------
 
@@ -995,8 +1029,8 @@ STEP_LOGS     := $(BUILD)/steps
 SIGNOFF_TOP    := signoff-top handoff scan-shift-top check-layout-top check-layout-bad \
   hold-area-top flat-timing clock-report handoff-compare handoff-compare-bad exit-reports exit-reports-bad \
   check-monitor check-monitor-bad clock-network-top clock-estimate clock-path-slew-top spares-top
-SIGNOFF_CHECKS := scan-shift-partition scan-shift-bad x-check x-check-bad check-layout-partition \
-  hold-area-partition partition-antenna-test saturation16 saturation16-bad clock-network-partition clock-network-bad \
+SIGNOFF_CHECKS := scan-shift-partition scan-shift-bad x-check x-check-bad reg-crossing reg-crossing-bad \
+  check-layout-partition hold-area-partition partition-antenna-test saturation16 saturation16-bad clock-network-partition clock-network-bad \
   clock-path-slew-partition clock-path-slew-bad spares-partition spares-bad antenna-strict-bad
 
 step = echo "=== make $(1)"; \
@@ -1035,7 +1069,7 @@ signoff-top:
 
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 CI_TARGETS := ci-signoff-partition ci-signoff-top check-place check-floorplan \
-              check-floorplan-bad early-partition early-top
+              check-floorplan-bad early-partition early-top reg-crossing reg-crossing-bad
 
 # Every target runs even after a failure, and the count closes the log
 .PHONY: ci ci-signoff-partition ci-signoff-top

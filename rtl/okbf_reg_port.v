@@ -65,6 +65,7 @@ module okbf_reg_port (
 
   wire ack_sync;
   wire core_ready;
+  wire core_seen;
 
   okbf_sync_bit u_sync_ack (
     .clk   (reg_clk),
@@ -80,6 +81,15 @@ module okbf_reg_port (
     .q     (core_ready)
   );
 
+  // u_sync_core holds 0 for two edges after a port reset, which is not the
+  // core's state, so no request is served until this chain has filled too
+  okbf_sync_bit u_sync_seen (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (1'b1),
+    .q     (core_seen)
+  );
+
   // ==========================================================================
   // Handshake
   // ==========================================================================
@@ -89,9 +99,13 @@ module okbf_reg_port (
 
   wire local_access;
   wire clear_aborted;
+  wire serve_local;
+  wire forward;
 
   assign local_access  = (addr_pin[15:2] == PORT_STATUS_WORD);
   assign clear_aborted = local_access & write_pin & wdata_pin[0];
+  assign serve_local   = (state == ST_IDLE) & core_seen & req_pin & local_access;
+  assign forward       = (state == ST_IDLE) & core_seen & req_pin & ~local_access & core_ready & ~ack_sync;
 
   always @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -99,14 +113,11 @@ module okbf_reg_port (
       reg_ack    <= 1'b0;
       reg_rdata  <= 32'd0;
       xfer_req   <= 1'b0;
-      xfer_write <= 1'b0;
-      xfer_addr  <= 14'd0;
-      xfer_wdata <= 32'd0;
       aborted    <= 1'b0;
     end else begin
       case (state)
         ST_IDLE: begin
-          if (req_pin && local_access) begin
+          if (serve_local) begin
             reg_rdata <= 32'd0;
             if (!write_pin) begin
               reg_rdata[0] <= aborted;
@@ -117,12 +128,9 @@ module okbf_reg_port (
             end
             reg_ack <= 1'b1;
             state   <= ST_DONE;
-          end else if (req_pin && core_ready && !ack_sync) begin
-            xfer_req   <= 1'b1;
-            xfer_write <= write_pin;
-            xfer_addr  <= addr_pin[15:2];
-            xfer_wdata <= wdata_pin;
-            state      <= ST_WAIT;
+          end else if (forward) begin
+            xfer_req <= 1'b1;
+            state    <= ST_WAIT;
           end
         end
 
@@ -149,6 +157,20 @@ module okbf_reg_port (
           end
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Transfer words
+  // ==========================================================================
+
+  // No reset: the clk side may still take a request for two clk edges after
+  // a port reset has withdrawn it, so the words stay whole until the next one
+  always @(posedge reg_clk) begin
+    if (forward) begin
+      xfer_write <= write_pin;
+      xfer_addr  <= addr_pin[15:2];
+      xfer_wdata <= wdata_pin;
     end
   end
 

@@ -145,7 +145,7 @@ reason = "core reset state into reg_clk through u_reg_port.u_sync_core, so that 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_*.xfer_write", "u_reg_*.xfer_addr", "u_reg_*.xfer_wdata"]
-reason = "transfer words held stable while the synchronized request is up"
+reason = "transfer words have no reset and load only when a request is raised, so they are stable while the clk side's synchronized request is up, through a register port reset too"
 
 [[crossing]]
 scheme = "qualified"
