@@ -25,7 +25,8 @@ release 1.1 (R30), and DR-27's repeaters and clock-path limit in release
 1.2 (R45). Those of DR-18 and DR-26 are not built, and their rows name the
 check that bounds them; DR-28's check closes once DR-19's legs are built
 (R30). The fixes of DR-31 to DR-38 are built in release 1.2 (R45), except
-DR-34, which stays open.
+DR-34, which stays open. DR-39 and DR-40 cover the register port's reset
+alone (specification 5.7 and 8.2).
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -203,10 +204,10 @@ partition. Two lanes are supported by the RTL but not built.
        the configuration writes that follow are ignored.
      - The register side completes a transfer cut by a core reset with
        ABORTED and never repeats it, and holds new requests until the core is
-       out of reset. Both resets are at least 100 ns long. The held read data
-       has no reset, so a read that the clk side finished just before a core
-       reset still returns its data. A request withdrawn by a register port
-       reset gets no acknowledge.
+       out of reset. Both resets are at least 100 ns and at least five
+       reg_clk periods long. The held read data has no reset, so a read that
+       the clk side finished just before a core reset still returns its data.
+       A request withdrawn by a register port reset gets no acknowledge.
      - test=resets (each reset alone and both together at 100 ns, rst_n and
        reg_rst_n in every clk cycle of a transfer and of its return to idle)
    * - DR-15
@@ -241,8 +242,9 @@ partition. Two lanes are supported by the RTL but not built.
        to the 31st power. The steering phase is off by up to 0.78 rad at the
        last column.
      - The seed phasors use a 12-bit rounded table (cis12, 1,025-entry
-       quarter wave). The worst steering error against exact phasors is
-       0.091 rad. The FFT twiddles keep the 10-bit table.
+       quarter wave). The steering error against exact phasors stays below
+       0.1 rad over the full ranges of the coordinates and the geometry. The
+       FFT twiddles keep the 10-bit table.
      - Self-test of the reference model (steering phase against exact
        phasors), every map of the bench
    * - DR-18
@@ -590,6 +592,27 @@ partition. Two lanes are supported by the RTL but not built.
        clock_balance.tcl still said four rounds.
      - The text is corrected.
      - Review of sections 11 and 14.
+   * - DR-39
+     - Medium
+     - After a register port reset alone, the core-reset synchronizer on the
+       reg_clk side restarts from 0. A PORT_STATUS read served in its first
+       two edges returned CORE_RESET = 1 while the core ran.
+     - A second two-flop chain on the port reset holds every request,
+       PORT_STATUS included, until the synchronizer has sampled the core
+       (specification 5.7).
+     - test=resets (PORT_STATUS as the first access after three port resets
+       alone, at three phases of reg_clk).
+   * - DR-40
+     - High
+     - A register port reset cleared the held address, write flag and data
+       while the clk side's synchronized request was still 1. A clk edge among
+       the clears could decode a mix of old and cleared bits and write a
+       coordinate word into GEOM_V, with no flag.
+     - The transfer words have no reset and load only when a request is
+       raised, so the clk side takes the whole transfer or none
+       (specification 5.7).
+     - make reg-crossing, with the old reset of the words as its bad case
+       (make reg-crossing-bad).
 
 2 Checks not upheld
 ===================

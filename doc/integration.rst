@@ -18,10 +18,9 @@ scripts place the outline, pins, keep-out and corridor by the same rules in
 the release runs R17 (release 1.0), R30 (release 1.1) and R45 (release
 1.2), whose floorplan logs give the same keep-out and corridor coordinates.
 A figure marked "estimate" rests on the partition's abstract or timing model
-rather than on its layout. The block is signed off in R45 (release 1.2), as
-it was in R30 and R17; the figures of sections 5.2, 6.2 and 6.3 are R45's,
-those of sections 6.1, 6.4 and 9 still R30's where a table says so, and
-section 11 lists what is open.
+rather than on its layout. Releases 1.0 and 1.1 are signed off, and release
+1.2 is not (section 11). The figures of sections 5.2, 6.2 and 6.3 are R45's,
+and those of sections 6.1, 6.4 and 9 still R30's where a table says so.
 
 2 Outline and orientation
 =========================
@@ -442,8 +441,9 @@ corner (views of R30).
 
 rst_n resets the core and reg_rst_n the register port. Both are active low,
 assert asynchronously and are released inside the block through two-stage
-synchronizers, and each must be held for at least 100 ns (Okotoks-BF
-specification, section 8.3). Their timing is given in the following table.
+synchronizers, and each must be held for at least 100 ns and at least five
+reg_clk periods (Okotoks-BF specification, section 8.3). Their timing is given
+in the following table.
 
 ==========  =====  =====================================  ============================
 Pin         Edge   Constraint at the pin                  Synchronizer
@@ -542,11 +542,17 @@ the model.
 9 Partition budgets
 ===================
 
-The four partition instances share one set of port budgets, set by the
-longest placed context, the route to u_part2 or u_part3 around the keep-out.
-The budgets and their reasons are given in the Okotoks-BF specification,
-section 12.2, and the partition's hand-off constraints carry them resolved.
-The results at the partition boundary are given in the following table.
+The four partition instances share one set of port budgets, set by the longest
+placed context, the route to u_part2 or u_part3 around the keep-out. Every
+signal port other than scan_mode and scan_en has an external delay of 0 to
+4.4 ns against the mean clock arrival at the partition's flops in both modes.
+In mode func this leaves the partition 2.778 ns after the setup uncertainty.
+rst_n has no pin flop in the partition. Its release runs from u_rst_sync_core
+at the top to the asynchronous clear of every partition flop in one clk
+period, and the flat run times it with its recovery and removal checks. The
+budgets and their reasons are given in the Okotoks-BF specification, section
+12.2, and the partition's hand-off constraints carry them resolved. The
+results at the partition boundary are given in the following table.
 
 =====================================  ==================  ==========
 Figure                                 Value               Run
@@ -588,11 +594,11 @@ new partition GDS and abstract.
 11 Open items
 =============
 
-The block is signed off: the release run R45 (release 1.2) ended SIGNOFF
-PASS at both levels, as R30 (release 1.1) and R17 (release 1.0) did. Every
-project check of R45 passed except the clock-path slew at the top. The open
-items that concern the chip are listed in the following table, with the run
-that found each.
+Releases 1.0 (R17) and 1.1 (R30) are signed off. Release 1.2 (R45) is not
+signed off. Its ``make signoff`` gave SIGNOFF PASS at both levels but ended
+``signoff: 39 passed, 1 failed``, because clock-path-slew-top, the check of
+the clock-path slew at the top, failed. The open items that concern the chip
+are listed in the following table, with the run that found each.
 
 ==================================  ============================================  ========
 Item                                State                                         Run

@@ -66,8 +66,9 @@ In mode func scan_mode and scan_en are 0, and in mode shift both are 1.
 
 rst_n resets the core and reg_rst_n the register port. Both are active low,
 may be asserted and released at any time without relation to either clock, and
-must be held for at least 100 ns. The reasons for this length are given in the
-Okotoks-BF specification, section 8.3. The two resets may overlap in any way.
+must be held for at least 100 ns and at least five reg_clk periods. The
+reasons for this length are given in the Okotoks-BF specification, section 8.3.
+The two resets may overlap in any way.
 
 No port accepts a transfer while the logic behind it is in reset. During
 rst_n, frame_ready and pix_valid are 0, and new register requests other than
@@ -104,7 +105,8 @@ A frame word is taken at each rising edge of clk at which frame_valid and
 frame_ready are both 1. frame_ready can fall in any cycle without a transfer.
 The neighbour may change frame_valid and frame_data at any time, because a word
 counts only when it is taken. The block can take a word in each cycle while
-it loads a channel pair.
+it loads a channel pair, except that the last word of the pair can wait one
+cycle (section 3.3).
 
 3.2 Frame word
 --------------
@@ -129,14 +131,30 @@ samples 0 to 127, and so on to channel 63 sample 127.
 
 frame_ready is 0 in the following cases.
 
-- CONTROL.RUN is 0, or a start is pending.
+- CONTROL.RUN is 0, or a start is pending, and for 8 cycles after the start
+  has emptied both banks.
 - rst_n is asserted.
-- The block is transforming a channel pair. frame_ready is 0 from the cycle
-  after sample 127 of an odd channel is taken until the pair's bins are
-  written, about 550 cycles.
-- The block waits for the start of a snapshot and has no empty bank. This
-  holds the neighbour off while both banks hold snapshots that no pass has
-  finished with.
+- The block is transforming a channel pair. frame_ready is 0 for exactly 507
+  cycles, from the cycle after sample 127 of an odd channel is taken until the
+  pair's bins are written, so the next word can be taken 508 cycles after that
+  sample. After channel 63 it is 0 for 516 cycles, and longer if no bank is
+  empty then. Neither length depends on the pixel port or on the traffic at
+  the coordinate store.
+- The next word expected is sample 127 of an odd channel. frame_ready is then
+  0 in every second cycle, one cycle at a time, so that no word can follow the
+  last word of the pair before its transform. This includes the cycle after a
+  word out of order is taken in that position.
+- The block waits for the start of a snapshot and has no empty bank, and for
+  two cycles after a bank becomes empty. This holds the neighbour off while
+  both banks hold snapshots that no pass has finished with.
+
+In all remaining cycles in which the block loads a snapshot, or waits for the
+start of one with an empty bank, frame_ready is 1.
+
+A snapshot sent with a word in every cycle in which frame_ready is 1 takes
+24,420 cycles from the edge at which channel 0 sample 0 is taken to the edge
+at which its bank is full (STATUS.BANK0_FULL or BANK1_FULL). No snapshot is
+faster, and a slower neighbour makes it longer.
 
 While it waits for the start of a snapshot, the block takes and drops any
 word other than channel 0 sample 0. A snapshot begins with the first word of
@@ -248,9 +266,10 @@ reg_rst_n during a transfer     reg_ack goes to 0 and the transfer ends at the p
 Request held high through the   Taken as a new request after the release. A requester
 release of reg_rst_n            reset with the port drops reg_req and avoids this.
 First request after a release   After reg_rst_n, served once the port's own synchronized
-                                reset has released (two reg_clk edges). After rst_n,
-                                served once CORE_RESET reads 0 (at most three reg_clk
-                                edges).
+                                reset has released (two reg_clk edges) and the port has
+                                then sampled the core's reset state (two more edges).
+                                This holds for PORT_STATUS too. After rst_n, served once
+                                CORE_RESET reads 0 (at most three reg_clk edges).
 ==============================  ==========================================================
 
 Each register write leaves the same state when it is performed twice. A
@@ -347,8 +366,8 @@ Configuration write while running           An RW* write while RUN is 1 is ackno
 Write to CONTROL while a start is pending   RUN = 1 changes nothing. RUN = 0 cancels the start, and
                                             the next start carries out all steps again.
 Start written after a stop                  The start waits until the pairs still in flight have
-                                            completed and 320 cycles have passed since the last pair
-                                            start.
+                                            completed, 320 cycles have passed since the last pair
+                                            start and the seed generator is idle.
 SHIFT written after a stop, pairs in        Accepted, and used from the next start
 flight
 Coordinate read while running against the   The seed generator comes first, front-end shading second

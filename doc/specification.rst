@@ -64,8 +64,8 @@ channels x 16 bins, or 1,048,576 complex multiply-accumulates. Every lane does
 one per cycle. With the built LANES = 1 the four lanes take 1,024 pairs of 256
 cycles for a pass, and with LANES = 2 the eight lanes take 512. The pass time is
 therefore 262,144 / LANES cycles. The arithmetic gives the same pixels for
-either lane count. The limit of 131,072 cycles on the pass time applies to its
-two-lane equivalent, which is the pass time times LANES / 2.
+either lane count. The requirement's pass time of 131,072 cycles applies to
+the two-lane equivalent, which is the pass time times LANES / 2.
 
 The following figures set the rates of the block.
 
@@ -75,14 +75,18 @@ Quantity                            Cycles           Rate
 Pass, LANES = 1 (built)             262,144          515.6 per second
 Pass, LANES = 2 (not built)         131,072          1,031.25 per second
 Snapshot from the neighbour         90,112           1,500 per second
-Snapshot into a bank (estimate)     about 26,000     32 channel pairs of about
-                                                     800 cycles
+Snapshot into a bank, one word      24,420           5,535 per second
+per cycle
 ==================================  ===============  ===========================
 
-A bank that is freed at the start of a pass is full again at most about
-90,112 + 26,000 = 116,000 cycles later, provided the neighbour begins a
-snapshot with channel 0 at least once every 90,112 cycles. That is about
-146,000 cycles before the pass ends with one lane, and about 15,000 with two.
+A snapshot sent at one word per cycle fills its bank in 24,420 cycles
+(section 2.1). No snapshot fills faster, and a slower neighbour adds its own
+gaps. When passes run back to back, the bank that one pass has read is EMPTY
+63 cycles after the next pass begins. It is FULL again at most
+90,112 + 24,420 = 114,532 cycles later, provided the neighbour begins a
+snapshot with channel 0 at least once every 90,112 cycles and sends it at one
+word per cycle. That is at most 114,595 cycles after the pass begins, 147,549
+cycles before the pass ends with one lane and 16,477 with two.
 In steady state a pass does not wait for a bank, and the pass time stays at
 262,144 / LANES cycles. The built block uses about 515 of the 1,500 snapshots
 per second (1,031 with two lanes), and frame_ready holds the neighbour off for
@@ -169,10 +173,18 @@ to channel 63, 8,192 words in all. The input works in three states.
   which includes a new channel 0 sample 0 that cuts the current frame, sets
   FRAME_ERROR and discards the snapshot. Its bank returns to EMPTY, the write
   pointer stays, and the same word is then handled as in HUNT.
-- TRANSFORM. After sample 127 of channel 2i + 1, frame_ready is low while the
-  pair is transformed and its bins are written (about 550 cycles). The input
-  then returns to LOAD. After channel 63 the bank is FULL, the write pointer
-  toggles and the input returns to HUNT.
+- TRANSFORM. After sample 127 of channel 2i + 1, frame_ready is low for
+  exactly 507 cycles while the pair is transformed and its bins are written.
+  The input then returns to LOAD. After channel 63 the input returns to HUNT,
+  and the bank is FULL and the write pointer toggles 512 cycles after sample
+  127 was taken. frame_ready then stays low until the bank at the new write
+  pointer is EMPTY, for 516 cycles in all if it already is. These lengths do
+  not depend on the seed generator, the register port or the pixel port
+  (section 2.3).
+
+At one word per cycle a pair therefore takes 256 + 507 = 763 cycles, and a
+snapshot fills its bank in 31 x 763 + 255 + 512 = 24,420 cycles, from the edge
+at which channel 0 sample 0 is taken to the edge at which the bank is FULL.
 
 frame_ready is also low while CONTROL.RUN is 0, while a start is pending
 (section 7.1) and during a core reset. A stop or a start returns the input to
@@ -202,8 +214,9 @@ After stage 6 the front end separates bins 14 to 29 of both channels, 32 words
 per pair, and scales each by its channel's shading weight (section 6.3). It
 asks the back end for the weight with weight_req and weight_channel, holds both
 until the one-cycle weight_ack, and takes weight_data in the cycle of the
-acknowledge. The request waits while the seed generator uses the coordinate
-store (section 5.6).
+acknowledge. A request waits at most one cycle for a seed generator read
+(section 5.6), and both weights of a pair are read while the pair loads, so
+the coordinate store never lengthens the transform.
 
 The bin writer sends the spectrum word of channel m and bin k to partition
 (k - 14) >> 2 at address {b, m}, with b = (k - 14) & 3, in the bank that the
@@ -557,7 +570,7 @@ of the following table.
 Priority  Requester               Access                Active
 ========  ======================  ====================  ===================================
 1         Seed generator          Read x, y             Start sequence and reseed pairs
-2         Front-end shading       Read weight           Transform of a channel pair
+2         Front-end shading       Read weight           Load of a channel pair
 3         Register port           Read or masked write  COORD access, one at a time
 ========  ======================  ====================  ===================================
 
@@ -583,13 +596,18 @@ registers. A transfer crosses with a four-phase level handshake.
 
 Only the request, the acknowledge and the core reset cross as single bits. The
 address, data and read data are held stable while they are read in the other
-domain.
+domain. The address, write flag and data on the reg_clk side have no reset and
+change only when a new request is raised, so a register port reset that
+withdraws a request leaves them whole while the clk side may still take it.
 
 A third okbf_sync_bit brings rst_n into reg_clk. While it shows the core in
 reset, the reg_clk side raises no new request. A transfer that is outstanding
 when it sees the core reset is completed with reg_ack and read data 0, sets
 PORT_STATUS.ABORTED and is never repeated. PORT_STATUS is held on the reg_clk
-side and is served at once, also during a core reset.
+side and is served at once, also during a core reset. After a register port
+reset this synchronizer restarts from 0, so no request, PORT_STATUS included,
+is served until a two-flop chain on the port reset shows that it has sampled
+the core (two reg_clk edges after the port reset releases).
 
 The read data held for the port on the clk side has no reset. A read that the
 clk side finished just before a core reset therefore still returns its data
@@ -667,8 +685,9 @@ one turn), rounds it to 4096 points per turn and returns a 16-bit (re, im) pair.
 
 The finer table is needed because the partitions raise Sa and Se to the 31st
 power, so the table error of one column step grows with the column. Against
-exact phasors, the worst steering phase error of a bin phasor is 0.091 rad
-with cis12, against 0.78 rad with a 10-bit truncated phase.
+exact phasors, the steering phase error of a bin phasor stays below 0.1 rad
+with cis12 over the full signed 16-bit ranges of the coordinates and the
+geometry, against up to 0.78 rad with a 10-bit truncated phase.
 
 6.3 Front end
 -------------
@@ -768,8 +787,8 @@ of 0xFFFF_FFFF with OVERFLOW set.
 A write of CONTROL.RUN = 1 while RUN is 0 starts the beamformer. The start is
 pending while the block carries out the following steps in order.
 
-1. Wait until no pair is in flight and no pair has started in the last 320
-   cycles.
+1. Wait until no pair is in flight, no pair has started in the last 320
+   cycles and the seed generator is idle.
 2. Mark both spectrum banks EMPTY, set both pointers to 0, clear MAP_VALID and
    the pass and integration counters, and set the frame input to HUNT.
 3. Write Sa, Se and the seeds of row 0 into all four partitions.
@@ -858,31 +877,34 @@ request is taken. PORT_STATUS.ABORTED is cleared. The core keeps running, and
 the configuration, frames and pixels are not affected. A clk-side access that
 had started completes once without an acknowledge and is not repeated, and a
 write that had not reached the clk side is not performed. After the release, a
-request is served once the reg_clk side's own synchronizer has released it.
+request is served once the reg_clk side's own synchronizer has released it and
+the reg_clk side has then sampled the core's reset state (two more edges).
 
 8.3 Minimum reset length
 ------------------------
 
-Both resets must be held for at least 100 ns, which is five reg_clk periods
-and more than 13 clk periods. The asynchronous assertion clears the flops, the
-pipelines and the partitions at once. The length is set by the handshakes that
-cross between the clocks. The two cases are derived in the following
-table.
+Both resets must be held for at least 100 ns and at least five reg_clk
+periods, which is 100 ns with reg_clk at 20 ns and more than 13 clk periods.
+The asynchronous assertion clears the flops, the pipelines and the partitions
+at once. The length is set by the handshakes that cross between the clocks.
+The two cases are derived in the following table.
 
 ===========  ===========================================================  =================
 Reset        Handshake to clear                                           Needed
 ===========  ===========================================================  =================
-rst_n        The reg_clk side sees the core reset after at most three     80 ns, plus the
-             reg_clk edges (60 ns) and drops its request at the next      two clk edges of
-             edge (80 ns). The clk side must not see the old request      the release
-             when it leaves reset.
+rst_n        The reg_clk side sees the core reset after at most three     Four reg_clk
+             reg_clk edges and drops its request at the fourth. The clk   periods (80 ns),
+             side must not see the old request when it leaves reset.      plus the two clk
+                                                                          edges of the
+                                                                          release
 reg_rst_n    The request falls at assertion. The clk side sees the fall   about 30 ns
              within three clk edges (22.2 ns) and drops its acknowledge
              or marks its access, before the reg_clk side can raise a
              new request.
 ===========  ===========================================================  =================
 
-The 100 ns length leaves at least 20 ns beyond the core reset case. A reset of
+Five reg_clk periods leave one period beyond the core reset case, and 100 ns
+covers the register port reset case whatever the reg_clk period. A reset of
 both domains together clears both sides and needs no more.
 
 9 Clocks and modes
@@ -906,9 +928,11 @@ the chains. Chains 0 to 7 are the two chains of each partition
 10 is the reg_clk chain. No chain mixes clocks.
 
 Clock gates are okbf_clock_gate, a wrapper of sg13g2_slgcp_1 whose test enable
-is scan_en. They are used only where a unit idles for long stretches. The FFT
-works about 26,000 cycles in a pass of 262,144 (131,072 with two lanes), and
-the lanes stop whenever a pass waits for a bank or for the pixel FIFO.
+is scan_en. They are used only where a unit idles for long stretches. A pass
+of 262,144 cycles (131,072 with two lanes) uses one snapshot, and the FFT
+datapath is clocked in 24,032 cycles of it when the snapshot comes at one word
+per cycle. The lanes stop whenever a pass waits for a bank or for the pixel
+FIFO.
 
 The clock-domain crossings are the register request, the register
 acknowledge, the core reset into reg_clk, and the two reset synchronizers, each
@@ -1461,8 +1485,9 @@ the top's tree, and the flat report gives 3.454 to 3.926 ns of insertion and
 --------------
 
 Each spec, seed and ctl input of okbf_partition is captured by a flop at its
-pin, rst_n passes through a pin flop with asynchronous clear, and each output
-comes from a flop. The ports are listed in the following table.
+pin, and each output comes from a flop. rst_n has no pin flop and drives the
+asynchronous clears of the partition's flops directly. The ports are listed in
+the following table.
 
 ============  ===  ===========  ==================================================
 Port          Dir  Width        Use
@@ -1496,9 +1521,10 @@ full 80-bit lane power at the boundary, 160 pins per partition instead of 64.
 12.2 Budgets
 ------------
 
-Each partition port path is a pin-to-flop or flop-to-pin path of under 1 ns
-inside the partition. The rest of the period goes to the top and to the clock
-allowances, as derived for a top-to-partition path in the following table.
+Each partition data port path is a pin-to-flop or flop-to-pin path of under
+1 ns inside the partition. The top takes 4.4 ns of the period, and the
+partition keeps the rest after the setup uncertainty, as derived for a
+top-to-partition path in the following table.
 
 ====================================================  ============
 Share of the clk period (setup)                        ns
@@ -1506,9 +1532,7 @@ Share of the clk period (setup)                        ns
 Period                                                 7.398
 Setup uncertainty                                      0.220
 Top share (flop, wire, detour and repeaters)           4.400
-Partition share (pin to flop or flop to pin)           1.000
-Flat clock skew allowance                              0.700
-Left for on-chip variation on the clock paths          1.078
+Partition share (pin paths and reset tree)             2.778
 ====================================================  ============
 
 One set of budgets serves all four instances, and the longest placed context
@@ -1517,24 +1541,28 @@ budgets are referred to the mean clock arrival at the partition's flops, so
 the partition's own insertion does not enter them. The values are given in the
 following table.
 
-=================================  ==========  ==========  ====================================
+=================================  ==========  ==========  ==========================================
 Ports                              Max         Min         Reason
-=================================  ==========  ==========  ====================================
-spec_*, seed_*, ctl_* inputs       6.178 ns    0 ns        Holds the partition's part to 1.0 ns
-pwr_valid, pwr_data outputs        6.178 ns    0 ns        Same split in the other direction
-rst_n release                      6.178 ns    0 ns        Timed like a data input
-scan_in, scan_out (mode shift)     38.78 ns    0 ns        Same 1.0 ns share of the 40 ns period
+=================================  ==========  ==========  ==========================================
+spec_*, seed_*, ctl_* inputs       4.4 ns      0 ns        The top's share of the period
+pwr_valid, pwr_data outputs        4.4 ns      0 ns        Same split in the other direction
+rst_n release                      4.4 ns      0 ns        Recovery at every partition flop, timed
+                                                           like a data input
+scan_in, scan_out                  4.4 ns      0 ns        The chains take the same wires, so the
+                                                           functional budget stands in mode shift
 scan_mode, scan_en                 none        none        Static in each mode
-=================================  ==========  ==========  ====================================
+=================================  ==========  ==========  ==========================================
 
-The maximum is the external share (7.398 - 0.22 - 1.0 ns), which leaves the
-partition 1.0 ns after uncertainty. The minimum of 0 ns makes each partition
-hold its pin flops against a change at the clock edge. The clock skew between a
-top flop and a partition flop is taken on the top side, where the top owns the
-wire, and is checked in the flat hold run. rst_n asserts asynchronously. Its
-release enters the partition through a flop at the pin with asynchronous clear,
-so the recovery paths into the partition's reset tree start at that flop and
-the pin carries the same budget as a data input.
+The minimum of 0 ns makes each partition hold its pin flops against a change
+at the clock edge. The clock skew between a top flop and a partition flop is
+taken on the top side, where the top owns the wire. No share of the maximum is
+set aside for clock skew or on-chip variation. The flat run times every path
+across a partition edge, setup and hold, on the clock trees and parasitics of
+both levels. rst_n asserts asynchronously. Its release runs from the second
+flop of the top's core reset synchronizer (u_rst_sync_core) to the
+asynchronous clear of every partition flop in one clk period. The partition
+times its part of that recovery path against the 4.4 ns budget, and the flat
+run times the whole path with its recovery and removal checks.
 
 13 Hand-off views
 =================

@@ -25,16 +25,17 @@ The table compares each target of the requirements, and the targets set for
 releases 1.1 and 1.2, with the figures of release 1.1 (run R30, commit
 41ecc59) and release 1.2 (run R45, commit e11bb02), each a `make signoff`
 from a clean checkout. Runs are recorded in runs/ (runs/r30_release11.rst,
-runs/r45_release12.rst; release 1.0 is runs/r17_release.rst). All three
-releases are **signed off**: SIGNOFF PASS at both levels. Every step of
-`make signoff` passed in releases 1.0 and 1.1; in release 1.2 every step
-passed but clock-path-slew-top, which measures the one missed target.
+runs/r45_release12.rst; release 1.0 is runs/r17_release.rst). Releases 1.0
+and 1.1 are **signed off**. Each gave SIGNOFF PASS at both levels, and every
+step of its `make signoff` passed. Release 1.2 is **not signed off**, because
+clock-path-slew-top, the step that measures the clock-path slew at the top,
+failed.
 
 | Target | Requirement | Release 1.1 (R30) | Release 1.2 (R45) |
 |---|---|---|---|
 | Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.140 ns, hold +0.052 ns; top: setup +0.234 ns, hold +0.083 ns; flat: setup +0.140 ns, hold +0.055 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.243 ns, hold +0.071 ns; flat: setup +0.216 ns, hold +0.053 ns |
 | Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.140 ns, +0.055 ns (met) | +0.216 ns, +0.053 ns (met) |
-| Snapshot pass | 131,072 cycles with two lanes (limit 131,231) | the same (RTL unchanged) | the same (RTL unchanged) |
+| Snapshot pass | 131,072 cycles with two lanes (sign-off limit 131,231) | the same (RTL unchanged) | the same (RTL unchanged) |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | the same | the same |
 | Cells, partition | about 19,000 | 38,495 placed | 39,145 placed, 542 of them spares |
 | Cells, top | about 14,000 | 36,189 placed | 36,917 placed, 930 of them spares |
@@ -92,11 +93,12 @@ sinks (specification section 11.2), and against release 1.0 its clock-tree
 cells take 40.70 mW instead of 102.0 mW.
 
 **Release 1.2** is R45, `make signoff` from a clean checkout at commit
-e11bb02 (runs/r45_release12.rst). Both levels are signed off: SIGNOFF PASS
-at okbf_partition (29 checks) and okotoks_bf (30 checks). The project's
-steps ended `signoff: 39 passed, 1 failed` in 98.3 minutes on eight threads; the
-step that failed, clock-path-slew-top, measures a target of release 1.2 that
-is missed and listed below. Release 1.2 adds, at both levels, spare cell
+e11bb02 (runs/r45_release12.rst), and is not signed off. The sign-off
+command gave SIGNOFF PASS at okbf_partition (29 checks) and okotoks_bf (30
+checks), but the project's steps ended `signoff: 39 passed, 1 failed` in
+98.3 minutes on eight threads. The step that failed, clock-path-slew-top,
+measures the clock-path slew at the top, a target of release 1.2 that is
+missed and listed below. Release 1.2 adds, at both levels, spare cell
 groups placed by query from the control logic (specification section 14),
 with their list as a hand-off view; a clock-path slew limit of 0.15 ns in
 the constraints, with repeater chains from the clock ports, a repair of slow
