@@ -171,7 +171,7 @@ $(1)_HOOKS_GLOBAL_PLACE := flow/common.tcl flow/scan_stitch.tcl flow/macro_outpu
   $$(wildcard flow/$(1)/global_place.tcl)
 $(1)_HOOKS_PLACE        := flow/connect.tcl
 $(1)_HOOKS_CTS          := constraints/$(1).func.sdc flow/connect.tcl flow/clock_sinks.tcl flow/clock_fanout.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_slew.tcl \
-  flow/clock_pins.tcl flow/clock_entry.tcl flow/clock_repair.tcl \
+  flow/clock_pins.tcl flow/clock_entry.tcl flow/clock_repair.tcl flow/clock_detour.tcl \
   $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl)
 $(1)_HOOKS_ROUTE        := flow/far_diodes.tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl \
   flow/$(1)/route_diodes.tcl flow/$(1)/diodes.tcl)

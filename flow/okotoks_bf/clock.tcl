@@ -13,6 +13,8 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. clock_fanout.tcl]
 source [file join [file dirname [info script]] .. clock_sinks.tcl]
 source [file join [file dirname [info script]] .. clock_repair.tcl]
+source [file join [file dirname [info script]] .. clock_detour.tcl]
+okbf_rehang_detours {clk reg_clk} 250.0 0.10
 okbf_repair_clock_slew 0.135 200.0 clk_slew
 source [file join [file dirname [info script]] .. clock_trim.tcl]
 okbf_trim_delay_chains [[$block findBTerm clk] getNet]
@@ -226,7 +228,10 @@ okbf_repair_clock_slew 0.135 200.0 clk_slew_final
 
 # The band's long wires read about 0.2 ns worse once routed and extracted,
 # and the map integrator's read-modify-write adder came out of this stage with
-# 0.108 ns behind single-drive buffers (R13), so repair keeps a margin
+# 0.108 ns behind single-drive buffers (R13), so repair keeps a margin. The
+# estimate is made whole first, since a resize that the estimator saw outside
+# its own updates stops the repair (EST-0104).
+estimate_parasitics -placement
 repair_timing_helper -setup_margin 0.3
 detailed_placement
 check_placement -verbose
