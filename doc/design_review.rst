@@ -26,7 +26,8 @@ release 1.1 (R30), and DR-27's repeaters and clock-path limit in release
 check that bounds them; DR-28's check closes once DR-19's legs are built
 (R30). The fixes of DR-31 to DR-38 are built in release 1.2 (R45), except
 DR-34, which stays open. DR-39 and DR-40 cover the register port's reset
-alone (specification 5.7 and 8.2).
+alone (specification 5.7 and 8.2), and DR-41 the clock nets across the
+stores (specification 11.2).
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -613,6 +614,19 @@ partition. Two lanes are supported by the RTL but not built.
        (specification 5.7).
      - make reg-crossing, with the old reset of the words as its bad case
        (make reg-crossing-bad).
+   * - DR-41
+     - Medium
+     - The top's clock stage judged clock nets on the placed estimate, but
+       the router takes a clock net that crosses a store from south to north
+       round the store's end. In trial R46 twelve such nets routed 1.8 to 6.2
+       times their bounding box, and 8 pins read up to 0.271 ns once
+       extracted, against the 0.15 ns limit.
+     - Loads across a store move to a nearby driver of the same tree, or to
+       a copy of their driver beside the store's end on the driver's input,
+       so that they keep their number of stages, and a driver whose loads
+       all lie across the store moves there (specification 11.2).
+     - make clock-path-slew-top on signoff's extraction of the release run,
+       make clock-report for the five-block skew.
 
 2 Checks not upheld
 ===================

@@ -1388,6 +1388,22 @@ router could not clear its overflow. Metal4 carries the vertical runs, and
 TopMetal1 the runs across the SRAMs, which are short next to the tree's
 span, so the vertical estimate is Metal4's.
 
+The global router still takes a clock net that crosses a store from south to
+north round the store's end rather than up over it. In trial R46 the twelve
+such nets routed 1.8 to 6.2 times their bounding box, while no net that
+crosses a store from east to west on Metal5 detoured, and their far loads
+read up to 0.271 ns once extracted. After the tree the clock stage therefore
+finds each load that its driver reaches only across a store and moves it to
+another driver of the same tree (below the same clock gate or port) that
+reaches it without a crossing, lies within 250 um of it, has an output
+arrival within 0.10 ns of the old driver's and fewer than eight loads. The
+loads that no such driver serves go to a copy of their driver placed 8 um
+beyond the store's nearer end at their mean height and fed from the
+driver's own input, so that they keep their number of stages and both nets
+run clear of the store. A driver whose loads all lie across the store moves
+there itself, and where the driver's input has no room for another load the
+group goes behind a buffer at that place instead (flow/clock_detour.tcl).
+
 Where a clock's sinks all lie within one repeater span, the tree builder
 hangs every leaf buffer on the root. At 300 um the top's reg_clk root drove
 32 buffers, against the fanout limit of 8. After the tree the clock stage
@@ -1644,8 +1660,10 @@ input and the pixel output. Cover groups then go on a 20 um grid of free
 sites that hold three rows of 36 um clear of macros and blockages, each at
 the site that reaches the most flops still uncovered (the least crowded of
 equal sites), until every flop lies within 115 um (Manhattan) of a spare
-flop. The spare share is held to 3% of the level's standard-cell area, and
-the flow stops if it would be over (FLW-0128).
+flop. At the top, whose logic spreads wider than its flops, a cover group
+then goes beside the logic gate farthest from every group while any lies
+over 250 um from one. The spare share is held to 3% of the level's
+standard-cell area, and the flow stops if it would be over (FLW-0128).
 
 Every flop must lie within 150 um of a spare flop on the routed layout,
 which leaves 35 um for legalization and the moves of later repair, and every

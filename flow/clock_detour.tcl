@@ -187,15 +187,17 @@ proc okbf_rehang_detours {sources reach window} {
   # Copies of the driver at the store's end. A copy takes the driver's place
   # in the tree, so its loads keep their number of stages, as long as its own
   # input reaches it straight and has room under the fanout limit; else it is
-  # a buffer on the driver's net. The
-  # loads move to the copy's input net in the database first, and the copies
-  # are made after one full estimate, because a full estimate leaves the
-  # estimator watching the database, and a later resize outside its updates
-  # stops the next inserted buffer (EST-0104).
-  set index  0
-  set copies 0
-  set added  0
-  set plans  {}
+  # a buffer on the driver's net. A driver left with no load would drive
+  # nothing, so one whose loads all lie across the store moves there instead.
+  # The loads move to the copy's input net in the database first, and the
+  # copies are made after one full estimate, because a full estimate leaves
+  # the estimator watching the database, and a later resize outside its
+  # updates stops the next inserted buffer (EST-0104).
+  set index   0
+  set copies  0
+  set added   0
+  set shifted 0
+  set plans   {}
   dict for {key group} $groups {
     lassign $key name column
     lassign [dict get $drivers $name] net driver
@@ -211,30 +213,49 @@ proc okbf_rehang_detours {sources reach window} {
         incr fanout_in
       }
     }
-    set target $net
-    if {$source ne "" && $fanout_in < 8} {
-      lassign [okbf_iterm_xy $source] source_x source_y
-      if {[lindex [okbf_store_detour $boxes $source_x $source_y $column $height] 0] == 0.0} {
-        set target $input
-        foreach entry $group {
-          [lindex $entry 0] disconnect
-          [lindex $entry 0] connect $input
-        }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
       }
     }
-    lappend plans [list $name $inst $target $column $height [lmap entry $group {lindex $entry 0}]]
+    set straight 0
+    if {$source ne ""} {
+      lassign [okbf_iterm_xy $source] source_x source_y
+      set straight [expr {[lindex [okbf_store_detour $boxes $source_x $source_y $column $height] 0] == 0.0}]
+    }
+
+    # A driver whose loads all lie across the store moves there itself
+    if {$straight && $loads == [llength $group]} {
+      $inst setLocation [expr {round($column * 1000)}] [expr {round($height * 1000)}]
+      utl::info FLW 39 [format "%d loads of %s across a store: %s moved to (%.1f, %.1f) um" \
+        $loads $name [$inst getName] $column $height]
+      incr shifted
+      continue
+    }
+    set target $net
+    if {$straight && $fanout_in < 8} {
+      set target $input
+      foreach entry $group {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $input
+      }
+    }
+    lappend plans [list $name [$inst getName] [[$inst getMaster] getName] $target $column $height \
+      [lmap entry $group {lindex $entry 0}]]
   }
+
   estimate_parasitics -placement
 
   foreach plan $plans {
-    lassign $plan name inst target column height loads
-    insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$target getName] \
+    lassign $plan name driver_name master target column height loads
+    insert_buffer -buffer_cell $master -net [$target getName] \
       -load_pins [lmap iterm $loads {okbf_iterm_pin $iterm}] \
       -location [list $column $height] -buffer_name clk_store_$index -net_name clk_store_net_$index
     if {[$target getName] ne $name} {
       incr copies
       utl::info FLW 27 [format "%d loads of %s across a store: copy of %s at (%.1f, %.1f) um" \
-        [llength $loads] $name [$inst getName] $column $height]
+        [llength $loads] $name $driver_name $column $height]
     } else {
       incr added
       utl::info FLW 38 [format "%d loads of %s across a store: buffer at (%.1f, %.1f) um" \
@@ -242,5 +263,5 @@ proc okbf_rehang_detours {sources reach window} {
     }
     incr index
   }
-  utl::info FLW 29 "clock loads across a store: $moved moved to other drivers, $copies groups on copies of their driver, $added behind a buffer"
+  utl::info FLW 29 "clock loads across a store: $moved moved to other drivers, $copies groups on copies of their driver, $added behind a buffer, $shifted drivers moved"
 }

@@ -425,6 +425,49 @@ while {[dict size $uncovered]} {
   }
 }
 
+# Gate cover at the top, whose logic spreads wider than its flops: the logic
+# gate farthest from every group gets a cover group while any lies over
+# 250 um from one. The check allows 300 um on the routed layout, and R47's
+# top had a gate at 305.4 um without this pass. The partition's farthest gate
+# lay at 256.3 um (R45), and its groups stay as they are.
+set gate_cover [dict create okbf_partition 0.0 okotoks_bf 250.0]
+set gate_reach [dbu [dict get $gate_cover $level]]
+if {$gate_reach > 0} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![regexp {^sg13g2_(buf_|dlygate|antennanp|tie|fill|decap)} [$master getName]]} {
+      lappend gates [centre $inst]
+    }
+  }
+  set gate_index 0
+  while {1} {
+    set farthest 0
+    set far_point {}
+    foreach point $gates {
+      lassign $point x y
+      set nearest inf
+      foreach group $groups {
+        set distance [expr {abs([lindex $group 2] - $x) + abs([lindex $group 3] - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $gate_reach && $nearest > $farthest} {
+        set farthest $nearest
+        set far_point $point
+      }
+    }
+    if {![llength $far_point]} {
+      break
+    }
+    lappend groups [list gate$gate_index cover {*}[free_site {*}$far_point]]
+    utl::info FLW 132 [format "spare group gate%d for a logic gate %.1f um from every group, at (%.1f, %.1f)" \
+      $gate_index [um $farthest] [um [lindex $groups end 2]] [um [lindex $groups end 3]]]
+    incr gate_index
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Area budget
 # ----------------------------------------------------------------------------

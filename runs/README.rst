@@ -52,6 +52,11 @@ R29  4d2e3bf  okotoks_bf      trial, leaf stages  +0.140    0.000     +0.023    
 R30  41ecc59  okbf_partition  make signoff, PASS  +0.140    0.000     +0.052     0         0    38,495 placed   508,623
 R30  41ecc59  okotoks_bf      make signoff, PASS  +0.234    0.000     +0.083     0         0    36,189 placed   520,963
 R31  41ecc59  both levels     repeat of R30       +0.234    0.000     +0.083     0         0    equal GDS       520,963
+R40  ddc5944  both levels     make signoff, FAIL  +0.211    0.000     +0.053     0         0    not counted     n/a
+R44  7621cbd  okbf_partition  make signoff, PASS  +0.337    0.000     +0.053     0         0    39,145 placed   n/a
+R44  7621cbd  okotoks_bf      make signoff, FAIL  n/a       n/a       -0.080     0         0    not counted     n/a
+R45  e11bb02  okbf_partition  make signoff, PASS  +0.337    0.000     +0.053     0         0    39,145 placed   n/a
+R45  e11bb02  okotoks_bf      make signoff, PASS  +0.243    0.000     +0.071     0         0    36,917 placed   n/a
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
