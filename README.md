@@ -11,58 +11,60 @@ of snapshots and streams it out. The design has two levels: the top
 
 <img src="doc/images/okotoks_bf_routed.png" width="320" alt="Routed top level: four partitions, the band of top logic with its SRAMs, and the monitor keep-out free of routing below TopMetal1">
 
-The picture shows the routed top of the release run R45 (release 1.2, the
+The picture shows the routed top of the release run R48 (release 1.3, the
 flow's final routing picture of the top's ECO): the four partitions two by two, the band of top
 logic between them with the FFT stores west, the map stores east and the
 coordinate store south of the centre, and the monitor keep-out, the dark
 square north of the centre, with the corridor that runs from it up the north
-channel to the die edge. The routed partition of R45 is in
+channel to the die edge. The routed partition, the same in R45 and R48, is in
 doc/images/okbf_partition_routed.png.
 
 ## Targets and results
 
 The table compares each target of the requirements, and the targets set for
-releases 1.1 and 1.2, with the figures of release 1.1 (run R30, commit
-41ecc59) and release 1.2 (run R45, commit e11bb02), each a `make signoff`
-from a clean checkout. Runs are recorded in runs/ (runs/r30_release11.rst,
-runs/r45_release12.rst; release 1.0 is runs/r17_release.rst). Releases 1.0
-and 1.1 are **signed off**. Each gave SIGNOFF PASS at both levels, and every
-step of its `make signoff` passed. Release 1.2 is **not signed off**, because
-clock-path-slew-top, the step that measures the clock-path slew at the top,
-failed.
+releases 1.1 and 1.2, with the figures of release 1.2 (run R45, commit
+e11bb02) and release 1.3 (run R48, commit e48f396), each a `make signoff`
+from a clean checkout. Runs are recorded in runs/ (runs/r45_release12.rst,
+runs/r48_release13.rst; release 1.0 is runs/r17_release.rst and release 1.1
+runs/r30_release11.rst). Releases 1.0 and 1.1 are **signed off**. Each gave
+SIGNOFF PASS at both levels, and every step of its `make signoff` passed.
+Release 1.2 is **not signed off**, because clock-path-slew-top, the step
+that measures the clock-path slew at the top, failed. Release 1.3 is **not signed off**: both levels gave SIGNOFF PASS, but the
+strict antenna deck finds one gate of the top at 200.3 against 200, and the
+flat hold at the fast corner is +0.012 ns against the +0.02 ns target.
 
-| Target | Requirement | Release 1.1 (R30) | Release 1.2 (R45) |
+| Target | Requirement | Release 1.2 (R45) | Release 1.3 (R48) |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.140 ns, hold +0.052 ns; top: setup +0.234 ns, hold +0.083 ns; flat: setup +0.140 ns, hold +0.055 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.243 ns, hold +0.071 ns; flat: setup +0.216 ns, hold +0.053 ns |
-| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.140 ns, +0.055 ns (met) | +0.216 ns, +0.053 ns (met) |
-| Snapshot pass | 131,072 cycles with two lanes (sign-off limit 131,231) | the same (RTL unchanged) | the same (RTL unchanged) |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.243 ns, hold +0.071 ns; flat: setup +0.216 ns, hold +0.053 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.182 ns, hold +0.012 ns; flat: setup +0.182 ns, hold +0.012 ns |
+| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.216 ns, +0.053 ns (met) | +0.182 ns, +0.012 ns (setup met; hold missed by 0.008 ns, listed) |
+| Snapshot pass | 131,072 cycles with two lanes (sign-off limit 131,231) | the same (RTL unchanged) | the same (register port changed only) |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | the same | the same |
-| Cells, partition | about 19,000 | 38,495 placed | 39,145 placed, 542 of them spares |
-| Cells, top | about 14,000 | 36,189 placed | 36,917 placed, 930 of them spares |
+| Cells, partition | about 19,000 | 39,145 placed, 542 of them spares | 39,145 placed, 542 of them spares |
+| Cells, top | about 14,000 | 36,917 placed, 930 of them spares | 37,137 placed, 966 of them spares |
 | SRAMs | 17 | 17 | 17 |
-| Partition outline | about 1.2:1 at 52% | the same outline, 54.8% routed; die-area goal met | the same outline, 55.4% routed; die-area goal met |
+| Partition outline | about 1.2:1 at 52% | the same outline, 55.4% routed; die-area goal met | the same outline, 55.4% routed; die-area goal met |
 | Top outline | about 1.3:1, channels of 30 um at most | the same; die-area goal met | the same; die-area goal met |
 | Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | the same (check-layout, check-monitor) | the same (check-layout, check-monitor) |
 | Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required | as required |
 | Bin accumulator loop | closes within 4 cycles | the same | the same |
-| Clock insertion | at most 5.1 ns | 2.23 to 2.80 ns slow, 0.90 to 1.20 ns fast, flat | 3.45 to 3.93 ns slow, 1.51 to 1.77 ns fast, flat (met) |
-| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.574 ns slow (met), 0.296 ns fast | 0.472 ns slow (met), 0.254 ns fast |
-| Clock slew | 150 ps at the typical corner | 65 ps top, 58 ps partition; clock stage worst 97 ps slow on estimated wires (limit 120) | 62 ps top, 60 ps partition |
-| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 40.70 mW (4 x 8.01 + 8.67, met) | 41.77 mW (4 x 8.235 + 8.831, met) |
-| Power | recorded; at most 260 mW for release 1.1 | partition 56.0 mW, top 253.6 mW with the partitions (met) | partition 56.3 mW, top 254.9 mW with the partitions (met) |
-| Hold buffers | under 10% of cell area | partition 1.01% (315 delay cells), top 2.08% (662) | partition 1.04%, top 1.55% (505 delay cells) |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.072%, top 0.067% | partition 0.069%, top 0.068% |
+| Clock insertion | at most 5.1 ns | 3.45 to 3.93 ns slow, 1.51 to 1.77 ns fast, flat (met) | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) |
+| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.472 ns slow (met), 0.254 ns fast | 0.571 ns slow (met), 0.295 ns fast |
+| Clock slew | 150 ps at the typical corner | 62 ps top, 60 ps partition | 64 ps top, 60 ps partition |
+| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 41.77 mW (4 x 8.235 + 8.831, met) | 42.09 mW (4 x 8.235 + 9.148, met) |
+| Power | recorded; at most 260 mW for release 1.1 | partition 56.3 mW, top 254.9 mW with the partitions (met) | partition 56.3 mW, top 255.2 mW with the partitions (met) |
+| Hold buffers | under 10% of cell area | partition 1.04%, top 1.55% (505 delay cells) | partition 1.04%, top 1.47% (436 delay cells) |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.069%, top 0.068% | partition 0.069%, top 0.077% |
 | Electrical | Liberty's limits | clean at both levels | clean at both levels |
-| Antenna | the kit's rule | clean at both levels; the kit's deck with diodes counted where they protect finds 4 gates at 201.3 to 221.3 | clean at both levels |
-| Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | none | partition 1.43%, 124.2 um; top 2.37%, 121.6 um (met) |
-| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | not measured (0.337 ns at the top's branch root, slow) | partition 0.132 ns slow (met); top 0.193 ns at 3 pins slow, 0.153 ns at 2 pins typical, 0.126 ns fast (missed, listed); reg_clk's port run 0.413 ns (listed) |
-| Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | 4 gates at 201.3 to 221.3 at the top | no gate over 200 at either level (met) |
+| Antenna | the kit's rule | clean at both levels | clean at both levels |
+| Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | partition 1.43%, 124.2 um; top 2.37%, 121.6 um (met) | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) |
+| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top 0.193 ns at 3 pins slow, 0.153 ns at 2 pins typical, 0.126 ns fast (missed, listed); reg_clk's port run 0.413 ns (listed) | partition 0.132 ns slow (met); top 0.139 ns slow, 0.108 typical, 0.090 fast, no pin over (met); reg_clk's port run 0.414 ns (listed) |
+| Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | no gate over 200 at either level (met) | partition: no gate over 200 (met); top: 1 gate at 200.3 (missed, listed) |
 
 ## Status
 
 Closed: the specification, interface, design review and integration
 documents; the bit-exact reference model; the RTL of every unit (frozen at
-d804556); both levels through scan stitching, clock tree, routing, ECO and
+d804556, with the register port's reset mends of release 1.3 at d2a49ec); both levels through scan stitching, clock tree, routing, ECO and
 GDS from one `make signoff`; the clock plan in the top's clock stage (a
 partition branch built by construction, far clock sinks buffered, clock slew
 judged at three corners after the tree); the clock network report of both
@@ -110,28 +112,41 @@ only where it protects, run on both final GDS (section 10.4). The four
 gates that this deck marked in release 1.1 are gone, and neither level has
 a gate over 200.
 
+**Release 1.3** is R48, `make signoff` from a clean checkout at commit
+e48f396 (runs/r48_release13.rst), and is not signed off. The sign-off
+command gave SIGNOFF PASS at okbf_partition (29 checks) and okotoks_bf (30
+checks), and the project's steps ended `signoff: 41 passed, 1 failed` in 130.1 minutes on eight
+threads. The step that failed, antenna-strict-top, finds one gate of the top
+at 200.3 under the strict deck, and the flat hold at the fast corner,
++0.012 ns, is under release 1.1's +0.02 ns target although the flat timing
+step, which judges against 0, passes. Release 1.3 mends the register port at
+a port reset alone (design review DR-39 and DR-40), and its clock stage
+moves clock loads that their driver reaches only across a store (DR-41),
+which meets the clock-path slew at every pin of the top (0.139 ns slow,
+against 0.193 ns at 3 pins in release 1.2). The partition is R45's bit for
+bit.
+
 Open:
 
-- Clock-path slew at the top (release 1.2 target, missed): at the slow
-  corner 3 pins are over 0.15 ns, the inputs of two FFT leaf buffers behind
-  clknet_5_7 (0.193 ns) and of clkbuf_leaf_1 (0.156 ns), and at the
-  typical corner the same two FFT pins (0.153 ns); the fast corner and the
-  partition meet it (R45). The nets route round the FFT stores and the
-  coordinate store, whose Metal5 straps block the clock layers, and read 2
-  to 3 times their placed estimate, so the clock stage's repair does not see
-  them; the ECO's sizing to sg13g2_buf_16 brought 42 pins (R40) to these 3,
-  and a split of such nets in the ECO (R44) cost hold at eight FFT flops.
-  reg_clk's run from its south-edge pin to its first repeater, about 1 mm of
+- reg_clk's run from its south-edge pin to its first repeater, about 1 mm of
   TopMetal1 up the channel between the south partitions where no row lies,
-  reads 0.381 ns at the pin and 0.413 ns at the repeater (slow corner, with
-  the budget's sg13g2_buf_4 at the pin); the measurement reports it apart
-  (design review DR-34). Listed in signoff/pending.
+  reads 0.383 ns at the pin and 0.414 ns at the repeater (slow corner, with
+  the budget's sg13g2_buf_4 at the pin, R48); the clock-path measurement
+  reports it apart from the trees (design review DR-34). Listed in
+  signoff/pending.
 - SRAM clock pins come after their partition's flops (design review DR-26),
-  now by about 0.09 ns (R45).
+  by about 0.09 ns (R45, partition unchanged since).
 - The top's drc runs the kit's main rules, the partition's the extra rules
   too; the cell counts are about twice the requirement's estimates
   (runs/r01_first_synthesis.rst).
-
+- Strict antenna deck at the top (release 1.2 target, missed in R47 and
+  R48): one gate at 200.3 against 200, the data input of a
+  u_combiner.g_lane[0].sum23 flop at the end of a 340 um net from its
+  xnor2 driver (sum23[31] in R47, sum23[29] in R48). OpenROAD's antenna
+  check finds no violation there even with a 20% ratio margin, so its repair
+  adds no diode. Listed in signoff/pending.
+- Flat hold at the fast corner (release 1.1 target +0.02 ns): +0.012 ns in
+  R48, against +0.053 ns in R45 and R47. Listed in signoff/pending.
 ## Releases
 
 | Release | Run | Commit | Tag | Record |
@@ -139,6 +154,7 @@ Open:
 | 1.0 | R17 | 45ffa54 | v1.0 | runs/r17_release.rst |
 | 1.1 | R30 | 41ecc59 | v1.1 | runs/r30_release11.rst |
 | 1.2 | R45 | e11bb02 | v1.2 | runs/r45_release12.rst |
+| 1.3 | R48 | e48f396 | v1.3 | runs/r48_release13.rst |
 
 A release is the layout, views and reports of its run: the GDS, abstracts,
 Liberty models at the slow, typical and fast corners in func and shift mode,
@@ -147,14 +163,15 @@ constraints of each mode of both levels, listed with their checksums in
 build/flow/handoff/MANIFEST.txt, and the integration notes
 (doc/integration.rst), and from release 1.2 the spare cell lists. The
 notes and run records were written from each run after its commit, so they
-are newer than the tag: those of release 1.2 are on main, those of release
-1.1 (R30's figures) are doc/integration.rst at commit e024a3e, and those of
-release 1.0 (R17's figures) at commit 12d2b1c. No view is committed. Each
-rebuilds from a new clone: `git checkout 45ffa54` (tag v1.0),
-`git checkout 41ecc59` (tag v1.1) or `git checkout e11bb02` (tag v1.2), make
-build/ a link to an empty folder under /var/cache, then `make signoff`;
-`make handoff` rebuilds the views from a finished run. runs/signoff.csv
-holds the figures of R45.
+are newer than the tag: those of release 1.3 are on main, those of release
+1.2 (R45's figures) are doc/integration.rst at commit 898111f, those of
+release 1.1 (R30's figures) at commit e024a3e, and those of release 1.0
+(R17's figures) at commit 12d2b1c. No view is committed. Each rebuilds from
+a new clone: `git checkout 45ffa54` (tag v1.0), `git checkout 41ecc59` (tag
+v1.1), `git checkout e11bb02` (tag v1.2) or `git checkout e48f396` (tag
+v1.3), make build/ a link to an empty folder under /var/cache, then `make
+signoff`; `make handoff` rebuilds the views from a finished run.
+runs/signoff.csv holds the figures of R48.
 
 ## Tools
 
@@ -175,8 +192,10 @@ The test command, which CI runs through .ci/run, is:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 partition's flow through global placement with its placement and floorplan
-checks (including one on a deliberately bad floorplan), and `signoff run
---early` on both levels. It ends with a line `ci: N passed, N failed`.
+checks (including one on a deliberately bad floorplan), `signoff run
+--early` on both levels, and the register crossing bench with its bad case
+(make reg-crossing, reg-crossing-bad). It ends with a line `ci: N passed, N
+failed`.
 
     make signoff
 
@@ -184,6 +203,8 @@ rebuilds both levels from their netlists to GDS with their ECOs, runs a whole
 `signoff run` of each level, writes the hand-off views, and runs the project's
 own checks: the scan shift through every chain of both final netlists
 (scripts/scan_shift.py), the four-state reset check (scripts/x_check.py), the
+register port and core alone with a port reset in every clk cycle of a
+transfer's crossing (tb/okbf_reg_tb.sv), the
 final layout and hold area checks, the flat timing and the flat clock report
 (scripts/flat_timing.sh), the top's model against the flat run
 (scripts/handoff_compare.tcl), the exit excerpts (scripts/exit_reports.py),
