@@ -173,7 +173,7 @@ $(1)_HOOKS_PLACE        := flow/connect.tcl
 $(1)_HOOKS_CTS          := constraints/$(1).func.sdc flow/connect.tcl flow/clock_sinks.tcl flow/clock_fanout.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_slew.tcl \
   flow/clock_pins.tcl flow/clock_entry.tcl flow/clock_repair.tcl flow/clock_detour.tcl \
   $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl)
-$(1)_HOOKS_ROUTE        := flow/far_diodes.tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl \
+$(1)_HOOKS_ROUTE        := flow/far_diodes.tcl flow/diode_place.tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl \
   flow/$(1)/route_diodes.tcl flow/$(1)/diodes.tcl)
 $(1)_HOOKS_FILL         := $$(wildcard flow/$(1)/fill.tcl)
 
@@ -320,8 +320,8 @@ define eco_stages
 $(1)_ECO := $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 
 $$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_drive.tcl flow/clock_repair.tcl flow/clock_pins.tcl \
-  flow/port_routes.py flow/scan_ports.tcl flow/far_diodes.tcl \
-  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl) $$($(1)_SETTINGS),$$(flow_settings))
+  flow/port_routes.py flow/scan_ports.tcl flow/far_diodes.tcl flow/diode_place.tcl \
+  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl flow/$(1)/antenna_margin.tcl) $$($(1)_SETTINGS),$$(flow_settings))
 
 $$($(1)_ECO)/6_1_fill.odb: $$($(1)_STAMPS)/eco
 	test -f $$($(1)_RESULTS)/6_final.odb

@@ -14,6 +14,8 @@
 # Sourced after global routing and by each ECO; the names of the diodes
 # that it adds are left in ::okbf_far_diode_cells.
 
+source [file join [file dirname [info script]] diode_place.tcl]
+
 proc okbf_far_diode_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -89,15 +91,7 @@ proc okbf_far_diodes {} {
         continue
       }
       if {$macro} {
-        set outline [$inst getBBox]
-        set gaps [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
-                       [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
-        switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-          0 { set x [expr {[$outline xMin] - $step}] }
-          1 { set x [expr {[$outline xMax] + $step}] }
-          2 { set y [expr {[$outline yMin] - $step}] }
-          3 { set y [expr {[$outline yMax] + $step}] }
-        }
+        lassign [okbf_diode_outside $inst $x $y $step] x y
         dict incr counts sram
       } else {
         dict incr counts port

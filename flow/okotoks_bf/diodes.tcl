@@ -25,6 +25,8 @@
 # gate more than 100 um from the partition pin that drives it gets a diode
 # beside it.
 
+source [file join [file dirname [info script]] .. diode_place.tcl]
+
 proc okbf_place_diode {block master net x y prefix} {
   set index 0
   while {[$block findInst ${prefix}_$index] ne "NULL"} {
@@ -71,7 +73,6 @@ proc okbf_partition_diodes {} {
     if {[$inst getMaster] ne $partition} {
       continue
     }
-    set outline [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -86,14 +87,7 @@ proc okbf_partition_diodes {} {
         if {[okbf_has_diode $net $x $y $reach]} {
           continue
         }
-        set gaps [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
-                       [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
-        switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-          0 { set x [expr {[$outline xMin] - $step}] }
-          1 { set x [expr {[$outline xMax] + $step}] }
-          2 { set y [expr {[$outline yMin] - $step}] }
-          3 { set y [expr {[$outline yMax] + $step}] }
-        }
+        lassign [okbf_diode_outside $inst $x $y $step] x y
         lappend added [okbf_place_diode $block $diode $net $x $y boundary_diode]
         continue
       }

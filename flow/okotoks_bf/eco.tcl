@@ -92,6 +92,47 @@ foreach pin [okbf_eco_hold_pins 0.08] {
   }
 }
 
+# The nets of new and resized cells are routed again below, and a new wire
+# can be shorter than the extracted one timed here. An SRAM's hold time rises
+# steeply as its input slew falls: in R48 this ECO sized up place14430 for
+# slew, its net to four address pins came back with 0.106 pF for 0.17, the
+# pins' fast slew fell from 0.16 to 0.09 ns, the hold time rose from 0.21 to
+# 0.28 ns, and u_map_store0's A_ADDR[0], read here at +0.10 ns, ended at
+# +0.012 ns in flat timing. Each SRAM input on such a net with less than
+# 0.2 ns of hold, and setup in hand for a delay cell, gets one as well.
+set chosen [lmap pin $pins {get_full_name $pin}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isInputSignal] || ![string match RM_IHPSG13_* [$master getName]]} {
+        continue
+      }
+      set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+      set pin [get_pins -quiet $load_name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 103 "SRAM input $load_name is not found as one pin"
+      }
+      set hold  [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {[get_full_name $pin] in $chosen || $hold >= 0.2 || $setup < 1.0} {
+        continue
+      }
+      utl::info FLW 25 [format "%s: hold %.4f ns on the rerouted net of %s" $load_name $hold $name]
+      lappend pins $pin
+      lappend chosen [get_full_name $pin]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Hold cells
 # ----------------------------------------------------------------------------
@@ -120,6 +161,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 83 "[llength $new_cells] new or resized cells, [llength $pins] of them delay cells for hold"
 
 source [file join [file dirname [info script]] .. eco_route.tcl]
+source [file join [file dirname [info script]] antenna_margin.tcl]
 source [file join [file dirname [info script]] fill.tcl]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
