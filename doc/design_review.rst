@@ -26,8 +26,9 @@ release 1.1 (R30), and DR-27's repeaters and clock-path limit in release
 check that bounds them; DR-28's check closes once DR-19's legs are built
 (R30). The fixes of DR-31 to DR-38 are built in release 1.2 (R45), except
 DR-34, which stays open. DR-39 and DR-40 cover the register port's reset
-alone (specification 5.7 and 8.2), and DR-41 the clock nets across the
-stores (specification 11.2).
+alone (specification 5.7 and 8.2), DR-41 the clock nets across the
+stores (specification 11.2), and DR-42 and DR-43 the top ECO's antenna
+margin and its hold on rerouted SRAM nets (specification 10.4 and 11.3).
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -627,6 +628,26 @@ partition. Two lanes are supported by the RTL but not built.
        all lie across the store moves there (specification 11.2).
      - make clock-path-slew-top on signoff's extraction of the release run,
        make clock-report for the five-block skew.
+   * - DR-42
+     - Medium
+     - check_antennas and the router's repair pass a gate at up to the
+       rule's 200 and leave out the gate's own Metal1, which the kit's deck
+       counts. One top gate read 199.31 there and 200.3 under the strict
+       deck in R48, and 17 more lay over 180.
+     - The top's ECO puts a diode beside each gate pin over 180 on some
+       layer with no diode within 30 um, and routes those nets again
+       (specification 10.4).
+     - make antenna-strict-top on the release run.
+   * - DR-43
+     - Low
+     - The top's ECO chose its hold pins on the extracted wires, then
+       resized a driver for slew and routed its net again. The shorter wire
+       gave four SRAM address pins a faster slew and a longer hold time:
+       u_map_store0's A_ADDR[0], read at +0.10 ns in the session, ended at
+       +0.012 ns in R48's flat timing, against the +0.02 ns target.
+     - Each SRAM input on a net of a new or resized cell with under 0.2 ns
+       of hold gets a delay cell as well (specification 11.3).
+     - make flat-timing on the release run.
 
 2 Checks not upheld
 ===================

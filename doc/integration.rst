@@ -15,12 +15,13 @@ north half of the block where the block runs hottest.
 Every figure below names the run that made it, as listed in the table of runs
 in runs/. Geometry was read from the final database of R10; the floorplan
 scripts place the outline, pins, keep-out and corridor by the same rules in
-the release runs R17 (release 1.0), R30 (release 1.1) and R45 (release
-1.2), whose floorplan logs give the same keep-out and corridor coordinates.
-A figure marked "estimate" rests on the partition's abstract or timing model
-rather than on its layout. Releases 1.0 and 1.1 are signed off, and release
-1.2 is not (section 11). The figures of sections 5.2, 6.2 and 6.3 are R45's,
-and those of sections 6.1, 6.4 and 9 still R30's where a table says so.
+the release runs R17 (release 1.0), R30 (release 1.1), R45 (release 1.2)
+and R49 (release 1.4), whose floorplan logs give the same keep-out and
+corridor coordinates. A figure marked "estimate" rests on the partition's
+abstract or timing model rather than on its layout. Releases 1.0, 1.1 and
+1.4 are signed off, and releases 1.2 and 1.3 are not (section 11). The
+figures of sections 5.2, 6.1, 6.2 and 6.3 are R49's, and those of sections
+6.4 and 9 still R30's where a table says so.
 
 2 Outline and orientation
 =========================
@@ -303,9 +304,9 @@ The measured drops are given in the following table.
 ==================  ======  ================  ================  =====
 Level               Share   VDD               VSS               Run
 ==================  ======  ================  ================  =====
-Partition           1.5%    0.069% (0.82 mV)  0.065% (0.78 mV)  R45
-Top (estimate)      1.5%    0.068% (0.82 mV)  0.066% (0.80 mV)  R45
-Sum                 3.0%    0.137%            0.131%            R45
+Partition           1.5%    0.069% (0.82 mV)  0.065% (0.78 mV)  R49
+Top (estimate)      1.5%    0.065% (0.78 mV)  0.077% (0.92 mV)  R49
+Sum                 3.0%    0.134%            0.142%            R49
 ==================  ======  ================  ================  =====
 
 The top's figure is an estimate, because it draws each partition's current
@@ -315,11 +316,11 @@ the following table, at the typical corner on the sustained workload.
 =====================================  ======================  =====
 Figure                                 Value                   Run
 =====================================  ======================  =====
-Partition, own run                     56.33 mW                R45
-Top with four partitions (estimate)    254.9 mW, partitions    R45
+Partition, own run                     56.33 mW                R49
+Top with four partitions (estimate)    255.2 mW, partitions    R49
                                        at 56.33 mW each
-Clock-tree cells, whole block          41.77 mW (4 x 8.235     R45
-                                       + 8.831)
+Clock-tree cells, whole block          42.09 mW (4 x 8.235     R49
+                                       + 9.146)
 =====================================  ======================  =====
 
 At 1.2 V the top's figure is about 0.21 A in each rail (estimate). Release
@@ -338,20 +339,20 @@ sg13g2_buf_16 repeaters, the first 10 um inside the pin, carries it toward
 the band centre. The four partition clk pins hang on a branch of their own
 from a root at the band centre, whose four legs turn round the coordinate
 store alike, and the top's flops, clock gates and SRAMs on the tree
-builder's tree, with eight delay stages between the last repeater and the
-tree in R45. reg_clk enters at the centre of the south edge, runs
+builder's tree, with seven delay stages between the last repeater and the
+tree in R49. reg_clk enters at the centre of the south edge, runs
 north up the channel between the south partitions to one repeater in the
 band and on to the register block. Each clock pin therefore drives one
 buffer. The load of each clock and reset pin, from the timing models, is
-given in the following table (views of R45).
+given in the following table (views of R49).
 
 ==========  =====  =========  =========  =========  ==========
 Pin         Edge   Slow (fF)  Typ (fF)   Fast (fF)  Run
 ==========  =====  =========  =========  =========  ==========
-clk         W      190.8      176.1      161.7      R30
-reg_clk     S      172.4      155.6      138.9      R30
-rst_n       W      19.6       17.9       16.2       R30
-reg_rst_n   S      182.5      163.4      144.4      R30
+clk         W      20.1       20.8       21.7       R49
+reg_clk     S      236.9      214.3      192.0      R49
+rst_n       W      29.9       27.2       24.5       R49
+reg_rst_n   S      198.4      177.6      156.8      R49
 ==========  =====  =========  =========  =========  ==========
 
 The loads of reg_clk and reg_rst_n include more than 1 mm of wire from the
@@ -362,7 +363,7 @@ south edge to the register block in the band.
 
 The insertion of clk is measured flat, from the clk pin with an sg13g2_buf_4
 driving it to every flop and SRAM clock pin of all five blocks, and that of
-reg_clk from its pin to its 139 flops. The limits are 5.1 ns of insertion and
+reg_clk from its pin to its 141 flops. The limits are 5.1 ns of insertion and
 0.7 ns of skew across the five blocks. The figures at each corner are given in
 the following table.
 
@@ -370,38 +371,38 @@ the following table.
 Corner                 Min (ns)  Mean      Max (ns)  Skew      Run
                                  (ns)                (ns)
 =====================  ========  ========  ========  ========  ========================
-clk, slow              3.454     n/a       3.926     0.472     R45, flat
-clk, typical           n/a       1.458     n/a       n/a       R30, top's own flops
-clk, fast              1.514     n/a       1.767     0.254     R45, flat
-reg_clk, slow          n/a       n/a       1.020     n/a       R45
-reg_clk, typical       n/a       0.472     n/a       n/a       R30
-reg_clk, fast          n/a       n/a       0.415     n/a       R45
+clk, slow              3.381     n/a       3.952     0.571     R49, flat
+clk, typical           n/a       2.239     n/a       n/a       R49, top's own flops
+clk, fast              1.484     n/a       1.779     0.295     R49, flat
+reg_clk, slow          n/a       n/a       1.369     n/a       R49
+reg_clk, typical       n/a       0.661     n/a       n/a       R49
+reg_clk, fast          n/a       n/a       0.566     n/a       R49
 =====================  ========  ========  ========  ========  ========================
 
 The flat clock report runs at the slow and fast corners only, so the typical
 corner has the sign-off figure of the top's own flops, without the
 partitions. The clock slew limit of 150 ps is checked at the typical corner
-and passes in R45 (62 ps at the worst flop of the top, 60 ps in the
+and passes in R49 (64 ps at the worst flop of the top, 60 ps in the
 partition). Release 1.2 also holds every pin of the trees to 0.15 ns at
-every corner: the partition meets it, and the top misses it at three leaf
-buffer inputs at the slow corner (0.193 ns at most) and two at the typical
-corner (0.153 ns), and on reg_clk's run from its pin (section 11).
+every corner, which both levels meet in R49 (0.132 ns in the partition and
+0.139 ns at the top, both at the slow corner); reg_clk's run from its pin
+is reported apart (section 11).
 
 6.3 Insertion by instance
 -------------------------
 
 The flat report splits the insertion of clk by block, as given in the
-following table for the slow and fast corners (R45).
+following table for the slow and fast corners (R49).
 
 ========  =================  ==========  =================  ==========
 Block     Slow, min to max   Slow skew   Fast, min to max   Fast skew
           (ns)               (ns)        (ns)               (ns)
 ========  =================  ==========  =================  ==========
-Top       3.455 to 3.883     0.428       1.514 to 1.741     0.227
-u_part0   3.598 to 3.926     0.328       1.604 to 1.767     0.163
-u_part1   3.588 to 3.915     0.327       1.597 to 1.760     0.163
-u_part2   3.578 to 3.905     0.327       1.593 to 1.756     0.163
-u_part3   3.587 to 3.914     0.327       1.598 to 1.761     0.163
+Top       3.381 to 3.718     0.336       1.484 to 1.630     0.147
+u_part0   3.625 to 3.952     0.328       1.615 to 1.779     0.164
+u_part1   3.623 to 3.951     0.328       1.615 to 1.779     0.164
+u_part2   3.598 to 3.926     0.328       1.600 to 1.764     0.164
+u_part3   3.590 to 3.918     0.328       1.594 to 1.758     0.164
 ========  =================  ==========  =================  ==========
 
 Each partition's figures include its SRAM clock pins, which arrive later than
@@ -594,31 +595,28 @@ new partition GDS and abstract.
 11 Open items
 =============
 
-Releases 1.0 (R17) and 1.1 (R30) are signed off. Release 1.2 (R45) is not
-signed off. Its ``make signoff`` gave SIGNOFF PASS at both levels but ended
-``signoff: 39 passed, 1 failed``, because clock-path-slew-top, the check of
-the clock-path slew at the top, failed. The open items that concern the chip
-are listed in the following table, with the run that found each.
+Releases 1.0 (R17), 1.1 (R30) and 1.4 (R49) are signed off: release 1.4's
+``make signoff`` gave SIGNOFF PASS at both levels and ended ``signoff: 42
+passed, 0 failed``. Releases 1.2 (R45) and 1.3 (R48) are not signed off:
+each gave SIGNOFF PASS at both levels, but one step of its ``make signoff``
+failed (clock-path-slew-top in R45, antenna-strict-top in R48). The open
+items that concern the chip are listed in the following table, with the run
+that found each.
 
 ==================================  ============================================  ========
 Item                                State                                         Run
 ==================================  ============================================  ========
-Clock-path slew at the top          0.193 ns at the inputs of two FFT leaf        R45
-                                    buffers and 0.156 ns at clkbuf_leaf_1 at the
-                                    slow corner, 0.153 ns at the two FFT pins at
-                                    the typical corner, against 0.15 ns; the
-                                    nets route round the FFT stores.
-reg_clk's port run                  About 1 mm of TopMetal1 from the pin to its   R45
-                                    first repeater: 0.381 ns at the pin and
-                                    0.413 ns at the repeater at the slow corner
+reg_clk's port run                  About 1 mm of TopMetal1 from the pin to its   R49
+                                    first repeater: 0.383 ns at the pin and
+                                    0.414 ns at the repeater at the slow corner
                                     with an sg13g2_buf_4 at the pin. A stronger
                                     chip driver at the pin lowers both.
-Five-block skew                     0.472 ns at the slow corner, against the 0.7  R45
+Five-block skew                     0.571 ns at the slow corner, against the 0.7  R49
                                     ns limit and the 0.60 ns target.
-Setup margin                        +0.216 ns at the slow corner, flat; every     R45
-                                    path across a partition edge keeps 0.812
+Setup margin                        +0.187 ns at the slow corner, flat; every     R49
+                                    path across a partition edge keeps 0.268
                                     ns or more.
-Top drc                             The kit's main rules only, without its extra  R45
+Top drc                             The kit's main rules only, without its extra  R49
                                     rules. The partition runs both.
 Scan budget of chain 10             The constraints give 0 to 9.0 ns against      none
                                     reg_clk, where the Okotoks-BF interface,

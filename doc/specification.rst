@@ -1218,6 +1218,21 @@ three inverters built at run time: two with 500 um of Metal2 on the input,
 one of them with a diode joined only on Metal3, are marked, and one with
 5 um is not.
 
+The router's repair and check_antennas stop at the rule's 200 and count the
+routed metal from Metal2 up, while the deck also counts the gate's own
+Metal1. In R47 and R48 the deck marked one top gate at 200.3, the data input
+of a u_combiner.g_lane[0].sum23 flop behind about 225 um of Metal2 whose
+driver is joined only on Metal3, which check_antennas read at 199.31 and
+passed. The ratio margin of repair_antennas does not apply to the
+cumulative ratio. The top's ECO therefore reads check_antennas' verbose
+report after its route round, puts a diode beside each gate pin whose
+cumulative ratio on some layer is over 180 (90% of the limit) and that has
+no diode of its net within 30 um, and routes those nets again, up to two
+rounds (flow/okotoks_bf/antenna_margin.tcl). On R48's routed top it found 18
+such pins and placed 17 diodes, one pin having a new diode within 30 um, and
+none was over 180 after the round. The partition has no such step: its
+layout is that of release 1.2, and the strict deck passes it.
+
 11 Clocking and hold
 ====================
 
@@ -1483,7 +1498,14 @@ flops and SRAM pins lie inside (2.351 to 2.730 ns).
 The SRAM read path runs from the macro clock through the 5.3 ns access to the
 capture flop beside the macro, against the period less the setup uncertainty.
 Hold is repaired at the fast corner with minimum RC, and again in each
-level's ECO on signoff's own fast extraction. The hold paths between the top
+level's ECO on signoff's own fast extraction. The ECO routes the nets of its
+new and resized cells again, and a shorter wire gives a faster slew, at
+which an SRAM's hold time is longer: in R48 the top's ECO sized up the
+driver of four address pins for slew, the pins' fast slew fell from 0.16 to
+0.09 ns once routed, their hold time rose from 0.21 to 0.28 ns, and the
+flat hold ended at +0.012 ns. At the top, each SRAM input on such a net with
+under 0.2 ns of hold in the ECO session now gets a delay cell as well. The
+hold paths between the top
 and the partitions are checked in the flat run, where the worst has
 0.179 ns (R30).
 

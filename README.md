@@ -11,54 +11,56 @@ of snapshots and streams it out. The design has two levels: the top
 
 <img src="doc/images/okotoks_bf_routed.png" width="320" alt="Routed top level: four partitions, the band of top logic with its SRAMs, and the monitor keep-out free of routing below TopMetal1">
 
-The picture shows the routed top of the release run R48 (release 1.3, the
+The picture shows the routed top of the release run R49 (release 1.4, the
 flow's final routing picture of the top's ECO): the four partitions two by two, the band of top
 logic between them with the FFT stores west, the map stores east and the
 coordinate store south of the centre, and the monitor keep-out, the dark
 square north of the centre, with the corridor that runs from it up the north
-channel to the die edge. The routed partition, the same in R45 and R48, is in
+channel to the die edge. The routed partition, the same in R45, R48 and R49, is in
 doc/images/okbf_partition_routed.png.
 
 ## Targets and results
 
 The table compares each target of the requirements, and the targets set for
-releases 1.1 and 1.2, with the figures of release 1.2 (run R45, commit
-e11bb02) and release 1.3 (run R48, commit e48f396), each a `make signoff`
-from a clean checkout. Runs are recorded in runs/ (runs/r45_release12.rst,
-runs/r48_release13.rst; release 1.0 is runs/r17_release.rst and release 1.1
-runs/r30_release11.rst). Releases 1.0 and 1.1 are **signed off**. Each gave
-SIGNOFF PASS at both levels, and every step of its `make signoff` passed.
-Release 1.2 is **not signed off**, because clock-path-slew-top, the step
-that measures the clock-path slew at the top, failed. Release 1.3 is **not signed off**: both levels gave SIGNOFF PASS, but the
-strict antenna deck finds one gate of the top at 200.3 against 200, and the
-flat hold at the fast corner is +0.012 ns against the +0.02 ns target.
+releases 1.1 and 1.2, with the figures of release 1.3 (run R48, commit
+e48f396) and release 1.4 (run R49, commit 0c1dc58), each a `make signoff`
+from a clean checkout. Runs are recorded in runs/ (runs/r48_release13.rst,
+runs/r49_release14.rst; release 1.0 is runs/r17_release.rst, release 1.1
+runs/r30_release11.rst and release 1.2 runs/r45_release12.rst). Releases
+1.0, 1.1 and 1.4 are **signed off**. Each gave SIGNOFF PASS at both levels,
+and every step of its `make signoff` passed. Release 1.2 is **not signed
+off**, because clock-path-slew-top, the step that measures the clock-path
+slew at the top, failed. Release 1.3 is **not signed off**: both levels gave
+SIGNOFF PASS, but the strict antenna deck found one gate of the top at 200.3
+against 200, and the flat hold at the fast corner was +0.012 ns against the
++0.02 ns target.
 
-| Target | Requirement | Release 1.2 (R45) | Release 1.3 (R48) |
+| Target | Requirement | Release 1.3 (R48) | Release 1.4 (R49) |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.243 ns, hold +0.071 ns; flat: setup +0.216 ns, hold +0.053 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.182 ns, hold +0.012 ns; flat: setup +0.182 ns, hold +0.012 ns |
-| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.216 ns, +0.053 ns (met) | +0.182 ns, +0.012 ns (setup met; hold missed by 0.008 ns, listed) |
-| Snapshot pass | 131,072 cycles with two lanes (sign-off limit 131,231) | the same (RTL unchanged) | the same (register port changed only) |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.182 ns, hold +0.012 ns; flat: setup +0.182 ns, hold +0.012 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.187 ns, hold +0.046 ns; flat: setup +0.187 ns, hold +0.046 ns |
+| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.182 ns, +0.012 ns (setup met; hold missed by 0.008 ns, listed) | +0.187 ns, +0.046 ns (met) |
+| Snapshot pass | 131,072 cycles with two lanes (sign-off limit 131,231) | the same (register port changed only) | the same (RTL unchanged) |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | the same | the same |
 | Cells, partition | about 19,000 | 39,145 placed, 542 of them spares | 39,145 placed, 542 of them spares |
-| Cells, top | about 14,000 | 36,917 placed, 930 of them spares | 37,137 placed, 966 of them spares |
+| Cells, top | about 14,000 | 37,137 placed, 966 of them spares | 37,158 placed, 966 of them spares |
 | SRAMs | 17 | 17 | 17 |
 | Partition outline | about 1.2:1 at 52% | the same outline, 55.4% routed; die-area goal met | the same outline, 55.4% routed; die-area goal met |
 | Top outline | about 1.3:1, channels of 30 um at most | the same; die-area goal met | the same; die-area goal met |
 | Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | the same (check-layout, check-monitor) | the same (check-layout, check-monitor) |
 | Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required | as required |
 | Bin accumulator loop | closes within 4 cycles | the same | the same |
-| Clock insertion | at most 5.1 ns | 3.45 to 3.93 ns slow, 1.51 to 1.77 ns fast, flat (met) | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) |
-| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.472 ns slow (met), 0.254 ns fast | 0.571 ns slow (met), 0.295 ns fast |
-| Clock slew | 150 ps at the typical corner | 62 ps top, 60 ps partition | 64 ps top, 60 ps partition |
-| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 41.77 mW (4 x 8.235 + 8.831, met) | 42.09 mW (4 x 8.235 + 9.148, met) |
-| Power | recorded; at most 260 mW for release 1.1 | partition 56.3 mW, top 254.9 mW with the partitions (met) | partition 56.3 mW, top 255.2 mW with the partitions (met) |
-| Hold buffers | under 10% of cell area | partition 1.04%, top 1.55% (505 delay cells) | partition 1.04%, top 1.47% (436 delay cells) |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.069%, top 0.068% | partition 0.069%, top 0.077% |
+| Clock insertion | at most 5.1 ns | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) |
+| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.571 ns slow (met), 0.295 ns fast | 0.571 ns slow (met), 0.295 ns fast |
+| Clock slew | 150 ps at the typical corner | 64 ps top, 60 ps partition | 64 ps top, 60 ps partition |
+| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 42.09 mW (4 x 8.235 + 9.148, met) | 42.09 mW (4 x 8.235 + 9.146, met) |
+| Power | recorded; at most 260 mW for release 1.1 | partition 56.3 mW, top 255.2 mW with the partitions (met) | partition 56.3 mW, top 255.2 mW with the partitions (met) |
+| Hold buffers | under 10% of cell area | partition 1.04%, top 1.47% (436 delay cells) | partition 1.04%, top 1.48% (436 delay cells) |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.069%, top 0.077% | partition 0.069%, top 0.077% |
 | Electrical | Liberty's limits | clean at both levels | clean at both levels |
 | Antenna | the kit's rule | clean at both levels | clean at both levels |
-| Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | partition 1.43%, 124.2 um; top 2.37%, 121.6 um (met) | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) |
-| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top 0.193 ns at 3 pins slow, 0.153 ns at 2 pins typical, 0.126 ns fast (missed, listed); reg_clk's port run 0.413 ns (listed) | partition 0.132 ns slow (met); top 0.139 ns slow, 0.108 typical, 0.090 fast, no pin over (met); reg_clk's port run 0.414 ns (listed) |
-| Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | no gate over 200 at either level (met) | partition: no gate over 200 (met); top: 1 gate at 200.3 (missed, listed) |
+| Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) |
+| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top 0.139 ns slow, 0.108 typical, 0.090 fast, no pin over (met); reg_clk's port run 0.414 ns (listed) | partition 0.132 ns slow (met); top 0.139 ns slow, 0.108 typical, 0.090 fast, no pin over (met); reg_clk's port run 0.414 ns (listed) |
+| Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | partition: no gate over 200 (met); top: 1 gate at 200.3 (missed, listed) | no gate over 200 at either level (met) |
 
 ## Status
 
@@ -70,7 +72,9 @@ partition branch built by construction, far clock sinks buffered, clock slew
 judged at three corners after the tree); the clock network report of both
 levels (scripts/clock_network.py); buffers at SRAM outputs with far loads; diodes at
 the partition inputs placed after the route stage's hold repair and beside
-far partition loads; the monitor corridor in the floorplan and abstract; pin antenna areas
+far partition loads, and in the top's ECO beside gates near the antenna
+limit; delay cells at SRAM inputs on nets that the top's ECO routes again;
+the monitor corridor in the floorplan and abstract; pin antenna areas
 in the partition's abstract; stages stamped by content; hand-off views per
 corner and mode, with the top's model within 8 ps of the flat run on every
 port; the flat timing and clock reports with their exit excerpts; the
@@ -115,23 +119,37 @@ a gate over 200.
 **Release 1.3** is R48, `make signoff` from a clean checkout at commit
 e48f396 (runs/r48_release13.rst), and is not signed off. The sign-off
 command gave SIGNOFF PASS at okbf_partition (29 checks) and okotoks_bf (30
-checks), and the project's steps ended `signoff: 41 passed, 1 failed` in 130.1 minutes on eight
-threads. The step that failed, antenna-strict-top, finds one gate of the top
-at 200.3 under the strict deck, and the flat hold at the fast corner,
-+0.012 ns, is under release 1.1's +0.02 ns target although the flat timing
-step, which judges against 0, passes. Release 1.3 mends the register port at
-a port reset alone (design review DR-39 and DR-40), and its clock stage
-moves clock loads that their driver reaches only across a store (DR-41),
-which meets the clock-path slew at every pin of the top (0.139 ns slow,
-against 0.193 ns at 3 pins in release 1.2). The partition is R45's bit for
-bit.
+checks), and the project's steps ended `signoff: 41 passed, 1 failed` in
+130.1 minutes on eight threads. The step that failed, antenna-strict-top,
+found one gate of the top at 200.3 under the strict deck, and the flat hold
+at the fast corner, +0.012 ns, was under release 1.1's +0.02 ns target.
+Release 1.3 mends the register port at a port reset alone (design review
+DR-39 and DR-40), and its clock stage moves clock loads that their driver
+reaches only across a store (DR-41), which meets the clock-path slew at
+every pin of the top (0.139 ns slow, against 0.193 ns at 3 pins in release
+1.2).
+
+**Release 1.4** is R49 and is signed off: SIGNOFF PASS at okbf_partition (29
+checks) and okotoks_bf (30 checks), `signoff: 42 passed, 0 failed` for the
+project's steps, in 155.8 minutes on eight threads from a clean checkout at
+commit 0c1dc58 (runs/r49_release14.rst). It changes only the top's ECO. A
+gate pin whose cumulative antenna ratio in check_antennas' report is over
+180 on some layer gets a diode beside it, and its net is routed again,
+since that check counts no Metal1 and passed R48's gate at 199.31 that the
+strict deck read at 200.3 (DR-42, specification section 10.4). An SRAM
+input on a net that the ECO routes again, with under 0.2 ns of hold, gets a
+delay cell, since the shorter new wire gives a faster slew and a longer
+SRAM hold time (DR-43, section 11.3). No gate of either level is over 200
+under the strict deck, and the flat hold is +0.046 ns. The RTL and every
+stage before the top's ECO are release 1.3's: R49 built R48's partition GDS
+and R48's routed top before the ECO bit for bit.
 
 Open:
 
 - reg_clk's run from its south-edge pin to its first repeater, about 1 mm of
   TopMetal1 up the channel between the south partitions where no row lies,
   reads 0.383 ns at the pin and 0.414 ns at the repeater (slow corner, with
-  the budget's sg13g2_buf_4 at the pin, R48); the clock-path measurement
+  the budget's sg13g2_buf_4 at the pin, R49); the clock-path measurement
   reports it apart from the trees (design review DR-34). Listed in
   signoff/pending.
 - SRAM clock pins come after their partition's flops (design review DR-26),
@@ -139,14 +157,10 @@ Open:
 - The top's drc runs the kit's main rules, the partition's the extra rules
   too; the cell counts are about twice the requirement's estimates
   (runs/r01_first_synthesis.rst).
-- Strict antenna deck at the top (release 1.2 target, missed in R47 and
-  R48): one gate at 200.3 against 200, the data input of a
-  u_combiner.g_lane[0].sum23 flop at the end of a 340 um net from its
-  xnor2 driver (sum23[31] in R47, sum23[29] in R48). OpenROAD's antenna
-  check finds no violation there even with a 20% ratio margin, so its repair
-  adds no diode. Listed in signoff/pending.
-- Flat hold at the fast corner (release 1.1 target +0.02 ns): +0.012 ns in
-  R48, against +0.053 ns in R45 and R47. Listed in signoff/pending.
+- The antenna margin step is the top's only: the partition keeps release
+  1.2's layout, which the strict deck passes. The SRAM delay-cell rule looks
+  at the endpoint's own net only.
+
 ## Releases
 
 | Release | Run | Commit | Tag | Record |
@@ -155,6 +169,7 @@ Open:
 | 1.1 | R30 | 41ecc59 | v1.1 | runs/r30_release11.rst |
 | 1.2 | R45 | e11bb02 | v1.2 | runs/r45_release12.rst |
 | 1.3 | R48 | e48f396 | v1.3 | runs/r48_release13.rst |
+| 1.4 | R49 | 0c1dc58 | v1.4 | runs/r49_release14.rst |
 
 A release is the layout, views and reports of its run: the GDS, abstracts,
 Liberty models at the slow, typical and fast corners in func and shift mode,
@@ -163,15 +178,16 @@ constraints of each mode of both levels, listed with their checksums in
 build/flow/handoff/MANIFEST.txt, and the integration notes
 (doc/integration.rst), and from release 1.2 the spare cell lists. The
 notes and run records were written from each run after its commit, so they
-are newer than the tag: those of release 1.3 are on main, those of release
-1.2 (R45's figures) are doc/integration.rst at commit 898111f, those of
+are newer than the tag: those of release 1.4 are on main, those of release
+1.3 (which kept R45's figures) are doc/integration.rst at commit 953fcef,
+those of release 1.2 (R45's figures) at commit 898111f, those of
 release 1.1 (R30's figures) at commit e024a3e, and those of release 1.0
 (R17's figures) at commit 12d2b1c. No view is committed. Each rebuilds from
 a new clone: `git checkout 45ffa54` (tag v1.0), `git checkout 41ecc59` (tag
-v1.1), `git checkout e11bb02` (tag v1.2) or `git checkout e48f396` (tag
-v1.3), make build/ a link to an empty folder under /var/cache, then `make
+v1.1), `git checkout e11bb02` (tag v1.2), `git checkout e48f396` (tag v1.3)
+or `git checkout 0c1dc58` (tag v1.4), make build/ a link to an empty folder under /var/cache, then `make
 signoff`; `make handoff` rebuilds the views from a finished run.
-runs/signoff.csv holds the figures of R48.
+runs/signoff.csv holds the figures of R49.
 
 ## Tools
 
