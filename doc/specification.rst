@@ -1223,8 +1223,8 @@ routed metal from Metal2 up, while the deck also counts the gate's own
 Metal1. In R47 and R48 the deck marked one top gate at 200.3, the data input
 of a u_combiner.g_lane[0].sum23 flop behind about 225 um of Metal2 whose
 driver is joined only on Metal3, which check_antennas read at 199.31 and
-passed. The ratio margin of repair_antennas does not apply to the
-cumulative ratio. The top's ECO therefore reads check_antennas' verbose
+passed. repair_antennas with a ratio margin of 5, 10 or 20% found no
+violation on R48's routed top either. The top's ECO therefore reads check_antennas' verbose
 report after its route round, puts a diode beside each gate pin whose
 cumulative ratio on some layer is over 180 (90% of the limit) and that has
 no diode of its net within 30 um, and routes those nets again, up to two

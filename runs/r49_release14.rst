@@ -55,10 +55,8 @@ The deck reads 0.95 on Metal1 (the gate's own pin) and 199.3 on Metal2:
 about 225 um of Metal2 from the flop towards its xnor2 driver, which is
 joined only on Metal3. check_antennas counts the routed metal from Metal2
 up and passes any ratio up to the limit, so the router's repair adds no
-diode. Its ratio margin (repair_antennas -ratio_margin 5, 10 and 20 on
-R48's routed top) applies to the partial ratio only and found no pin to
-repair. R48's note that the check found no violation "even with a 20%
-ratio margin" therefore said nothing about the cumulative ratio.
+diode. Its ratio margin did not reach this pin either: repair_antennas
+-ratio_margin 5, 10 and 20 on R48's routed top found no violation.
 
 R48's routed top had 39 gate pins over 160 and 18 over 180 in check_antennas'
 verbose report. The top's ECO now reads that report after its route round
@@ -68,9 +66,9 @@ again (flow/okotoks_bf/antenna_margin.tcl, specification section 10.4). In
 R49 it placed 17 diodes for 18 pins (one pin had a new diode within 30 um),
 and the report after the round had no pin over 180. The step reads every
 line of the report as one of its known forms and stops on any other, and
-stops if the report has no cumulative ratio. The first trial of it stopped
-in detailed placement (DPL-0036): the route round ends with filler cells,
-so the step now removes them and the metal fill before it places diodes.
+stops if the report has no cumulative ratio. A trial of it stopped in
+detailed placement (DPL-0036): the route round ends with filler cells, so
+the step now removes them and the metal fill before it places diodes.
 
 3 Hold at the SRAM inputs of rerouted nets
 ==========================================
@@ -88,8 +86,12 @@ Each SRAM input on a net of a new or resized cell with under 0.2 ns of hold
 in the ECO session, and setup in hand for a delay cell, now gets one as well
 (specification section 11.3). In R49 that gave delay cells to A_ADDR[0]
 and A_ADDR[5] of both map stores (0.091 to 0.106 ns in the session), and
-the ECO placed 50 delay cells in all (46 in R48). The worst flat hold is now
-+0.046 ns, at u_map_store0's A_ADDR[2] from rmw_column[3], and the top's own sign-off reads the same.
+the ECO placed 50 delay cells in all (46 in R48). The first trial of the
+rule stopped at its pin lookup (FLW-0103), which had escaped the brackets of
+an SRAM bus pin; SRAM instance names have none, so the pin is now looked up
+by its name as it stands. The worst flat hold is now +0.046 ns, at
+u_map_store0's A_ADDR[2] from rmw_column[3], and the top's own sign-off
+reads the same.
 
 4 Targets
 =========
