@@ -1224,14 +1224,14 @@ Metal1. In R47 and R48 the deck marked one top gate at 200.3, the data input
 of a u_combiner.g_lane[0].sum23 flop behind about 225 um of Metal2 whose
 driver is joined only on Metal3, which check_antennas read at 199.31 and
 passed. repair_antennas with a ratio margin of 5, 10 or 20% found no
-violation on R48's routed top either. The top's ECO therefore reads check_antennas' verbose
-report after its route round, puts a diode beside each gate pin whose
-cumulative ratio on some layer is over 180 (90% of the limit) and that has
-no diode of its net within 30 um, and routes those nets again, up to two
-rounds (flow/okotoks_bf/antenna_margin.tcl). On R48's routed top it found 18
-such pins and placed 17 diodes, one pin having a new diode within 30 um, and
-none was over 180 after the round. The partition has no such step: its
-layout is that of release 1.2, and the strict deck passes it.
+violation on R48's routed top either. The top's ECO therefore reads
+check_antennas' verbose report after its route round, puts a diode beside
+each gate pin whose cumulative ratio on some layer is over 180 (90% of the
+limit) and that has no diode of its net within 30 um, and routes those nets
+again, up to two rounds (flow/okotoks_bf/antenna_margin.tcl). On R48's routed
+top it found 18 such pins and placed 17 diodes, one pin having a new diode
+within 30 um, and none was over 180 after the round. The partition has no
+such step: its layout is that of release 1.2, and the strict deck passes it.
 
 11 Clocking and hold
 ====================
