@@ -264,8 +264,9 @@ endef
 # Clock slew at every pin of the trees after the tree is built, one session
 # per corner. Every corner is held to the constraints' clock-path limit
 # less the margin. The register port's clock pin lies on the south edge,
-# with no row within 1 mm of it (floorplan.tcl), so its run to the first
-# buffer is reported apart by the final check (CLOCK_PORT_RUNS).
+# with no row within 1 mm of it (floorplan.tcl), so this stage lists its run
+# to the first buffer without stopping on it (CLOCK_PORT_RUNS). The final
+# check judges that run with every other pin.
 CLOCK_SLEW_MARGIN := 10
 okotoks_bf_CLOCK_PORT_RUNS := reg_clk
 clock_slew = for view in "slow slow_1p08V_125C slow_1p08V_125C" "typ typ_1p20V_25C typ_1p20V_25C" \
@@ -573,13 +574,16 @@ clock-network-bad:
 # Slew at every pin of the clock trees on the final layout, with signoff's
 # extraction, at each corner and mode, one session each, against the
 # constraints' clock-path limit. The bad case must fail on the partition
-# held to 0.06 ns, on a missing extraction and on the top's extraction.
+# held to 0.06 ns, on a missing extraction, on the top's extraction, and on
+# the top held to 0.2 ns, where only reg_clk's run from its pin to the first
+# repeater is over (0.383 and 0.414 ns slow in R49, every other pin 0.139 ns
+# or less).
 CLOCK_PATH_LIMIT := 0.15
 CLOCK_PATH_VIEWS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
                     fast:fast_1p32V_m40C:fast_1p32V_m55C
 clock_path_slew = OKBF_DB=$(2) OKBF_SDC=$(ROOT)/constraints/$(1).$(3).sdc OKBF_MODE=$(3) OKBF_CORNER=$(4) \
   OKBF_SPEF=$(or $(9),$(SIGNOFF_OUT)/$(1)/parasitics/$(5).spef) OKBF_LIBS="$(call $($(1)_VIEW_LIBS),$(5),$(6),$(4))" \
-  OKBF_LIMIT=$(7) OKBF_PORT_RUNS="$($(1)_CLOCK_PORT_RUNS)" OKBF_REPORT=$(8).txt \
+  OKBF_LIMIT=$(7) OKBF_REPORT=$(8).txt \
   openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_path_slew.tcl > $(8).log 2>&1
 clock_path_all = mkdir -p $(BUILD)/$(1)/clock_path_slew; failed=0; \
   for view in $(CLOCK_PATH_VIEWS); do set -- $$(echo $$view | tr : ' '); for mode in func shift; do \
@@ -604,6 +608,12 @@ clock-path-slew-bad:
 	if $(call clock_path_slew,$(PARTITION),$(ECO_RESULTS)/6_final.odb,func,slow,slow_1p08V_125C,slow_1p08V_125C,$(CLOCK_PATH_LIMIT),$(BUILD)/check/clock_path_foreign,$(SIGNOFF_OUT)/$(TOP)/parasitics/slow_1p08V_125C.spef); then \
 	  echo "FAIL  the clock path check passed on the top's extraction"; exit 1; fi
 	grep "^FAIL  parasitics " $(BUILD)/check/clock_path_foreign.log
+	if $(call clock_path_slew,$(TOP),$(TOP_FINAL)/6_final.odb,func,slow,slow_1p08V_125C,slow_1p08V_125C,0.2,$(BUILD)/check/clock_path_port_run); then \
+	  echo "FAIL  the clock path check passed the top at 0.2 ns"; exit 1; fi
+	grep "^FAIL  slew_func/slow .* at reg_clk" $(BUILD)/check/clock_path_port_run.log
+	grep -E "^  over  .* (reg_clk|reg_clk_entry_[0-9]+/A)$$" $(BUILD)/check/clock_path_port_run.log
+	if grep "^  over  " $(BUILD)/check/clock_path_port_run.log | grep -vE " (reg_clk|reg_clk_entry_[0-9]+/A)$$"; then \
+	  echo "FAIL  pins beyond reg_clk's port run are over 0.2 ns"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -3,9 +3,7 @@
 # ============================================================================
 
 # Run in openroad with OKBF_DB (routed), OKBF_SDC, OKBF_SPEF, OKBF_LIBS,
-# OKBF_CORNER, OKBF_MODE, OKBF_LIMIT (ns) and OKBF_REPORT. OKBF_PORT_RUNS
-# names clock ports whose own net, from the pin to the first cell, is
-# reported apart and not judged; each must exist and be a clock source.
+# OKBF_CORNER, OKBF_MODE, OKBF_LIMIT (ns) and OKBF_REPORT
 
 source [file join [file dirname [info script]] check_common.tcl]
 
@@ -50,20 +48,6 @@ if {[catch {okbf_clock_tree $block $sources} tree]} {
 }
 set pins [dict get $tree pins]
 
-# Pins on the nets of the listed port runs
-set run_pins [dict create]
-set port_runs [expr {[info exists ::env(OKBF_PORT_RUNS)] ? $::env(OKBF_PORT_RUNS) : ""}]
-foreach port $port_runs {
-  if {$port ni $sources} {
-    verdict 0 port_run "$port is not a clock source of [$block getName]"
-    finish
-  }
-  dict set run_pins $port 1
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    dict set run_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------
@@ -100,7 +84,6 @@ verdict [expr {![llength $bare]}] parasitics \
 # ----------------------------------------------------------------------------
 
 set rows    {}
-set runs    {}
 set missing {}
 foreach entry $pins {
   lassign $entry kind name
@@ -114,11 +97,7 @@ foreach entry $pins {
     lappend missing $name
     continue
   }
-  if {[dict exists $run_pins $name]} {
-    lappend runs [list [expr {$slew}] $kind $name]
-  } else {
-    lappend rows [list [expr {$slew}] $kind $name]
-  }
+  lappend rows [list [expr {$slew}] $kind $name]
 }
 set rows [lsort -real -decreasing -index 0 $rows]
 
@@ -137,9 +116,6 @@ puts $report [format "%s %s: %d clock pins, worst %.3f ns, limit %.3f ns, %d ove
 foreach kind {port driver input register macro block} {
   puts $report [format "  %-8s %6d" $kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
 }
-foreach row [lsort -real -decreasing -index 0 $runs] {
-  puts $report [format "  %.3f  %-8s %s  (port run, not judged)" {*}$row]
-}
 foreach row $rows {
   puts $report [format "  %.3f  %-8s %s" {*}$row]
 }
@@ -153,9 +129,6 @@ verdict [expr {[dict exists $counts register] && [dict get $counts register] > 0
 verdict [expr {[llength $over] == 0}] slew_$tag \
   [format "worst %.3f ns at %s (%s), %d pins over %.3f ns" [lindex $rows 0 0] [lindex $rows 0 2] \
     [lindex $rows 0 1] [llength $over] $limit]
-foreach row [lsort -real -decreasing -index 0 $runs] {
-  puts [format "  run   %.3f  %-8s %s" {*}$row]
-}
 foreach row [lrange $over 0 9] {
   puts [format "  over  %.3f  %-8s %s" {*}$row]
 }
