@@ -554,12 +554,14 @@ partition. Two lanes are supported by the RTL but not built.
        pin read 0.323 ns and the first repeater's input 0.351 ns at the slow
        corner on the estimate. The six entry repeaters planned along the
        channel had no row and were all legalized into the band.
-     - No fix in this release: the register port lies on the south edge by
-       the requirements, and the channel below the band has no row or
-       supply rail for a repeater. The run is listed as open with its
-       figures, and entry repeaters now go only where a row lies (one for
-       reg_clk).
-     - make clock-path-slew-top (port run lines, R40); signoff/pending.
+     - No fix yet: the register port lies on the south edge by the
+       requirements, and the channel below the band has no row or supply
+       rail for a repeater. Entry repeaters now go only where a row lies
+       (one for reg_clk). The final measurement judges the run with every
+       other pin and fails on it (0.414 ns at the repeater, slow corner,
+       R50 on R49's layout), and the run is listed as open with its figures.
+     - make clock-path-slew-top, clock-path-slew-bad at 0.2 ns on the top
+       (R50); signoff/pending.
    * - DR-35
      - High
      - The spare flops' tied clock pins are unclocked register pins, so the

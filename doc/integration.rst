@@ -18,8 +18,8 @@ scripts place the outline, pins, keep-out and corridor by the same rules in
 the release runs R17 (release 1.0), R30 (release 1.1), R45 (release 1.2)
 and R49 (release 1.4), whose floorplan logs give the same keep-out and
 corridor coordinates. A figure marked "estimate" rests on the partition's
-abstract or timing model rather than on its layout. Releases 1.0, 1.1 and
-1.4 are signed off, and releases 1.2 and 1.3 are not (section 11). The
+abstract or timing model rather than on its layout. Releases 1.0 and 1.1
+are signed off, and releases 1.2, 1.3 and 1.4 are not (section 11). The
 figures of sections 5.2, 6.1, 6.2 and 6.3 are R49's, and those of sections
 6.4 and 9 still R30's where a table says so.
 
@@ -384,9 +384,10 @@ corner has the sign-off figure of the top's own flops, without the
 partitions. The clock slew limit of 150 ps is checked at the typical corner
 and passes in R49 (64 ps at the worst flop of the top, 60 ps in the
 partition). Release 1.2 also holds every pin of the trees to 0.15 ns at
-every corner, which both levels meet in R49 (0.132 ns in the partition and
-0.139 ns at the top, both at the slow corner); reg_clk's run from its pin
-is reported apart (section 11).
+every corner. The partition meets it in R49 (0.132 ns at the slow corner).
+At the top every pin meets it (0.139 ns slow) except reg_clk's run from its
+pin to its first repeater, which reads 0.414 ns at the slow corner (R50 on
+R49's layout, section 11).
 
 6.3 Insertion by instance
 -------------------------
@@ -595,21 +596,23 @@ new partition GDS and abstract.
 11 Open items
 =============
 
-Releases 1.0 (R17), 1.1 (R30) and 1.4 (R49) are signed off: release 1.4's
-``make signoff`` gave SIGNOFF PASS at both levels and ended ``signoff: 42
-passed, 0 failed``. Releases 1.2 (R45) and 1.3 (R48) are not signed off:
-each gave SIGNOFF PASS at both levels, but one step of its ``make signoff``
-failed (clock-path-slew-top in R45, antenna-strict-top in R48). The open
-items that concern the chip are listed in the following table, with the run
-that found each.
+Releases 1.0 (R17) and 1.1 (R30) are signed off. Releases 1.2 (R45), 1.3
+(R48) and 1.4 (R49) are not signed off. Each gave SIGNOFF PASS at both
+levels, but one step of ``make signoff`` fails on its layout:
+clock-path-slew-top in R45, antenna-strict-top in R48, and
+clock-path-slew-top on R49's layout (R50). R49's own run ended ``signoff: 42
+passed, 0 failed`` because that step then left reg_clk's port run out of
+its verdict. The open items that concern the chip are listed in the
+following table, with the run that found each.
 
 ==================================  ============================================  ========
 Item                                State                                         Run
 ==================================  ============================================  ========
-reg_clk's port run                  About 1 mm of TopMetal1 from the pin to its   R49
+reg_clk's port run                  About 1 mm of Metal4 from the pin to its      R50
                                     first repeater: 0.383 ns at the pin and
                                     0.414 ns at the repeater at the slow corner
-                                    with an sg13g2_buf_4 at the pin. A stronger
+                                    with an sg13g2_buf_4 at the pin, against
+                                    the 0.15 ns clock-path limit. A stronger
                                     chip driver at the pin lowers both.
 Five-block skew                     0.571 ns at the slow corner, against the 0.7  R49
                                     ns limit and the 0.60 ns target.

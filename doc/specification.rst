@@ -1261,9 +1261,11 @@ corner on signoff's extraction. Fanout nets of the tree builder of 370 to
 780 um behind one sg13g2_buf_8, and sink buffers 900 um from their leaf, read
 up to 0.27 ns. The register port's clock pin lies on the south edge with the
 rest of the port, and no row lies within 1 mm of it, so reg_clk runs about
-1,080 um of TopMetal1 up the channel between u_part0 and u_part1 to its
-first repeater in the band. That run is
-reported apart by the final measurement and is listed as open (section 11.3).
+1.1 mm up the channel between u_part0 and u_part1 to its first repeater in
+the band (in R49 on Metal4 for 1 mm, then on TopMetal1). That run is over
+the limit, 0.414 ns at the repeater's input at the slow corner (R50 on R49's
+layout), and the final measurement fails on it. The clock stage's own check
+lists the run without stopping on it, since no row lies along it.
 
 The branch starts at a root buffer at the centre of the four clk pins, which
 is the band centre. From there a buffer on the band's centre line turns each

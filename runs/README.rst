@@ -64,6 +64,7 @@ R48  e48f396  okbf_partition  make signoff, PASS  +0.337    0.000     +0.053    
 R48  e48f396  okotoks_bf      make signoff, FAIL  +0.182    0.000     +0.012     0         0    37,137 placed   534,535
 R49  0c1dc58  okbf_partition  make signoff, PASS  +0.337    0.000     +0.053     0         0    39,145 placed   517,138
 R49  0c1dc58  okotoks_bf      make signoff, PASS  +0.187    0.000     +0.046     0         0    37,158 placed   534,693
+R50  fbdcdb6  okotoks_bf      R49 judged, FAIL    +0.187    0.000     +0.046     0         0    37,158 placed   534,693
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -88,6 +89,7 @@ Records:
 - r30_release11.rst: R30, make signoff for release 1.1 with the partition branch's legs turned alike round the coordinate store; SIGNOFF PASS at both levels and every project check passing, with the targets of release 1.1 met (clock-tree cells 40.70 mW, top power 253.6 mW, five-block skew 0.574 ns, flat setup +0.140 ns, flat hold +0.055 ns); R31 repeats it bit for bit; the stricter antenna deck on R17 and R30.
 
 - r49_release14.rst: R49, make signoff for release 1.4 with the top's ECO putting diodes beside gates over 180 in check_antennas' cumulative ratio and delay cells at SRAM inputs on nets that it routes again; SIGNOFF PASS at both levels and signoff: 42 passed, 0 failed, no gate over 200 under the strict deck, flat hold +0.046 ns, and the partition and the routed top before the ECO bit for bit R48's.
+- r50_port_run.rst: R50, the clock-path slew step judging reg_clk's port run with every other pin on R49's layout, and its bad case at 0.2 ns; the step fails at every corner and mode, so release 1.4 is not signed off.
 - r48_release13.rst: R46 to R48, the register port's mends at a port reset alone and their unit bench, the top's clock loads moved off drivers across a store (R46 missed the clock-path slew at 8 pins, 0.271 ns), the top's spare cover of far logic gates; R47 fails at six steps (drivers left without loads, a gate 305.4 um from the spares, a strict-deck gate at 200.3), R48 is release 1.3, SIGNOFF PASS at both levels with the strict-deck gate and the flat fast hold (+0.012 ns) missed.
 - r45_release12.rst: R40 to R45, spare cells at both levels, clock slew held at every pin of the trees, diodes beside far gates and the strict antenna deck in make signoff; R40 misses at the partition's electrical check, the spare check's reach and the top's clock slew once routed, R44 at the top's hold behind a split clock net; R45 is release 1.2.
 

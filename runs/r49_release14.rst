@@ -11,7 +11,9 @@ The RTL, the constraints and every stage before the top's ECO are those of
 release 1.3: R49 built R48's partition GDS (MD5 5c94f42d) and R48's routed
 top before the ECO (MD5 86f67a9d) bit for bit. Trial T49 ran the new ECO on
 a copy of R48's build, and R49's top GDS is T49's bit for bit (MD5
-2e8ccd18).
+2e8ccd18). Release 1.4 is not signed off: R49's clock-path-slew-top left
+reg_clk's port run out of its verdict, and judged, the run fails at every
+corner and mode (R50, runs/r50_port_run.rst).
 
 1 Release run (R49)
 ===================
@@ -107,7 +109,8 @@ Strict antenna deck, both levels      top: 1 gate at      no gate over 200 (200 
 Flat setup, slow, func                +0.182 ns           +0.187 ns (+0.05)
 Flat hold, fast                       +0.012 ns           +0.046 ns (+0.02)
 Clock-path slew, partition            0.132 ns slow       0.132 ns slow (0.15 at most)
-Clock-path slew, top                  0.139 ns slow       0.139 ns slow, 0 pins over
+Clock-path slew, top                  0.139 ns slow       0.139 ns slow without the
+                                                          port run (0.414 ns, R50)
 Spare share, partition and top        1.43%, 2.44%        1.43%, 2.44% (3% at most)
 Farthest flop from a spare flop       124.2, 121.1 um     124.2, 121.1 um (150)
 Farthest logic gate from a group      256.3, 231.1 um     256.3, 231.1 um (300)
@@ -121,9 +124,10 @@ Hold buffers, partition and top       1.04%, 1.47%        1.04%, 1.48% (10%)
 5 Not checked or open
 =====================
 
-- reg_clk's port run reads 0.414 ns at its first repeater (slow),
-  reported apart (DR-34). SRAM clock pins come after their partition's
-  flops (DR-26). The top's drc runs the kit's main rules only.
+- reg_clk's port run reads 0.414 ns at its first repeater (slow), which
+  R49's clock-path-slew-top left out of its verdict (DR-34, judged in
+  R50). SRAM clock pins come after their partition's flops (DR-26). The
+  top's drc runs the kit's main rules only.
 - The partition has no antenna margin step; its layout is that of release
   1.2, and the strict deck passes it.
 - The SRAM delay-cell rule covers the endpoint's own net only. A rerouted

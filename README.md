@@ -23,17 +23,20 @@ doc/images/okbf_partition_routed.png.
 
 The table compares each target of the requirements, and the targets set for
 releases 1.1 and 1.2, with the figures of release 1.3 (run R48, commit
-e48f396) and release 1.4 (run R49, commit 0c1dc58), each a `make signoff`
-from a clean checkout. Runs are recorded in runs/ (runs/r48_release13.rst,
-runs/r49_release14.rst; release 1.0 is runs/r17_release.rst, release 1.1
-runs/r30_release11.rst and release 1.2 runs/r45_release12.rst). Releases
-1.0, 1.1 and 1.4 are **signed off**. Each gave SIGNOFF PASS at both levels,
-and every step of its `make signoff` passed. Release 1.2 is **not signed
-off**, because clock-path-slew-top, the step that measures the clock-path
-slew at the top, failed. Release 1.3 is **not signed off**: both levels gave
-SIGNOFF PASS, but the strict antenna deck found one gate of the top at 200.3
-against 200, and the flat hold at the fast corner was +0.012 ns against the
-+0.02 ns target.
+e48f396) and release 1.4 (run R49, commit 0c1dc58), each a `make signoff` from
+a clean checkout. Runs are recorded in runs/ (runs/r48_release13.rst,
+runs/r49_release14.rst, runs/r50_port_run.rst; release 1.0 is
+runs/r17_release.rst, release 1.1 runs/r30_release11.rst and release 1.2
+runs/r45_release12.rst). Releases 1.0 and 1.1 are **signed off**. Each gave
+SIGNOFF PASS at both levels, and every step of its `make signoff` passed.
+Release 1.2 is **not signed off**, because clock-path-slew-top, the step that
+measures the clock-path slew at the top, failed. Release 1.3 is **not signed
+off**: both levels gave SIGNOFF PASS, but the strict antenna deck found one
+gate of the top at 200.3 against 200, and the flat hold at the fast corner was
++0.012 ns against the +0.02 ns target. Release 1.4 is **not signed off**,
+because reg_clk's run from its pin to its first repeater is over the
+clock-path slew limit, and clock-path-slew-top fails on R49's layout (run
+R50).
 
 | Target | Requirement | Release 1.3 (R48) | Release 1.4 (R49) |
 |---|---|---|---|
@@ -59,7 +62,7 @@ against 200, and the flat hold at the fast corner was +0.012 ns against the
 | Electrical | Liberty's limits | clean at both levels | clean at both levels |
 | Antenna | the kit's rule | clean at both levels | clean at both levels |
 | Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) |
-| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top 0.139 ns slow, 0.108 typical, 0.090 fast, no pin over (met); reg_clk's port run 0.414 ns (listed) | partition 0.132 ns slow (met); top 0.139 ns slow, 0.108 typical, 0.090 fast, no pin over (met); reg_clk's port run 0.414 ns (listed) |
+| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top: reg_clk's port run 0.414 ns slow (missed, listed), every other pin 0.139 ns slow or less | partition 0.132 ns slow (met); top: reg_clk's port run 0.414 ns slow, 0.264 typical, 0.178 fast (missed, listed, R50), every other pin 0.139 ns slow or less |
 | Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | partition: no gate over 200 (met); top: 1 gate at 200.3 (missed, listed) | no gate over 200 at either level (met) |
 
 ## Status
@@ -129,10 +132,16 @@ reaches only across a store (DR-41), which meets the clock-path slew at
 every pin of the top (0.139 ns slow, against 0.193 ns at 3 pins in release
 1.2).
 
-**Release 1.4** is R49 and is signed off: SIGNOFF PASS at okbf_partition (29
-checks) and okotoks_bf (30 checks), `signoff: 42 passed, 0 failed` for the
-project's steps, in 155.8 minutes on eight threads from a clean checkout at
-commit 0c1dc58 (runs/r49_release14.rst). It changes only the top's ECO. A
+**Release 1.4** is R49, `make signoff` from a clean checkout at commit
+0c1dc58 (runs/r49_release14.rst), and is not signed off. The sign-off
+command gave SIGNOFF PASS at okbf_partition (29 checks) and okotoks_bf (30
+checks), and the project's steps ended `signoff: 42 passed, 0 failed` in
+155.8 minutes on eight threads, but that run's clock-path-slew-top left
+reg_clk's port run out of its verdict. The step now judges every pin of the
+trees, and on R49's final database and extraction it fails at every corner
+and mode (run R50): reg_clk_entry_015599/A reads 0.414 ns slow, 0.264 ns
+typical and 0.178 ns fast, and the reg_clk pin 0.383 ns slow and 0.220 ns
+typical, against 0.15 ns. Release 1.4 changes only the top's ECO. A
 gate pin whose cumulative antenna ratio in check_antennas' report is over
 180 on some layer gets a diode beside it, and its net is routed again,
 since that check counts no Metal1 and passed R48's gate at 199.31 that the
@@ -147,11 +156,11 @@ and R48's routed top before the ECO bit for bit.
 Open:
 
 - reg_clk's run from its south-edge pin to its first repeater, about 1 mm of
-  TopMetal1 up the channel between the south partitions where no row lies,
+  Metal4 up the channel between the south partitions where no row lies,
   reads 0.383 ns at the pin and 0.414 ns at the repeater (slow corner, with
-  the budget's sg13g2_buf_4 at the pin, R49); the clock-path measurement
-  reports it apart from the trees (design review DR-34). Listed in
-  signoff/pending.
+  the budget's sg13g2_buf_4 at the pin, R50 on R49's layout), over the
+  0.15 ns clock-path limit, so clock-path-slew-top fails (design review
+  DR-34). Listed in signoff/pending.
 - SRAM clock pins come after their partition's flops (design review DR-26),
   by about 0.09 ns (R45, partition unchanged since).
 - The top's drc runs the kit's main rules, the partition's the extra rules
