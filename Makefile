@@ -26,10 +26,12 @@ TOP_FILES       ?= $(call design_files,$(TOP))
 timed = start=$$(date +%s); $(1); status=$$?; \
   echo "$(2) $$(( $$(date +%s) - start )) s exit $$status" >> $(BUILD)/stage_times.log; exit $$status
 
-# OpenROAD flow scripts for one block, with this project's hooks
+# OpenROAD flow scripts for one block, with this project's hooks. The
+# platform's configuration sets FILL_CONFIG after the design's, so a level's
+# own fill rules go on the command line (FILL_ARGS below).
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-  OKBF_ROOT=$(ROOT) OKBF_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+  OKBF_ROOT=$(ROOT) OKBF_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) $($(1)_FILL_ARGS)
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
@@ -224,7 +226,7 @@ $$($(1)_RESULTS)/5_2_route.odb: $$($(1)_STAMPS)/detail-route
 	@$$(call timed,$$(call orfs,$(1)) do-5_2_route,$(1)-detail-route)
 
 $$(call input_stamp,$$($(1)_STAMPS)/fill,$$($(1)_STAMPS)/detail-route=$$($(1)_RESULTS)/5_2_route.odb $$($(1)_FILL_RULES),\
-  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_HOOKS_FILL) $$($(1)_LEVEL),$$(flow_settings))
+  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_HOOKS_FILL) $$($(1)_LEVEL),$$(flow_settings) $$(subst $(ROOT)/,,$$($(1)_FILL_ARGS)))
 
 $$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_STAMPS)/fill
 	@$$(call timed,$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc,$(1)-fill)
@@ -280,8 +282,9 @@ clock_slew = for view in "slow slow_1p08V_125C slow_1p08V_125C" "typ typ_1p20V_2
   status=$$?; head -1 $(BUILD)/$(1)/clock_slew_$$1.txt; [ $$status = 0 ] || exit 1; done
 
 # Metal fill in a partition stays below TopMetal1, which carries its supply
-# pins and the top's own wires over it
+# pins and the top's own wires and fill over it
 $(PARTITION)_FILL_RULES := $(BUILD)/$(PARTITION)/stamps/fill-rules=$(BUILD)/$(PARTITION)/fill.json
+$(PARTITION)_FILL_ARGS  := FILL_CONFIG=$(BUILD)/$(PARTITION)/fill.json
 
 $(call input_stamp,$(BUILD)/$(PARTITION)/stamps/fill-rules,,$(PLATFORM_DIR)/fill.json)
 
@@ -322,7 +325,7 @@ $(1)_ECO := $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 
 $$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_drive.tcl flow/clock_repair.tcl flow/clock_pins.tcl \
   flow/port_routes.py flow/scan_ports.tcl flow/far_diodes.tcl flow/diode_place.tcl \
-  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl flow/$(1)/antenna_margin.tcl) $$($(1)_SETTINGS),$$(flow_settings))
+  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl flow/$(1)/antenna_margin.tcl) $$($(1)_SETTINGS),$$(flow_settings) $$(subst $(ROOT)/,,$$($(1)_FILL_ARGS)))
 
 $$($(1)_ECO)/6_1_fill.odb: $$($(1)_STAMPS)/eco
 	test -f $$($(1)_RESULTS)/6_final.odb
@@ -685,6 +688,41 @@ antenna-strict-bad:
 	grep -x "CHECK FAIL 1 of 8" $(BUILD)/check/antenna_bad.log
 
 # ----------------------------------------------------------------------------
+# Fill rules
+# ----------------------------------------------------------------------------
+
+# The kit's main and maximal decks on the fill layers and the top metals,
+# cut out of the final GDS. signoff's drc runs the main deck alone at the
+# top, and the fill rules of the maximal deck need only these layers.
+FILL_THREADS := 4
+fill_drc     = python3 scripts/fill_drc.py --gds $(1) --top $(2) --out $(3) --threads $(FILL_THREADS) $(4)
+PARTITION_UNFILLED := --no-fill-on TopMetal1_filler TopMetal2_filler
+
+.PHONY: fill-drc-partition fill-drc-top fill-drc-bad
+fill-drc-partition: $(ECO_RESULTS)/6_final.gds
+	$(call fill_drc,$<,$(PARTITION),$(BUILD)/$(PARTITION)/fill_drc,$(PARTITION_UNFILLED)) > $(BUILD)/$(PARTITION)/fill_drc.log 2>&1; \
+	  status=$$?; grep -E "^(decks|FAIL|note|CHECK|Traceback)" $(BUILD)/$(PARTITION)/fill_drc.log; exit $$status
+
+fill-drc-top: $(TOP_FINAL)/6_final.gds
+	$(call fill_drc,$<,$(TOP),$(BUILD)/$(TOP)/fill_drc) > $(BUILD)/$(TOP)/fill_drc.log 2>&1; \
+	  status=$$?; grep -E "^(decks|FAIL|note|CHECK|Traceback)" $(BUILD)/$(TOP)/fill_drc.log; exit $$status
+
+# The check must fail on each of the four filler rules of both top metals,
+# on a Metal3 fill pair 0.2 um apart and, read as a partition, on fill on
+# both top metals, and on nothing else
+fill-drc-bad:
+	mkdir -p $(BUILD)/check/fill_bad
+	OKBF_OUT=$(BUILD)/check/fill_bad/fill_bad.gds python3 tests/cases/fill_bad.py
+	if $(call fill_drc,$(BUILD)/check/fill_bad/fill_bad.gds,fill_bad,$(BUILD)/check/fill_bad,$(PARTITION_UNFILLED)) \
+	  > $(BUILD)/check/fill_bad.log 2>&1; then echo "FAIL  the fill check passed broken fill"; exit 1; fi
+	for rule in TM1Fil.a TM1Fil.a1 TM1Fil.b TM1Fil.c TM2Fil.a TM2Fil.a1 TM2Fil.b TM2Fil.c M3Fil.b; do \
+	  grep -qE "^FAIL  $$rule +1 markers" $(BUILD)/check/fill_bad.log || { echo "FAIL  no $$rule marker"; exit 1; }; done
+	for layer in TopMetal1_filler TopMetal2_filler; do \
+	  grep -qE "^FAIL  $$layer +6 fill shapes" $(BUILD)/check/fill_bad.log || { echo "FAIL  no $$layer verdict"; exit 1; }; done
+	[ $$(grep -c "^FAIL" $(BUILD)/check/fill_bad.log) = 11 ]
+	grep -E "^(FAIL|CHECK)" $(BUILD)/check/fill_bad.log
+
+# ----------------------------------------------------------------------------
 # Final layout checks
 # ----------------------------------------------------------------------------
 
@@ -1038,10 +1076,11 @@ early-top: $(BUILD)/$(TOP)/synth/synth.v
 STEP_LOGS     := $(BUILD)/steps
 SIGNOFF_TOP    := signoff-top handoff scan-shift-top check-layout-top check-layout-bad \
   hold-area-top flat-timing clock-report handoff-compare handoff-compare-bad exit-reports exit-reports-bad \
-  check-monitor check-monitor-bad clock-network-top clock-estimate clock-path-slew-top spares-top
+  check-monitor check-monitor-bad clock-network-top clock-estimate clock-path-slew-top spares-top fill-drc-top
 SIGNOFF_CHECKS := scan-shift-partition scan-shift-bad x-check x-check-bad reg-crossing reg-crossing-bad \
   check-layout-partition hold-area-partition partition-antenna-test saturation16 saturation16-bad clock-network-partition clock-network-bad \
-  clock-path-slew-partition clock-path-slew-bad spares-partition spares-bad antenna-strict-bad
+  clock-path-slew-partition clock-path-slew-bad spares-partition spares-bad antenna-strict-bad \
+  fill-drc-partition fill-drc-bad
 
 step = echo "=== make $(1)"; \
   if $(MAKE) --no-print-directory $(1) > $(STEP_LOGS)/$(1).log 2>&1; then echo "pass  $(1)" >> $(STEP_LOGS)/status; \
@@ -1079,7 +1118,7 @@ signoff-top:
 
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 CI_TARGETS := ci-signoff-partition ci-signoff-top check-place check-floorplan \
-              check-floorplan-bad early-partition early-top reg-crossing reg-crossing-bad
+              check-floorplan-bad early-partition early-top reg-crossing reg-crossing-bad fill-drc-bad
 
 # Every target runs even after a failure, and the count closes the log
 .PHONY: ci ci-signoff-partition ci-signoff-top
