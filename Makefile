@@ -168,13 +168,14 @@ $(1)_LEVEL    := $$($(1)_SETTINGS) $$($(1)_VIEW_MODELS)
 
 $(1)_HOOKS_NETLIST      := constraints/$(1).func.sdc
 $(1)_HOOKS_FLOORPLAN    := flow/common.tcl flow/make_tracks.tcl flow/supply_nets.tcl \
-  $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/tracks.tcl flow/$(1)/setup.tcl)
+  $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/column.tcl flow/$(1)/pdn.tcl flow/$(1)/pdn_trim.tcl flow/$(1)/tracks.tcl \
+  flow/$(1)/setup.tcl)
 $(1)_HOOKS_GLOBAL_PLACE := flow/common.tcl flow/scan_stitch.tcl flow/macro_outputs.tcl flow/spares.tcl flow/connect.tcl \
   $$(wildcard flow/$(1)/global_place.tcl)
 $(1)_HOOKS_PLACE        := flow/connect.tcl
-$(1)_HOOKS_CTS          := constraints/$(1).func.sdc flow/connect.tcl flow/clock_sinks.tcl flow/clock_fanout.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_slew.tcl \
+$(1)_HOOKS_CTS          := constraints/$(1).func.sdc flow/common.tcl flow/connect.tcl flow/clock_sinks.tcl flow/clock_fanout.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_slew.tcl \
   flow/clock_pins.tcl flow/clock_entry.tcl flow/clock_repair.tcl flow/clock_detour.tcl \
-  $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl)
+  $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_prepare.tcl flow/$(1)/column.tcl)
 $(1)_HOOKS_ROUTE        := flow/far_diodes.tcl flow/diode_place.tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/global_route.tcl \
   flow/$(1)/route_diodes.tcl flow/$(1)/diodes.tcl)
 $(1)_HOOKS_FILL         := $$(wildcard flow/$(1)/fill.tcl)
@@ -265,15 +266,10 @@ endef
 
 # Clock slew at every pin of the trees after the tree is built, one session
 # per corner. Every corner is held to the constraints' clock-path limit
-# less the margin. The register port's clock pin lies on the south edge,
-# with no row within 1 mm of it (floorplan.tcl), so this stage lists its run
-# to the first buffer without stopping on it (CLOCK_PORT_RUNS). The final
-# check judges that run with every other pin.
+# less the margin.
 CLOCK_SLEW_MARGIN := 10
-okotoks_bf_CLOCK_PORT_RUNS := reg_clk
 clock_slew = for view in "slow slow_1p08V_125C slow_1p08V_125C" "typ typ_1p20V_25C typ_1p20V_25C" \
                          "fast fast_1p32V_m40C fast_1p32V_m55C"; do set -- $$view; \
-  OKBF_PORT_RUNS="$($(1)_CLOCK_PORT_RUNS)" \
   OKBF_CORNER=$$1 OKBF_DB=$(call results,$(1))/4_cts.odb OKBF_SDC=$(ROOT)/constraints/$(1).func.sdc \
   OKBF_LAYER_RC=$(or $(wildcard $(ROOT)/flow/$(1)/layer_rc.tcl),$(PLATFORM_DIR)/setRC.tcl) \
   OKBF_SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) OKBF_LIBS="$(call $($(1)_VIEW_LIBS),$$2,$$3,$$1)" \
@@ -578,9 +574,8 @@ clock-network-bad:
 # extraction, at each corner and mode, one session each, against the
 # constraints' clock-path limit. The bad case must fail on the partition
 # held to 0.06 ns, on a missing extraction, on the top's extraction, and on
-# the top held to 0.2 ns, where only reg_clk's run from its pin to the first
-# repeater is over (0.383 and 0.414 ns slow in R49, every other pin 0.139 ns
-# or less).
+# the top held to 0.01 ns, where the pins of reg_clk's run from its port to
+# the first repeater must be among those judged.
 CLOCK_PATH_LIMIT := 0.15
 CLOCK_PATH_VIEWS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
                     fast:fast_1p32V_m40C:fast_1p32V_m55C
@@ -611,12 +606,11 @@ clock-path-slew-bad:
 	if $(call clock_path_slew,$(PARTITION),$(ECO_RESULTS)/6_final.odb,func,slow,slow_1p08V_125C,slow_1p08V_125C,$(CLOCK_PATH_LIMIT),$(BUILD)/check/clock_path_foreign,$(SIGNOFF_OUT)/$(TOP)/parasitics/slow_1p08V_125C.spef); then \
 	  echo "FAIL  the clock path check passed on the top's extraction"; exit 1; fi
 	grep "^FAIL  parasitics " $(BUILD)/check/clock_path_foreign.log
-	if $(call clock_path_slew,$(TOP),$(TOP_FINAL)/6_final.odb,func,slow,slow_1p08V_125C,slow_1p08V_125C,0.2,$(BUILD)/check/clock_path_port_run); then \
-	  echo "FAIL  the clock path check passed the top at 0.2 ns"; exit 1; fi
-	grep "^FAIL  slew_func/slow .* at reg_clk" $(BUILD)/check/clock_path_port_run.log
-	grep -E "^  over  .* (reg_clk|reg_clk_entry_[0-9]+/A)$$" $(BUILD)/check/clock_path_port_run.log
-	if grep "^  over  " $(BUILD)/check/clock_path_port_run.log | grep -vE " (reg_clk|reg_clk_entry_[0-9]+/A)$$"; then \
-	  echo "FAIL  pins beyond reg_clk's port run are over 0.2 ns"; exit 1; fi
+	if $(call clock_path_slew,$(TOP),$(TOP_FINAL)/6_final.odb,func,slow,slow_1p08V_125C,slow_1p08V_125C,0.01,$(BUILD)/check/clock_path_port_run); then \
+	  echo "FAIL  the clock path check passed the top at 0.01 ns"; exit 1; fi
+	grep "^FAIL  slew_func/slow " $(BUILD)/check/clock_path_port_run.log
+	grep -E "^  [0-9.]+  port +reg_clk$$" $(BUILD)/check/clock_path_port_run.txt
+	grep -E "^  [0-9.]+  input +reg_clk_entry_0[0-9]*/A$$" $(BUILD)/check/clock_path_port_run.txt
 
 # ----------------------------------------------------------------------------
 # Spare cells

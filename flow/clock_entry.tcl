@@ -22,7 +22,7 @@ proc okbf_on_rows {x y} {
   return 0
 }
 
-proc okbf_clock_entry {port span} {
+proc okbf_clock_entry {port span {waypoints {}}} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net   [$bterm getNet]
@@ -52,12 +52,15 @@ proc okbf_clock_entry {port span} {
   set centre_x [expr {$sum_x / [llength $loads]}]
   set centre_y [expr {$sum_y / [llength $loads]}]
 
-  # One buffer beside the port, then one every span toward the sinks' centre.
-  # A place with no row (a channel between partitions) gets none, since the
-  # legalizer would only heap those buffers at the next row.
+  # One buffer beside the port, then one every span toward the sinks' centre,
+  # by way of any waypoints given. A place with no row (a channel between
+  # partitions) gets none, since the legalizer would only heap those buffers
+  # at the next row.
   set index 0
   set step  [expr {$span / 10.0}]
   set last_x ""
+  set targets [concat $waypoints [list [list $centre_x $centre_y]]]
+  set target 0
   while {1} {
     if {[okbf_on_rows $x $y]} {
       insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
@@ -66,20 +69,26 @@ proc okbf_clock_entry {port span} {
       set last_x $x
       set last_y $y
     }
-    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
-    if {$distance <= $span && $last_x ne ""} {
+    while {$target < [llength $targets] - 1 &&
+           abs([lindex $targets $target 0] - $x) + abs([lindex $targets $target 1] - $y) < 1.0} {
+      incr target
+    }
+    lassign [lindex $targets $target] target_x target_y
+    set final [expr {$target == [llength $targets] - 1}]
+    set distance [expr {abs($target_x - $x) + abs($target_y - $y)}]
+    if {$final && $distance <= $span && $last_x ne ""} {
       break
     }
-    if {$distance < 1.0} {
+    if {$final && $distance < 1.0} {
       utl::error FLW 16 "no row on the way from clock port $port to its sinks"
     }
     set advance [expr {$last_x ne "" && abs($x - $last_x) + abs($y - $last_y) < 1.0 ? $span : $step}]
     if {$distance <= $advance} {
-      set x $centre_x
-      set y $centre_y
+      set x $target_x
+      set y $target_y
     } else {
-      set x [expr {$x + ($centre_x - $x) * $advance / $distance}]
-      set y [expr {$y + ($centre_y - $y) * $advance / $distance}]
+      set x [expr {$x + ($target_x - $x) * $advance / $distance}]
+      set y [expr {$y + ($target_y - $y) * $advance / $distance}]
     }
   }
   utl::info FLW 6 [format "clock port %s: %d entry repeaters toward (%.0f, %.0f) um" $port $index $centre_x $centre_y]

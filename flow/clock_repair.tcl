@@ -7,11 +7,11 @@
 # one sg13g2_buf_8, and sink buffers 900 um from a leaf, whose input pins
 # read 0.21 to 0.27 ns at the slow corner once extracted. On the placed
 # estimate each net over the target gets, in rounds: a buffer beside a clock
-# gate, else a larger driver, which moves all its loads alike, else a
-# repeater toward its far loads, else a buffer for its farther half. The
-# estimate is kept up to date by each edit, and a new full estimate between
-# rounds reads stale slews (EST-0104), so none is made. Sourced in the clock
-# stage with the slow corner loaded.
+# gate, else a larger driver, which moves all its loads alike (unless resize
+# is 0), else a repeater toward its far loads, else a buffer for its farther
+# half. The estimate is kept up to date by each edit, and a new full
+# estimate between rounds reads stale slews (EST-0104), so none is made.
+# Sourced in the clock stage with the slow corner loaded.
 
 source [file join [file dirname [info script]] clock_pins.tcl]
 
@@ -38,7 +38,7 @@ proc okbf_net_slew {net} {
   return $worst
 }
 
-proc okbf_repair_clock_slew {target span prefix} {
+proc okbf_repair_clock_slew {target span prefix {resize 1}} {
   set block   [ord::get_db_block]
   set sources [okbf_clock_sources]
   set larger  [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
@@ -94,7 +94,7 @@ proc okbf_repair_clock_slew {target span prefix} {
         insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap iterm $loads {okbf_iterm_pin $iterm}] \
           -location [list $driver_x $driver_y] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
         dict incr counts driver
-      } elseif {$next ne ""} {
+      } elseif {$next ne "" && $resize} {
         replace_cell [$inst getName] $next
         dict incr counts resize
       } elseif {[llength $far] > 0} {

@@ -24,29 +24,13 @@ source [file join [file dirname [info script]] clock_pins.tcl]
 set block [ord::get_db_block]
 set tree [okbf_clock_tree $block [okbf_clock_sources]]
 
-# A listed port's own run, from the pin to its first cell, is listed here
-# without stopping the flow, since no row lies along it. The final check
-# judges it.
-set run_pins [dict create]
-foreach port [expr {[info exists ::env(OKBF_PORT_RUNS)] ? $::env(OKBF_PORT_RUNS) : ""}] {
-  dict set run_pins $port 1
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    dict set run_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
-  }
-}
-
 set rows {}
-set runs {}
 foreach entry [dict get $tree pins] {
   set pin [okbf_sta_pin $entry]
   if {$pin eq "NULL" || $pin eq ""} {
     utl::error FLW 15 "clock pin [lindex $entry 1] is not in the timing graph"
   }
-  if {[dict exists $run_pins [lindex $entry 1]]} {
-    lappend runs [list [get_property $pin slew_max] [lindex $entry 1]]
-  } else {
-    lappend rows [list [get_property $pin slew_max] [lindex $entry 1]]
-  }
+  lappend rows [list [get_property $pin slew_max] [lindex $entry 1]]
 }
 set rows [lsort -real -decreasing -index 0 $rows]
 set over 0
@@ -59,9 +43,6 @@ foreach row $rows {
 set report [open $::env(OKBF_REPORT) w]
 puts $report [format "corner %s, %d clock pins, worst %.3f ns, limit %.3f ns, %d over" \
   $::env(OKBF_CORNER) [llength $rows] [lindex $rows 0 0] $limit $over]
-foreach row [lsort -real -decreasing -index 0 $runs] {
-  puts $report [format "  %.3f  %s  (port run, judged by the final check)" {*}$row]
-}
 foreach row [lrange $rows 0 9] {
   puts $report [format "  %.3f  %s" {*}$row]
 }

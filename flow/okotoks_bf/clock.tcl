@@ -223,8 +223,10 @@ for {set round 0} {1} {incr round} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The branch and the balance stages came after the first slew repair
-okbf_repair_clock_slew 0.135 200.0 clk_slew_final
+# The branch and the balance stages came after the first slew repair. This
+# round adds buffers only: a buffer inserted on a net whose driver the same
+# round had resized stopped the stage (EST-0104).
+okbf_repair_clock_slew 0.135 200.0 clk_slew_final 0
 
 # The band's long wires read about 0.2 ns worse once routed and extracted,
 # and the map integrator's read-modify-write adder came out of this stage with

@@ -18,4 +18,13 @@ utl::info FLW 90 "[llength $::partition_clock_pins] partition clock pins kept of
 # Repeaters from each clock port toward its sinks
 source [file join [file dirname [info script]] .. clock_entry.tcl]
 set ::clock_entry_net [okbf_clock_entry clk 200.0]
-okbf_clock_entry reg_clk 200.0
+
+# reg_clk's chain climbs the south column at its pin's x to 25 um inside the
+# band, where its last repeater roots the tree. The column's rows come back
+# for it here.
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] column.tcl]
+column_rows
+set pin_box [[lindex [[[ord::get_db_block] findBTerm reg_clk] getBPins] 0] getBBox]
+set column_top [list [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [expr {[lindex [south_column] 3] + 25.0}]]
+okbf_clock_entry reg_clk 200.0 [list $column_top]

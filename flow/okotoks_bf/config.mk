@@ -47,6 +47,7 @@ export MAKE_TRACKS          = $(OKBF_ROOT)/flow/okotoks_bf/tracks.tcl
 export FASTROUTE_TCL        = $(OKBF_ROOT)/flow/okotoks_bf/setup.tcl
 export FOOTPRINT_TCL        = $(OKBF_ROOT)/flow/okotoks_bf/floorplan.tcl
 export PDN_TCL              = $(OKBF_ROOT)/flow/okotoks_bf/pdn.tcl
+export POST_PDN_TCL         = $(OKBF_ROOT)/flow/okotoks_bf/pdn_trim.tcl
 export MAX_ROUTING_LAYER    = TopMetal1
 
 # Wire parasitics for every estimate, with Metal5 and TopMetal1 fitted to

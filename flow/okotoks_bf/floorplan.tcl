@@ -164,6 +164,20 @@ split_rows $keepout_xl $keepout_yl $keepout_xh $keepout_yh
 split_rows $corridor_xl $keepout_yh $corridor_xh $die_yh
 
 # ----------------------------------------------------------------------------
+# South channel column
+# ----------------------------------------------------------------------------
+
+# reg_clk's pin lies in the channel between the south partitions, 1 mm from
+# the band, and the port's driver meets the clock-path slew limit only into
+# about 0.08 pF. A column of rows up the channel takes the port's repeaters
+# (clock_prepare.tcl), fed by a TopMetal1 pair at its east end (pdn.tcl).
+# The rows stand here so that the grid lays their rails, and pdn_trim.tcl
+# takes them out again until the clock stage, so that placement keeps the
+# band's logic out of the channel.
+source [file join [file dirname [info script]] column.tcl]
+column_rows
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -184,8 +198,8 @@ place_edge_pins $east east $start $row_pitch {Metal3 Metal5}
 
 # Register port on TopMetal1 along the south edge, one width and one spacing
 # apart on free TopMetal1 tracks, closest to the centre line first and clear
-# of the south partitions' supply straps. Each net rises straight north over
-# the partitions to the register block.
+# of the south partitions' supply straps and the column's pair. Each net
+# rises straight north to the register block.
 set register [port_list {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}]
 set track_pitch 3.28
 set half_width  0.82
@@ -204,6 +218,8 @@ foreach name {u_part0 u_part1} {
     }
   }
 }
+lassign [column_straps] vss_xl vss_xh vdd_xl vdd_xh
+lappend straps [list $vss_xl $vss_xh] [list $vdd_xl $vdd_xh]
 set candidates {}
 set first [expr {1.64 + round(($centre_x - 1.64) / $track_pitch) * $track_pitch}]
 for {set step 0} {[llength $candidates] < [llength $register] && $step < 400} {incr step} {

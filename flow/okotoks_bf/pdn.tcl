@@ -18,6 +18,23 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
+# South column
+# ----------------------------------------------------------------------------
+
+# One pair up the channel between the south partitions feeds the column's
+# rails. A TopMetal1 obstruction from 2 um above the column's top rail to the
+# core's north edge stops it there, since the band has its own straps and
+# the monitor corridor takes the channel north of the band. pdn_trim.tcl
+# removes the obstruction once the grid is built.
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] column.tcl]
+lassign [column_straps] vss_xl vss_xh vdd_xl vdd_xh
+odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer TopMetal1] \
+  [dbu $vss_xl] [dbu [expr {[lindex [south_column] 3] + 2.0}]] [dbu $vdd_xh] [dbu [lindex [core_box] 3]]
+add_pdn_stripe -grid core -layer TopMetal1 -width [expr {$vss_xh - $vss_xl}] -spacing [expr {$vdd_xl - $vss_xh}] \
+  -pitch 75.6 -offset [expr {($vss_xl + $vss_xh) / 2.0 - [lindex [core_box] 0]}] -number_of_straps 1 -starts_with GROUND
+
+# ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
 
