@@ -37,7 +37,7 @@ proc column_rows {} {
   set template ""
   foreach row [$block getRows] {
     if {[string match column_* [$row getName]]} {
-      utl::error FLW 40 "the column's rows are already in place"
+      utl::error FLW 137 "the column's rows are already in place"
     }
     set template $row
   }
@@ -53,6 +53,6 @@ proc column_rows {} {
     odb::dbRow_create $block column_$index $site [dbu $column_xl] [expr {[dbu $column_yl] + $index * $row_height}] \
       $orient HORIZONTAL $sites $site_width
   }
-  utl::info FLW 36 [format "south column from (%.2f, %.2f) to (%.2f, %.2f), %d rows of %d sites" \
+  utl::info FLW 133 [format "south column from (%.2f, %.2f) to (%.2f, %.2f), %d rows of %d sites" \
     $column_xl $column_yl $column_xh $column_yh $row_count $sites]
 }

@@ -17,7 +17,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 if {$stops != 1} {
-  utl::error FLW 37 "expected one stop over the column pair, found $stops"
+  utl::error FLW 134 "expected one stop over the column pair, found $stops"
 }
 
 # Nothing on TopMetal1 or through it may lie in the pair's range north of
@@ -39,9 +39,9 @@ foreach net_name {VDD VSS} {
   }
 }
 if {[llength $north]} {
-  utl::error FLW 38 "column pair shapes north of its stop: [lrange $north 0 4]"
+  utl::error FLW 135 "column pair shapes north of its stop: [lrange $north 0 4]"
 }
-utl::info FLW 39 [format "column pair stops at y %.2f um" [um $stop_y]]
+utl::info FLW 136 [format "column pair stops at y %.2f um" [um $stop_y]]
 
 # The rails stay, and the rows come back at the clock stage
 set removed 0
@@ -51,4 +51,4 @@ foreach row [$block getRows] {
     incr removed
   }
 }
-utl::info FLW 41 "$removed column rows removed until the clock stage"
+utl::info FLW 138 "$removed column rows removed until the clock stage"
