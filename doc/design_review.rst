@@ -25,10 +25,12 @@ release 1.1 (R30), and DR-27's repeaters and clock-path limit in release
 1.2 (R45). Those of DR-18 and DR-26 are not built, and their rows name the
 check that bounds them; DR-28's check closes once DR-19's legs are built
 (R30). The fixes of DR-31 to DR-38 are built in release 1.2 (R45), except
-DR-34, which stays open. DR-39 and DR-40 cover the register port's reset
-alone (specification 5.7 and 8.2), DR-41 the clock nets across the
-stores (specification 11.2), and DR-42 and DR-43 the top ECO's antenna
-margin and its hold on rerouted SRAM nets (specification 10.4 and 11.3).
+DR-34, whose column of rows is built in R52. DR-39 and DR-40 cover the
+register port's reset alone (specification 5.7 and 8.2), DR-41 the clock
+nets across the stores (specification 11.2), DR-42 and DR-43 the top ECO's
+antenna margin and its hold on rerouted SRAM nets (specification 10.4 and
+11.3), and DR-44 the partition's fill on the top metals (specification
+10.1).
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -554,14 +556,15 @@ partition. Two lanes are supported by the RTL but not built.
        pin read 0.323 ns and the first repeater's input 0.351 ns at the slow
        corner on the estimate. The six entry repeaters planned along the
        channel had no row and were all legalized into the band.
-     - No fix yet: the register port lies on the south edge by the
-       requirements, and the channel below the band has no row or supply
-       rail for a repeater. Entry repeaters now go only where a row lies
-       (one for reg_clk). The final measurement judges the run with every
-       other pin and fails on it (0.414 ns at the repeater, slow corner,
-       R50 on R49's layout), and the run is listed as open with its figures.
-     - make clock-path-slew-top, clock-path-slew-bad at 0.2 ns on the top
-       (R50); signoff/pending.
+     - A column of rows up the channel between u_part0 and u_part1, fed by
+       a TopMetal1 pair at its east end, takes reg_clk's entry chain from
+       10 um above the core edge, one repeater every 200 um, so that the
+       port drives about 30 um (specification 10.2 and 11.1). The rows are
+       left out of placement, so the band's logic stays in the band. Both
+       the clock stage's check and the final measurement judge the port's
+       run with every other pin.
+     - make clock-path-slew-top, clock-path-slew-bad (the top held to
+       0.01 ns must list reg_clk and its first repeater).
    * - DR-35
      - High
      - The spare flops' tied clock pins are unclocked register pins, so the
@@ -650,6 +653,20 @@ partition. Two lanes are supported by the RTL but not built.
      - Each SRAM input on a net of a new or resized cell with under 0.2 ns
        of hold gets a delay cell as well (specification 11.3).
      - make flat-timing on the release run.
+   * - DR-44
+     - High
+     - The partition's fill rules leave out TopMetal1 and TopMetal2, but
+       the platform's configuration sets FILL_CONFIG after the design's, so
+       every partition GDS held TopMetal1 and TopMetal2 fill that its
+       abstract does not show. In the top's GDS that fill overlapped and
+       crowded the top's own fill and straps and broke TM1Fil.a, a1, b and
+       c and TM2Fil.a, a1, b and c, which signoff's drc at the top, the
+       main deck on tiles, did not report.
+     - The partition's FILL_CONFIG goes on the flow's command line
+       (specification 10.1). The kit's main and maximal decks run on the
+       fill and top metal layers of each final GDS, and the partition's
+       must hold no TopMetal1 or TopMetal2 fill.
+     - make fill-drc-top, fill-drc-partition, fill-drc-bad.
 
 2 Checks not upheld
 ===================

@@ -20,8 +20,10 @@ and R49 (release 1.4), whose floorplan logs give the same keep-out and
 corridor coordinates. A figure marked "estimate" rests on the partition's
 abstract or timing model rather than on its layout. Releases 1.0 and 1.1
 are signed off, and releases 1.2, 1.3 and 1.4 are not (section 11). The
-figures of sections 5.2, 6.1, 6.2 and 6.3 are R49's, and those of sections
-6.4 and 9 still R30's where a table says so.
+figures of sections 3.3 and 6.1 are those of run R52, which adds the south
+column and keeps the partition's fill off the top metals, those of
+sections 5.2, 6.2 and 6.3 R49's unless a figure names R52, and those of
+sections 6.4 and 9 still R30's where a table says so.
 
 2 Outline and orientation
 =========================
@@ -135,23 +137,23 @@ pix_data[0:31]     out  Metal3 even bits  1,651.86 to 1,729.98      clk       0 
 
 The 85 register port pins lie on TopMetal1 along the south edge at y = 0.
 Each pin is 1.64 um wide and 3.28 um deep, on a pitch of 3.28 um, with gaps
-where the south partitions' supply straps run. The control pins sit at the
-centre, and the bus bits are shared out to both sides, so the position of
-each bit is taken from the abstract. The groups are listed in the following
-table (R10).
+where the south partitions' supply straps and the south column's supply pair
+run (section 5.1). The control pins sit at the centre, and the bus bits are
+shared out to both sides, so the position of each bit is taken from the
+abstract. The groups are listed in the following table (R52).
 
 =================  ===  ================  ========================  ========  ==================
 Pins               Dir  Layer             x (um)                    Clock     Budget (ns)
 =================  ===  ================  ========================  ========  ==================
-reg_req            in   TopMetal1         1,297.24                  reg_clk   0 to 9.0
+reg_write          in   TopMetal1         1,290.68                  reg_clk   0 to 9.0
+reg_req            in   TopMetal1         1,293.96                  reg_clk   0 to 9.0
+reg_rst_n          in   TopMetal1         1,297.24                  none      asynchronous
 reg_clk            in   TopMetal1         1,300.52                  reg_clk   clock
-reg_rst_n          in   TopMetal1         1,303.80                  none      asynchronous
-reg_write          in   TopMetal1         1,307.08                  reg_clk   0 to 9.0
-reg_addr[0:15]     in   TopMetal1         1,271.00 to 1,333.32      reg_clk   0 to 9.0
-reg_wdata[0:31]    in   TopMetal1         1,202.12 to 1,398.92      reg_clk   0 to 9.0
-reg_ack            out  TopMetal1         1,402.20                  reg_clk   0 to 9.0
-reg_rdata[0:31]    out  TopMetal1         1,133.24 to 1,198.84,     reg_clk   0 to 9.0
-                                          1,405.48 to 1,467.80
+reg_addr[0:15]     in   TopMetal1         1,264.44 to 1,346.44      reg_clk   0 to 9.0
+reg_wdata[0:31]    in   TopMetal1         1,195.56 to 1,405.48      reg_clk   0 to 9.0
+reg_ack            out  TopMetal1         1,408.76                  reg_clk   0 to 9.0
+reg_rdata[0:31]    out  TopMetal1         1,126.68 to 1,192.28,     reg_clk   0 to 9.0
+                                          1,412.04 to 1,474.36
 =================  ===  ================  ========================  ========  ==================
 
 The north edge carries no pin.
@@ -286,10 +288,14 @@ VDD    55    TopMetal2  6.0 um  y = 60.90 + 60 k, k = 0..54   x = 20.16 to 2,580
 The straps run east to west across the whole core and end 20.16 um inside the
 east and west die edges, where the chip's grid joins them. Below them the top
 carries vertical TopMetal1 straps 3.28 um wide in the band, at 75.6 um per net,
-joined by via stacks to the Metal1 rails. Each partition brings its supply up
-to its own TopMetal1 straps, which the top's TopMetal2 straps cross and join
-through TopVia2. The abstract obstructs TopMetal2 over the whole block, so the
-chip routes none of its own there.
+joined by via stacks to the Metal1 rails, and one VSS and VDD pair of the
+same width up the channel between the south partitions, which feeds the
+rows of reg_clk's repeaters there (x 1,305.80 and 1,310.72 um, y 18.90 to
+1,075.52 um, R52). Each partition brings its supply up to its own TopMetal1
+straps, which the top's TopMetal2 straps cross and join through TopVia2.
+The abstract obstructs TopMetal2 over the whole block, so the chip routes
+none of its own there. The block's metal fill on TopMetal1 and TopMetal2 is
+the top's alone, since the partitions fill Metal1 to Metal5 only.
 
 5.2 Static IR drop
 ------------------
@@ -340,23 +346,25 @@ the band centre. The four partition clk pins hang on a branch of their own
 from a root at the band centre, whose four legs turn round the coordinate
 store alike, and the top's flops, clock gates and SRAMs on the tree
 builder's tree, with seven delay stages between the last repeater and the
-tree in R49. reg_clk enters at the centre of the south edge, runs
-north up the channel between the south partitions to one repeater in the
-band and on to the register block. Each clock pin therefore drives one
-buffer. The load of each clock and reset pin, from the timing models, is
-given in the following table (views of R49).
+tree in R49. reg_clk enters at the centre of the south edge, in the
+channel between the south partitions, and a chain of seven sg13g2_buf_16
+repeaters climbs a column of rows up that channel, the first about 30 um
+from the pin and one every 200 um, to the band and the register block (R52).
+Each clock pin therefore drives one buffer. The load of each clock and
+reset pin, from the timing models, is given in the following table (views
+of R52).
 
 ==========  =====  =========  =========  =========  ==========
 Pin         Edge   Slow (fF)  Typ (fF)   Fast (fF)  Run
 ==========  =====  =========  =========  =========  ==========
-clk         W      20.1       20.8       21.7       R49
-reg_clk     S      236.9      214.3      192.0      R49
-rst_n       W      29.9       27.2       24.5       R49
-reg_rst_n   S      198.4      177.6      156.8      R49
+clk         W      20.0       20.7       21.6       R52
+reg_clk     S      24.5       24.7       25.1       R52
+rst_n       W      25.4       23.1       20.9       R52
+reg_rst_n   S      214.4      192.1      169.9      R52
 ==========  =====  =========  =========  =========  ==========
 
-The loads of reg_clk and reg_rst_n include more than 1 mm of wire from the
-south edge to the register block in the band.
+The load of reg_rst_n includes more than 1 mm of wire from the south edge
+to the register block in the band.
 
 6.2 Insertion and skew
 ----------------------
@@ -384,10 +392,11 @@ corner has the sign-off figure of the top's own flops, without the
 partitions. The clock slew limit of 150 ps is checked at the typical corner
 and passes in R49 (64 ps at the worst flop of the top, 60 ps in the
 partition). Release 1.2 also holds every pin of the trees to 0.15 ns at
-every corner. The partition meets it in R49 (0.132 ns at the slow corner).
-At the top every pin meets it (0.139 ns slow) except reg_clk's run from its
-pin to its first repeater, which reads 0.414 ns at the slow corner (R50 on
-R49's layout, section 11).
+every corner. The partition meets it in R49 and R52 (0.132 ns at the slow
+corner), and the top in R52 at every pin (0.132 ns slow), reg_clk's pin and
+first repeater included (0.062 ns slow). In R52 the five-block skew is
+0.675 ns at the slow corner and 0.345 ns at the fast corner, with the top's
+own flops over 0.545 ns (section 11).
 
 6.3 Insertion by instance
 -------------------------
@@ -602,25 +611,31 @@ levels, but one step of ``make signoff`` fails on its layout:
 clock-path-slew-top in R45, antenna-strict-top in R48, and
 clock-path-slew-top on R49's layout (R50). R49's own run ended ``signoff: 42
 passed, 0 failed`` because that step then left reg_clk's port run out of
-its verdict. The open items that concern the chip are listed in the
-following table, with the run that found each.
+its verdict, and its top GDS, as rebuilt in R51, breaks the kit's filler
+rules on TopMetal1 and TopMetal2. R52, which fixes both, is not a release:
+``signoff: 43 passed, 2 failed``. The open items that concern the chip are
+listed in the following table, with the run that found each.
 
 ==================================  ============================================  ========
 Item                                State                                         Run
 ==================================  ============================================  ========
-reg_clk's port run                  About 1 mm of Metal4 from the pin to its      R50
-                                    first repeater: 0.383 ns at the pin and
-                                    0.414 ns at the repeater at the slow corner
-                                    with an sg13g2_buf_4 at the pin, against
-                                    the 0.15 ns clock-path limit. A stronger
-                                    chip driver at the pin lowers both.
-Five-block skew                     0.571 ns at the slow corner, against the 0.7  R49
-                                    ns limit and the 0.60 ns target.
-Setup margin                        +0.187 ns at the slow corner, flat; every     R49
-                                    path across a partition edge keeps 0.268
-                                    ns or more.
-Top drc                             The kit's main rules only, without its extra  R49
-                                    rules. The partition runs both.
+Release 1.4's port run and fill     reg_clk reads 0.383 ns at the pin and 0.414   R50, R51
+                                    ns at its first repeater at the slow
+                                    corner, and the top's fill breaks TM1Fil
+                                    and TM2Fil. Both are met in R52 (0.062 ns,
+                                    no fill marker).
+Unloaded clock buffers              Five clock buffers of R52's top drive no      R52
+                                    load; they cost their input pins' load and
+                                    leakage only.
+Five-block skew                     0.675 ns at the slow corner in R52, against   R52
+                                    the 0.7 ns limit and the 0.60 ns target
+                                    (R49: 0.571 ns).
+Setup margin                        +0.172 ns at the slow corner, flat (R49:      R52
+                                    +0.187 ns).
+Top drc                             The kit's main rules only, without its extra  R52
+                                    rules, but for the fill and top metal
+                                    layers, which both decks check. The
+                                    partition runs both.
 Scan budget of chain 10             The constraints give 0 to 9.0 ns against      none
                                     reg_clk, where the Okotoks-BF interface,
                                     section 1, gives 0 to 3.3 and 0 to 3.0 ns.

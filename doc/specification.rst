@@ -995,7 +995,11 @@ in between.
 
 Partitions route signals on Metal1 to Metal5. They carry Metal5 straps over
 their SRAMs and TopMetal1 straps as their supply pins, and leave TopMetal1
-outside their straps free for the top.
+outside their straps free for the top. Their metal fill stays on Metal1 to
+Metal5, so the top's TopMetal1 and TopMetal2 fill covers them without
+meeting fill of theirs. The flow's platform configuration sets its own fill
+rules after the design's, so the partition's rules are given on the flow's
+command line (design review DR-44).
 
 10.2 Top
 --------
@@ -1106,6 +1110,32 @@ um. At the LEF pitch the pins would fit in about 200 um, but at 3.28 um they
 need 279 um of free tracks, and the straps between them stretch the group to
 335 um. Each net rises straight north over u_part0 or u_part1 to the register
 block, which keeps the channel free for clocks, resets and repeaters.
+
+A column of rows runs up the channel between u_part0 and u_part1 for the
+repeaters of reg_clk, whose pin lies in the channel (section 11.1). The
+column's geometry is given in the following table (R52).
+
+=============================  ==============================================
+Item                           Built floorplan
+=============================  ==============================================
+Rows                           x 1,288.80 to 1,314.24 um, y 18.90 to
+                               1,073.52 um, 279 rows of 53 sites
+West edge                      3.36 um from u_part0, clear of the grid's
+                               TopMetal1 strap at x 1,284.82 to 1,288.10 um
+East edge                      1.20 um from u_part1
+VSS pair strap                 TopMetal1, x 1,305.80 to 1,309.08 um
+VDD pair strap                 TopMetal1, x 1,310.72 to 1,314.00 um
+Pair's north end               2 um above the column's top rail
+=============================  ==============================================
+
+The pair joins the column's Metal1 rails to the TopMetal2 straps that cross
+it. While the grid is built a TopMetal1 obstruction above the column stops
+the pair, and it is removed afterwards (flow/okotoks_bf/pdn_trim.tcl, which
+fails on any pair shape north of the stop). The rows are removed again after
+the grid and come back at the clock stage, so placement keeps the band's
+logic out of the channel, and the column holds the entry chain, the repairs
+that land there and fill cells. The register port pins keep clear of the
+pair.
 
 Static IR drop is at most 3% per rail, shared as 1.5% inside a partition and
 1.5% at the top, because the drops of the two levels add.
@@ -1260,12 +1290,15 @@ partition's clk port drove 851 um to its tree's root and the top's clk port
 corner on signoff's extraction. Fanout nets of the tree builder of 370 to
 780 um behind one sg13g2_buf_8, and sink buffers 900 um from their leaf, read
 up to 0.27 ns. The register port's clock pin lies on the south edge with the
-rest of the port, and no row lies within 1 mm of it, so reg_clk runs about
-1.1 mm up the channel between u_part0 and u_part1 to its first repeater in
-the band (in R49 on Metal4 for 1 mm, then on TopMetal1). That run is over
-the limit, 0.414 ns at the repeater's input at the slow corner (R50 on R49's
-layout), and the final measurement fails on it. The clock stage's own check
-lists the run without stopping on it, since no row lies along it.
+rest of the port, in the channel between u_part0 and u_part1, 1,074 um below
+the band. Its chain climbs the column of rows up the channel (section 10.2)
+at the pin's x, the first repeater 10 um above the core's edge and one every
+200 um after it, to 25 um inside the band, where the tree builder takes over
+(flow/okotoks_bf/clock_prepare.tcl). The port's budgeted sg13g2_buf_4 meets
+0.15 ns at the slow corner only into about 0.08 pF, a few hundred um of
+wire, and here it drives about 30 um and the first repeater. Both the clock
+stage's check and the final measurement judge the port's run with every
+other pin.
 
 The branch starts at a root buffer at the centre of the four clk pins, which
 is the band centre. From there a buffer on the band's centre line turns each

@@ -11,59 +11,60 @@ of snapshots and streams it out. The design has two levels: the top
 
 <img src="doc/images/okotoks_bf_routed.png" width="320" alt="Routed top level: four partitions, the band of top logic with its SRAMs, and the monitor keep-out free of routing below TopMetal1">
 
-The picture shows the routed top of the release run R49 (release 1.4, the
-flow's final routing picture of the top's ECO): the four partitions two by two, the band of top
+The picture shows the routed top of run R52 (the flow's final routing
+picture of the top's ECO): the four partitions two by two, the band of top
 logic between them with the FFT stores west, the map stores east and the
-coordinate store south of the centre, and the monitor keep-out, the dark
-square north of the centre, with the corridor that runs from it up the north
-channel to the die edge. The routed partition, the same in R45, R48 and R49, is in
-doc/images/okbf_partition_routed.png.
+coordinate store south of the centre, the monitor keep-out, the dark square
+north of the centre, with the corridor that runs from it up the north
+channel to the die edge, and the column of rows for reg_clk's repeaters up
+the south channel. The routed partition, the same in R45, R48, R49 and R52
+but for its fill, is in doc/images/okbf_partition_routed.png.
 
 ## Targets and results
 
 The table compares each target of the requirements, and the targets set for
-releases 1.1 and 1.2, with the figures of release 1.3 (run R48, commit
-e48f396) and release 1.4 (run R49, commit 0c1dc58), each a `make signoff` from
-a clean checkout. Runs are recorded in runs/ (runs/r48_release13.rst,
-runs/r49_release14.rst, runs/r50_port_run.rst; release 1.0 is
-runs/r17_release.rst, release 1.1 runs/r30_release11.rst and release 1.2
-runs/r45_release12.rst). Releases 1.0 and 1.1 are **signed off**. Each gave
-SIGNOFF PASS at both levels, and every step of its `make signoff` passed.
-Release 1.2 is **not signed off**, because clock-path-slew-top, the step that
-measures the clock-path slew at the top, failed. Release 1.3 is **not signed
-off**: both levels gave SIGNOFF PASS, but the strict antenna deck found one
-gate of the top at 200.3 against 200, and the flat hold at the fast corner was
-+0.012 ns against the +0.02 ns target. Release 1.4 is **not signed off**,
-because reg_clk's run from its pin to its first repeater is over the
-clock-path slew limit, and clock-path-slew-top fails on R49's layout (run
-R50).
+releases 1.1 and 1.2, with the figures of release 1.4 (run R49, commit
+0c1dc58) and of run R52 (commit cbe1e4a), each a `make signoff` from a
+clean checkout. Runs are recorded in runs/ (runs/r49_release14.rst,
+runs/r50_port_run.rst, runs/r52_fill_column.rst; release 1.0 is
+runs/r17_release.rst, release 1.1 runs/r30_release11.rst, release 1.2
+runs/r45_release12.rst and release 1.3 runs/r48_release13.rst). Releases
+1.0 and 1.1 are **signed off**. Each gave SIGNOFF PASS at both levels, and
+every step of its `make signoff` passed. Releases 1.2, 1.3 and 1.4 are
+**not signed off** (section Releases below). Release 1.4's layout also
+breaks the kit's filler rules on TopMetal1 and TopMetal2 at the top (R51).
+R52 is not a release: both levels gave SIGNOFF PASS and its fill and
+reg_clk's clock-path slew are met, but two of its steps fail
+(clock-path-slew-top's annotation verdict and clock-estimate), and its
+five-block skew misses release 1.1's target.
 
-| Target | Requirement | Release 1.3 (R48) | Release 1.4 (R49) |
+| Target | Requirement | Release 1.4 (R49) | R52 (cbe1e4a) |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.182 ns, hold +0.012 ns; flat: setup +0.182 ns, hold +0.012 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.187 ns, hold +0.046 ns; flat: setup +0.187 ns, hold +0.046 ns |
-| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.182 ns, +0.012 ns (setup met; hold missed by 0.008 ns, listed) | +0.187 ns, +0.046 ns (met) |
-| Snapshot pass | 131,072 cycles with two lanes (sign-off limit 131,231) | the same (register port changed only) | the same (RTL unchanged) |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.187 ns, hold +0.046 ns; flat: setup +0.187 ns, hold +0.046 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.172 ns, hold +0.027 ns; flat: setup +0.172 ns, hold +0.053 ns |
+| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.187 ns, +0.046 ns (met) | +0.172 ns, +0.053 ns (met) |
+| Snapshot pass | 131,072 cycles with two lanes (sign-off limit 131,231) | the same (RTL unchanged) | the same (RTL unchanged) |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | the same | the same |
 | Cells, partition | about 19,000 | 39,145 placed, 542 of them spares | 39,145 placed, 542 of them spares |
-| Cells, top | about 14,000 | 37,137 placed, 966 of them spares | 37,158 placed, 966 of them spares |
+| Cells, top | about 14,000 | 37,158 placed, 966 of them spares | 37,109 placed, 978 of them spares |
 | SRAMs | 17 | 17 | 17 |
 | Partition outline | about 1.2:1 at 52% | the same outline, 55.4% routed; die-area goal met | the same outline, 55.4% routed; die-area goal met |
-| Top outline | about 1.3:1, channels of 30 um at most | the same; die-area goal met | the same; die-area goal met |
+| Top outline | about 1.3:1, channels of 30 um at most | the same; die-area goal met | the same, with a column of rows up the south channel; die-area goal met |
 | Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | the same (check-layout, check-monitor) | the same (check-layout, check-monitor) |
 | Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required | as required |
 | Bin accumulator loop | closes within 4 cycles | the same | the same |
-| Clock insertion | at most 5.1 ns | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) |
-| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.571 ns slow (met), 0.295 ns fast | 0.571 ns slow (met), 0.295 ns fast |
-| Clock slew | 150 ps at the typical corner | 64 ps top, 60 ps partition | 64 ps top, 60 ps partition |
-| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 42.09 mW (4 x 8.235 + 9.148, met) | 42.09 mW (4 x 8.235 + 9.146, met) |
-| Power | recorded; at most 260 mW for release 1.1 | partition 56.3 mW, top 255.2 mW with the partitions (met) | partition 56.3 mW, top 255.2 mW with the partitions (met) |
-| Hold buffers | under 10% of cell area | partition 1.04%, top 1.47% (436 delay cells) | partition 1.04%, top 1.48% (436 delay cells) |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.069%, top 0.077% | partition 0.069%, top 0.077% |
+| Clock insertion | at most 5.1 ns | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) | 3.29 to 3.97 ns slow, 1.44 to 1.79 ns fast, flat (met) |
+| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.571 ns slow (met), 0.295 ns fast | 0.675 ns slow (limit met, 0.60 ns target missed, listed), 0.345 ns fast |
+| Clock slew | 150 ps at the typical corner | 64 ps top, 60 ps partition | 80 ps top, 60 ps partition |
+| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 42.09 mW (4 x 8.235 + 9.146, met) | 42.28 mW (4 x 8.235 + 9.341, met) |
+| Power | recorded; at most 260 mW for release 1.1 | partition 56.3 mW, top 255.2 mW with the partitions (met) | partition 56.3 mW, top 255.4 mW with the partitions (met) |
+| Hold buffers | under 10% of cell area | partition 1.04%, top 1.48% (436 delay cells) | partition 1.04%, top 1.30% |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.069%, top 0.077% | partition 0.069%, top 0.073% |
 | Electrical | Liberty's limits | clean at both levels | clean at both levels |
 | Antenna | the kit's rule | clean at both levels | clean at both levels |
-| Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) |
-| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top: reg_clk's port run 0.414 ns slow (missed, listed), every other pin 0.139 ns slow or less | partition 0.132 ns slow (met); top: reg_clk's port run 0.414 ns slow, 0.264 typical, 0.178 fast (missed, listed, R50), every other pin 0.139 ns slow or less |
-| Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | partition: no gate over 200 (met); top: 1 gate at 200.3 (missed, listed) | no gate over 200 at either level (met) |
+| Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) | partition 1.43%, 124.2 um; top 2.47%, 119.1 um (met) |
+| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top: reg_clk's port run 0.414 ns slow, 0.264 typical, 0.178 fast (missed, listed, R50), every other pin 0.139 ns slow or less | partition 0.132 ns slow (met); top 0.132 ns slow at every pin, reg_clk's port run 0.062 ns (met); the step fails its annotation verdict on five unloaded clock buffers (listed) |
+| Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | no gate over 200 at either level (met) | no gate over 200 at either level (met) |
+| Top metal fill | the kit's filler rules (TM1Fil, TM2Fil) | broken at the top (R51, at 096a733), not checked | 0 markers of the kit's main and maximal decks at both levels, no TopMetal fill in the partition (met) |
 
 ## Status
 
@@ -151,24 +152,49 @@ delay cell, since the shorter new wire gives a faster slew and a longer
 SRAM hold time (DR-43, section 11.3). No gate of either level is over 200
 under the strict deck, and the flat hold is +0.046 ns. The RTL and every
 stage before the top's ECO are release 1.3's: R49 built R48's partition GDS
-and R48's routed top before the ECO bit for bit.
+and R48's routed top before the ECO bit for bit. Release 1.4's layout, as
+rebuilt at 096a733 in R51, also breaks the kit's filler rules at the top
+(TM1Fil.a, a1, b and c and TM2Fil.a, a1, b and c), and its port run
+misses okotoks_bf:electrical:slew/func/slow_1p08V_125C,
+slew/func/typ_1p20V_25C, slew/func/fast_1p32V_m40C and the same three of
+slew/shift (reg_clk_entry_015599/A at 0.4112, 0.261 and 0.1769 ns, reg_clk
+at 0.3808 and 0.2177 ns, against 0.15 ns). Both are met in R52.
+
+**R52** is `make signoff` from a clean checkout at commit cbe1e4a
+(runs/r52_fill_column.rst). Both levels gave SIGNOFF PASS (29 and 30
+checks), and the project's steps ended `signoff: 43 passed, 2 failed` in
+146.4 minutes on eight threads. The partition's metal fill now stays on
+Metal1 to Metal5 (design review DR-44, specification section 10.1), and
+the kit's main and maximal decks find no marker on the fill and top metal
+layers of either level (make fill-drc-top, fill-drc-partition). reg_clk's
+repeaters climb a column of rows up the south channel from 10 um above the
+core's edge (DR-34, sections 10.2 and 11.1), and its port run reads 0.062
+ns at the slow corner, against 0.414 ns before; every clock pin of the top
+is at 0.132 ns or less.
 
 Open:
 
-- reg_clk's run from its south-edge pin to its first repeater, about 1 mm of
-  Metal4 up the channel between the south partitions where no row lies,
-  reads 0.383 ns at the pin and 0.414 ns at the repeater (slow corner, with
-  the budget's sg13g2_buf_4 at the pin, R50 on R49's layout), over the
-  0.15 ns clock-path limit, so clock-path-slew-top fails (design review
-  DR-34). Listed in signoff/pending.
+- clock-path-slew-top fails its annotation verdict on R52 at every corner
+  and mode: the clock stage left five clock buffers with no load (their
+  nets have no wire, so signoff's extraction has none), while every slew
+  verdict passes. Commit 3a5a5e4 keeps each driver's last load in the
+  clock stage; it has no full run yet.
+- clock-estimate fails on R52: u_reg_core's clock pins move +0.086 ns
+  against the mean shift from the clock stage to the routed top, over the
+  0.08 ns tolerance.
+- The five-block skew is 0.675 ns at the slow corner in R52, within the
+  0.7 ns limit but over release 1.1's 0.60 ns target (R49: 0.571 ns). The
+  top's own flops spread over 0.545 ns (R49: 0.304 ns).
 - SRAM clock pins come after their partition's flops (design review DR-26),
   by about 0.09 ns (R45, partition unchanged since).
-- The top's drc runs the kit's main rules, the partition's the extra rules
-  too; the cell counts are about twice the requirement's estimates
-  (runs/r01_first_synthesis.rst).
+- The top's drc in signoff runs the kit's main rules, the partition's the
+  extra rules too. The fill check runs both decks on the fill and top metal
+  layers of both levels, but leaves the fill's space to Metal1 to Metal5
+  (MnFil.c) to signoff's main deck. The cell counts are about twice the
+  requirement's estimates (runs/r01_first_synthesis.rst).
 - The antenna margin step is the top's only: the partition keeps release
-  1.2's layout, which the strict deck passes. The SRAM delay-cell rule looks
-  at the endpoint's own net only.
+  1.2's routing, which the strict deck passes. The SRAM delay-cell rule
+  looks at the endpoint's own net only.
 
 ## Releases
 
@@ -196,7 +222,7 @@ a new clone: `git checkout 45ffa54` (tag v1.0), `git checkout 41ecc59` (tag
 v1.1), `git checkout e11bb02` (tag v1.2), `git checkout e48f396` (tag v1.3)
 or `git checkout 0c1dc58` (tag v1.4), make build/ a link to an empty folder under /var/cache, then `make
 signoff`; `make handoff` rebuilds the views from a finished run.
-runs/signoff.csv holds the figures of R49.
+runs/signoff.csv holds the figures of R52.
 
 ## Tools
 
@@ -204,6 +230,7 @@ The project needs these installed tools, all present on the build machine:
 
 - `signoff`, the sign-off command; only its SIGNOFF PASS counts as signed off
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, KLayout
+  and its Python module
 - the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros
 - Python 3 with NumPy, for the reference model and the case generator
 - Icarus Verilog, for the scan shift and reset checks, and OpenSTA (`sta`) for
@@ -218,9 +245,9 @@ The test command, which CI runs through .ci/run, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 partition's flow through global placement with its placement and floorplan
 checks (including one on a deliberately bad floorplan), `signoff run
---early` on both levels, and the register crossing bench with its bad case
-(make reg-crossing, reg-crossing-bad). It ends with a line `ci: N passed, N
-failed`.
+--early` on both levels, the register crossing bench with its bad case
+(make reg-crossing, reg-crossing-bad), and the fill check's bad case (make
+fill-drc-bad). It ends with a line `ci: N passed, N failed`.
 
     make signoff
 
@@ -236,8 +263,10 @@ final layout and hold area checks, the flat timing and the flat clock report
 the stand-in monitor in the keep-out (scripts/check_monitor.tcl), the
 partition abstract's antenna areas, the sixteen-snapshot bench run
 (scripts/bench_run.sh), the clock network of each level
-(scripts/clock_network.py) and the clock stage's estimate against the routed
-top (scripts/clock_arrivals.tcl, scripts/clock_compare.py). Each check also
+(scripts/clock_network.py), the clock stage's estimate against the routed
+top (scripts/clock_arrivals.tcl, scripts/clock_compare.py), and the kit's
+main and maximal decks on the fill and top metal layers of each final GDS
+(scripts/fill_drc.py). Each check also
 runs once on a bad input that it must fail; the clock estimate comparison
 was seen to fail on R17's databases (runs/r28_release11.rst). Both signoff runs write their figures to runs/signoff.csv. Every step runs after a failure too, its log goes to
 build/flow/steps, and the last line is `signoff: N passed, N failed`. It
