@@ -626,7 +626,8 @@ Release 1.4's port run and fill     reg_clk reads 0.383 ns at the pin and 0.414 
                                     no fill marker).
 Unloaded clock buffers              Five clock buffers of R52's top drive no      R52
                                     load; they cost their input pins' load and
-                                    leakage only.
+                                    leakage only. The clock-path slew step
+                                    fails its annotation verdict on them.
 Five-block skew                     0.675 ns at the slow corner in R52, against   R52
                                     the 0.7 ns limit and the 0.60 ns target
                                     (R49: 0.571 ns).

@@ -125,11 +125,32 @@ make signoff steps                    42 passed           43 passed, 2 failed
 
 Excerpts are in runs/r52_exit/. R52 is not a release.
 
-4 Not checked or open
+4 Unloaded clock buffers (R53)
+==============================
+
+Commit 3a5a5e4 kept each driver's last load in the clock stage's rehang.
+R53 is ``make signoff`` at 3a5a5e4 on a copy of R52's build, which redid
+the top from the clock stage. Its clock stage left no unloaded clock
+buffer, but its global route stopped after repair_design::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion report names reg_addr[11] in gcells of no capacity at x
+1,267 to 1,282 um, y 1,066 to 1,073 um, over u_part0's north-east corner
+beside the column's top. The column's free rows take cells that repairs
+legalize there (R52 has a repair buffer, wire16221, at its foot), and the
+placement of R53 differed from R52's below the clock stage. The rehang
+change is taken back, so that the flow is R52's again, until a run with
+the column's rows cut to the chain's own has passed.
+
+5 Not checked or open
 =====================
 
 - clock-path-slew-top's annotation verdict and clock-estimate fail on
-  R52, as above. The fix of the first (3a5a5e4) has no full run yet.
+  R52, as above. The rehang fix of the first stopped R53 in global route,
+  and is taken back.
+- The column's free rows can take cells that later repairs legalize, as in
+  R52 (one buffer) and R53 (a route that failed).
 - The five-block skew misses release 1.1's 0.60 ns target at 0.675 ns.
 - fill_drc.py leaves Metal1 to Metal5 out of its cut, so the fill's
   space to those metals (MnFil.c) is judged by signoff's main deck alone.

@@ -177,8 +177,12 @@ Open:
 - clock-path-slew-top fails its annotation verdict on R52 at every corner
   and mode: the clock stage left five clock buffers with no load (their
   nets have no wire, so signoff's extraction has none), while every slew
-  verdict passes. Commit 3a5a5e4 keeps each driver's last load in the
-  clock stage; it has no full run yet.
+  verdict passes. Keeping each driver's last load in the clock stage (R53)
+  removed them, but R53 stopped in global route (GRT-0232 on reg_addr[11]
+  beside the column's top), so that change is taken back.
+- The south column's free rows take cells that later repairs legalize
+  there (one buffer in R52), which R53's route could not reach past
+  u_part0's corner.
 - clock-estimate fails on R52: u_reg_core's clock pins move +0.086 ns
   against the mean shift from the clock stage to the routed top, over the
   0.08 ns tolerance.
