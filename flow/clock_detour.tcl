@@ -169,10 +169,8 @@ proc okbf_rehang_detours {sources reach window} {
           set best_distance $distance
         }
       }
-      # A driver keeps its last load, which then goes with the copies below,
-      # since a driver left with none would hang off the tree unloaded
       set load_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {$best eq "" || [dict get $fanout $name] <= 1} {
+      if {$best eq ""} {
         dict lappend groups [list $name $column] [list $iterm $y]
         continue
       }

@@ -143,14 +143,38 @@ placement of R53 differed from R52's below the clock stage. The rehang
 change is taken back, so that the flow is R52's again, until a run with
 the column's rows cut to the chain's own has passed.
 
-5 Not checked or open
+5 Column rows cut to the chain (R54)
+====================================
+
+R54 is ``make signoff`` on a copy of R52's build with the flow of commit
+983ff46: the rehang keeps each driver's last load, and after the chain is
+inserted the column's rows are cut down to one under each of its fixed
+repeaters. The top's ECO was redone by hand (its stamp does not follow the
+base layout). The column held the six repeaters alone, no clock buffer was
+unloaded, global route had no overflow, clock-estimate passed (u_reg_core
++0.066 ns) and the clock-path slew passed at the slow corner with every
+net annotated (0.134 ns worst, reg_clk 0.060 ns). Both levels gave SIGNOFF
+PASS, but the top's setup fell to +0.061 ns (R52: +0.172 ns) and its own
+hold to +0.015 ns, and antenna-strict-top found one gate at 264.8 on Metal3
+at (1,460.67, 1,060.18) um, by u_part1's north edge::
+
+  FAIL  Ant.b  1 gate at or over 200 in cumulative metal ratio, worst 264.8 first at Ant.b_Metal3 (1460.67, 1060.18)
+
+R54 was stopped there, and 5d31405 takes 983ff46 back, so that main builds
+R52 again.
+
+6 Not checked or open
 =====================
 
 - clock-path-slew-top's annotation verdict and clock-estimate fail on
   R52, as above. The rehang fix of the first stopped R53 in global route,
   and is taken back.
 - The column's free rows can take cells that later repairs legalize, as in
-  R52 (one buffer) and R53 (a route that failed).
+  R52 (one buffer) and R53 (a route that failed). Cutting them to the
+  chain's own (R54) cleared both failed steps of R52 but cost setup margin
+  and left a gate over the strict antenna limit.
+- A copied build keeps its ECO when only the base layout changes, since the
+  ECO's stamp follows its scripts and settings alone.
 - The five-block skew misses release 1.1's 0.60 ns target at 0.675 ns.
 - fill_drc.py leaves Metal1 to Metal5 out of its cut, so the fill's
   space to those metals (MnFil.c) is judged by signoff's main deck alone.

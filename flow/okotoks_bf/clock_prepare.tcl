@@ -28,8 +28,3 @@ column_rows
 set pin_box [[lindex [[[ord::get_db_block] findBTerm reg_clk] getBPins] 0] getBBox]
 set column_top [list [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [expr {[lindex [south_column] 3] + 25.0}]]
 okbf_clock_entry reg_clk 200.0 [list $column_top]
-
-# With free rows in the column, a later repair legalized a register port
-# buffer at its top, whose net then found no route along the partition's
-# edge (GRT-0232), so the column keeps only the chain's own rows
-column_keep_chain reg_clk_entry_*

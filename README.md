@@ -182,7 +182,10 @@ Open:
   beside the column's top), so that change is taken back.
 - The south column's free rows take cells that later repairs legalize
   there (one buffer in R52), which R53's route could not reach past
-  u_part0's corner.
+  u_part0's corner. Cutting the rows to the chain's own (R54) passed
+  clock-path-slew-top and clock-estimate, but the top's setup fell to
+  +0.061 ns and one gate read 264.8 under the strict antenna deck, so main
+  keeps R52's flow (runs/r52_fill_column.rst).
 - clock-estimate fails on R52: u_reg_core's clock pins move +0.086 ns
   against the mean shift from the clock stage to the routed top, over the
   0.08 ns tolerance.
