@@ -160,7 +160,7 @@ at (1,460.67, 1,060.18) um, by u_part1's north edge::
 
   FAIL  Ant.b  1 gate at or over 200 in cumulative metal ratio, worst 264.8 first at Ant.b_Metal3 (1460.67, 1060.18)
 
-R54 was stopped there, and 5d31405 takes 983ff46 back, so that main builds
+R54 was stopped there, and 7d9bd66 takes 983ff46 back, so that main builds
 R52 again.
 
 6 Not checked or open

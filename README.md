@@ -172,7 +172,7 @@ core's edge (DR-34, sections 10.2 and 11.1), and its port run reads 0.062
 ns at the slow corner, against 0.414 ns before; every clock pin of the top
 is at 0.132 ns or less.
 
-Open:
+Open (each also a row of signoff/pending, with its figure and cause):
 
 - clock-path-slew-top fails its annotation verdict on R52 at every corner
   and mode: the clock stage left five clock buffers with no load (their
