@@ -310,16 +310,16 @@ top:       $(TOP)-timing $(TOP)-picture
 # ----------------------------------------------------------------------------
 
 # Each level's ECO edits its routed database into a variant of its own, so the
-# base results stay as they are. The base database is not a prerequisite: the
-# ECO names the routed result that it was written against, and a rebuilt base
-# is taken only by running the ECO again, so its stamps hold the ECO's own
-# scripts and the level's settings, and no upstream database or timing model.
-# The flow's run target pipes through tee and loses the exit status, so the
-# new database is checked instead.
+# base results stay as they are. The ECO's stamp holds the routed base
+# database as well as the ECO's own scripts and the level's settings: a build
+# whose base layout was redone with the ECO's inputs unchanged kept its old
+# ECO (a copy of R52's build, whose top clock stage was redone), so a new base
+# now redoes the ECO. The flow's run target pipes through tee and loses the
+# exit status, so the new database is checked instead.
 define eco_stages
 $(1)_ECO := $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 
-$$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_drive.tcl flow/clock_repair.tcl flow/clock_pins.tcl \
+$$(call input_stamp,$$($(1)_STAMPS)/eco,$$($(1)_STAMPS)/final=$$($(1)_RESULTS)/6_final.odb $$($(1)_FILL_RULES),flow/$(1)/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_drive.tcl flow/clock_repair.tcl flow/clock_pins.tcl \
   flow/port_routes.py flow/scan_ports.tcl flow/far_diodes.tcl flow/diode_place.tcl \
   $$(wildcard flow/$(1)/setup.tcl flow/$(1)/fill.tcl flow/$(1)/diodes.tcl flow/$(1)/antenna_margin.tcl) $$($(1)_SETTINGS),$$(flow_settings) $$(subst $(ROOT)/,,$$($(1)_FILL_ARGS)))
 

@@ -138,3 +138,45 @@ proc okbf_delay_gated_trees {tree_net allowance} {
   }
   utl::info FLW 55 "$index delay stages behind clock gates"
 }
+
+# SRAM clock pins are no leaves of the balance above. At the top the FFT's
+# first store came out earliest of all clock pins once the rehang and the
+# trim had shortened its chain (R52: 3.292 ns routed, the early end of the
+# five-block skew, 0.2 ns before the top's median flop). Each SRAM whose
+# clock pins come more than the allowance before the median flop gets a
+# stage of its own ahead of them, one round at a time, until none is that
+# early or the rounds have passed.
+proc okbf_balance_srams {tree_net allowance rounds} {
+  set index 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set table  [okbf_clock_pin_table]
+    set median [okbf_median [okbf_flop_arrivals [okbf_sinks_below $tree_net $table]]]
+    set early  [dict create]
+    foreach pin [okbf_sinks_below $tree_net $table 1] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst  [$iterm getInst]
+      if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $median - $allowance} {
+        dict lappend early [[$iterm getNet] getName] [list $pin $arrival [$inst getName]]
+      }
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net_name entries} $early {
+      set pins [lmap entry $entries {lindex $entry 0}]
+      set box  [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+      utl::info FLW 144 [format "round %d: %s at %.3f ns against a median flop at %.3f ns, a stage ahead of %d clock pins" \
+        $round [lindex $entries 0 2] [lindex $entries 0 1] $median [llength $pins]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $pins \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+        -buffer_name clk_sram_delay_$index -net_name clk_sram_delay_net_$index
+      incr index
+    }
+  }
+  utl::info FLW 145 "$index delay stages ahead of early SRAM clock pins"
+}

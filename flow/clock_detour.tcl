@@ -245,6 +245,8 @@ proc okbf_rehang_detours {sources reach window} {
       [lmap entry $group {lindex $entry 0}]]
   }
 
+  # A driver whose every load moved to other drivers drives nothing now
+  okbf_prune_clock_buffers "clock loads across a store"
   estimate_parasitics -placement
 
   foreach plan $plans {

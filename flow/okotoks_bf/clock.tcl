@@ -21,6 +21,7 @@ okbf_trim_delay_chains [[$block findBTerm clk] getNet]
 source [file join [file dirname [info script]] .. clock_balance.tcl]
 okbf_delay_gated_trees [[$block findBTerm clk] getNet] 0.15
 okbf_balance_leaves [[$block findBTerm clk] getNet] 0.10 8
+okbf_balance_srams [[$block findBTerm clk] getNet] 0.10 4
 
 # ----------------------------------------------------------------------------
 # Partition branch
@@ -223,10 +224,20 @@ for {set round 0} {1} {incr round} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The branch and the balance stages came after the first slew repair. This
-# round adds buffers only: a buffer inserted on a net whose driver the same
-# round had resized stopped the stage (EST-0104).
-okbf_repair_clock_slew 0.135 200.0 clk_slew_final 0
+# The branch and the balance stages came after the first slew repair, and
+# nets that the first repair read low come up here (clock_repair.tcl). This
+# repair first resizes drivers, and only then, after one full estimate,
+# gives the nets still over a copy of their driver or a buffer: a buffer
+# inserted on a net whose driver the same round had resized stopped the
+# stage (EST-0104), and repeaters alone (R52) put 0.3 ns into one trunk
+# net's 267 flops after the balance stages, so that the top's flops spread
+# over 0.545 ns once routed.
+okbf_repair_clock_slew 0.135 200.0 clk_slew_final resize
+estimate_parasitics -placement
+okbf_repair_clock_slew 0.135 200.0 clk_slew_last insert
+
+# No stage of the tree may leave a clock buffer without load
+okbf_prune_clock_buffers "clock stage"
 
 # The band's long wires read about 0.2 ns worse once routed and extracted,
 # and the map integrator's read-modify-write adder came out of this stage with
