@@ -29,8 +29,9 @@ DR-34, whose column of rows is built in R52. DR-39 and DR-40 cover the
 register port's reset alone (specification 5.7 and 8.2), DR-41 the clock
 nets across the stores (specification 11.2), DR-42 and DR-43 the top ECO's
 antenna margin and its hold on rerouted SRAM nets (specification 10.4 and
-11.3), and DR-44 the partition's fill on the top metals (specification
-10.1).
+11.3), DR-44 the partition's fill on the top metals (specification
+10.1), and DR-45 the top's clock buffers without load and its late repair
+(specification 11.1).
 
 The findings are listed in the following table with their severity, their fix
 and the testbench run or flow check that covers them. A testbench run is named
@@ -667,6 +668,23 @@ partition. Two lanes are supported by the RTL but not built.
        fill and top metal layers of each final GDS, and the partition's
        must hold no TopMetal1 or TopMetal2 fill.
      - make fill-drc-top, fill-drc-partition, fill-drc-bad.
+   * - DR-45
+     - Medium
+     - The top's clock stage moved every load of some clock buffers to
+       other drivers (R52: five buffers left driving nothing, with no wire
+       for signoff's extraction to annotate), and its final slew repair,
+       which came after the balance stages and only added buffers, put two
+       repeaters ahead of one trunk net's 267 flops, 0.3 ns after the
+       median. The FFT's first store, which no balance stage looked at,
+       came earliest of all clock pins. The top's flops spread over
+       0.545 ns and the five-block skew was 0.675 ns, against release
+       1.1's 0.60 ns target.
+     - A clock buffer left without load is removed with its net, the
+       final repair resizes first and gives far loads a copy of their
+       driver on its own input rather than a repeater, and an early SRAM
+       gets a stage ahead of its clock pins (specification 11.1).
+     - make clock-path-slew-top (annotation), make clock-report and make
+       clock-estimate on the release run.
 
 2 Checks not upheld
 ===================

@@ -1354,7 +1354,27 @@ gate; else the net's buffer takes the next size up to sg13g2_buf_16, which
 moves all its loads alike; else the loads more than 240 um from the driver
 get a sg13g2_buf_8 repeater 200 um out toward the farthest of them; else the
 farther half of the loads gets a buffer at its centre. At the top the repair
-runs again after the partition branch.
+runs again after the partition branch, in two passes with one full estimate
+between them: the first only resizes, and the second only adds cells, since
+a buffer inserted on a net whose driver the same pass had resized stops the
+stage (EST-0104). In the second pass the far loads of a buffer whose input
+has fewer than eight loads go to a sg13g2_buf_16 copy of it, half a span
+toward them and fed from the same input, in place of a repeater, so that
+they keep their number of stages after the balance stages; a repeater alone
+(R52) clocked one trunk net's 267 flops 0.3 ns late. The clock stage's
+session can read a net lower than a new session on the saved database does
+(after the rehang across the stores, 0.095 ns for 0.199 ns), so that such a
+net passes the first repair and is taken by the second; the stage's slew
+check below reads the saved database afresh.
+
+No clock buffer may be left without load. The rehang across the stores
+(section 11.2) can move every load of a buffer to other drivers; each such
+buffer is removed with its net, and so is a buffer left without load above
+it in turn, after the rehang and again at the end of the clock stage
+(okbf_prune_clock_buffers, flow/clock_repair.tcl). A clock gate or other
+cell left without load stops the stage. On R52's placement the rehang left
+18 such buffers, a chain of 13 delay stages among them; R52's layout kept
+five whose nets had no wire, which signoff's extraction could not annotate.
 
 At both levels the clock stage then shortens each delay chain of the tree
 builder by the stages by which all its sinks, SRAM clock pins included, come
@@ -1368,7 +1388,12 @@ sg13g2_buf_8 stage beside it, one stage for all its flops, a round at a time
 (flow/clock_balance.tcl). Every leaf of the clk tree whose flops all come
 more than 0.10 ns before the median flop then gets a sg13g2_buf_2 stage
 ahead of it, in up to eight rounds, because the tree builder balances a
-clock gate's pin and not the flops behind it.
+clock gate's pin and not the flops behind it. At the top an SRAM whose clock
+pins come more than 0.10 ns before the median flop then gets a
+sg13g2_buf_8 stage ahead of its pins, in up to four rounds
+(okbf_balance_srams): in R52 the FFT's first store was the earliest clock
+pin of all five blocks (3.292 ns routed, against a median top flop of about
+3.48 ns).
 
 The clock stage then reports the slew at every pin of the trees at the slow,
 typical and fast corners on estimated wires and fails when one is over

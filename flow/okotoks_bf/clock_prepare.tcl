@@ -28,3 +28,10 @@ column_rows
 set pin_box [[lindex [[[ord::get_db_block] findBTerm reg_clk] getBPins] 0] getBBox]
 set column_top [list [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [expr {[lindex [south_column] 3] + 25.0}]]
 okbf_clock_entry reg_clk 200.0 [list $column_top]
+
+# With free rows in the column, repairs legalize cells there: at its top a
+# register port net then found no route past u_part0's north-east corner
+# (GRT-0232 in R53, and in a trial of the clock stage of 077aadc on R52's
+# placement, on reg_rdata[27] and two repair buffers' nets), so the column
+# keeps only the chain's own rows
+column_keep_chain reg_clk_entry_*

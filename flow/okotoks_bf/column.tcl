@@ -56,3 +56,57 @@ proc column_rows {} {
   utl::info FLW 133 [format "south column from (%.2f, %.2f) to (%.2f, %.2f), %d rows of %d sites" \
     $column_xl $column_yl $column_xh $column_yh $row_count $sites]
 }
+
+# The column's rows shrink to one under each repeater of the chain, which
+# is placed and fixed on it, so that no later repair legalizes a cell there
+proc column_keep_chain {pattern} {
+  set block [ord::get_db_block]
+  lassign [south_column] column_xl column_yl column_xh column_yh
+  set rows {}
+  foreach row [$block getRows] {
+    if {[string match column_* [$row getName]]} {
+      lappend rows $row
+    }
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] < [dbu $column_xl] || [$box xMax] > [dbu $column_xh] || $centre_y > [dbu $column_yh]} {
+      continue
+    }
+    set home ""
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {$centre_y >= [$row_box yMin] && $centre_y < [$row_box yMax]} {
+        set home $row
+      }
+    }
+    if {$home eq ""} {
+      utl::error FLW 146 "[$inst getName] lies on no row of the column"
+    }
+    set row_box [$home getBBox]
+    set site_width [[$home getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$row_box xMin] + round(double([$box xMin] - [$row_box xMin]) / $site_width) * $site_width}]
+    set x [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - $width)}]
+    $inst setOrient [$home getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend kept [list $home $x [expr {$width / $site_width}] [$inst getName]]
+  }
+  set index 0
+  foreach entry $kept {
+    lassign $entry home x sites name
+    odb::dbRow_create $block column_chain_$index [$home getSite] $x [[$home getBBox] yMin] [$home getOrient] \
+      HORIZONTAL $sites [[$home getSite] getWidth]
+    incr index
+  }
+  foreach row $rows {
+    odb::dbRow_destroy $row
+  }
+  utl::info FLW 147 "[llength $kept] chain repeaters fixed in the column, [llength $rows] column rows cut to theirs"
+}
