@@ -1133,9 +1133,14 @@ it. While the grid is built a TopMetal1 obstruction above the column stops
 the pair, and it is removed afterwards (flow/okotoks_bf/pdn_trim.tcl, which
 fails on any pair shape north of the stop). The rows are removed again after
 the grid and come back at the clock stage, so placement keeps the band's
-logic out of the channel, and the column holds the entry chain, the repairs
-that land there and fill cells. The register port pins keep clear of the
-pair.
+logic out of the channel. Once reg_clk's entry chain is placed, each of its
+repeaters is fixed on the site grid of its row and the column's rows are
+cut down to one under each (column_keep_chain), so that no later repair
+legalizes a cell in the column: a register port net beside the column's top
+found no route past u_part0's north-east corner when repair buffers had
+landed there (GRT-0232 in R53 and in a trial of commit 077aadc). The column
+holds the six repeaters and nothing else. The register port pins keep clear
+of the pair.
 
 Static IR drop is at most 3% per rail, shared as 1.5% inside a partition and
 1.5% at the top, because the drops of the two levels add.

@@ -175,6 +175,18 @@ utl::info FLW 93 [format "partition insertion %.3f to %.3f ns" $insertion_early 
 # beside the last clk entry repeater, when they would come late. Each stage
 # is a clock buffer of about 0.12 ns, and the stages stop once the two
 # centres lie within half a stage or a stage would pass the other side.
+#
+# The top's tree comes earlier once routed than this estimate reads it,
+# against the partition pins: in trial T55 (commit 3cbf5d0 on R52's
+# placement) the top's clock pins moved -0.076 ns on the mean from the clock
+# stage to signoff's extraction of the routed top, and the partition clk
+# pins -0.026 ns. The tree builder's long trunk nets read about 0.017 ns a
+# stage faster once routed. The partitions' flops then came 0.05 ns late
+# against the top's, and their SRAM pins, 0.09 ns after their flops (design
+# review DR-26), set the late end of a five-block skew of 0.620 ns. The
+# centres are therefore compared with the top's tree taken that much
+# earlier, as it will route, which leaves it a stage later than before.
+set routing_shift 0.05
 lassign [pin_centre [net_driver $clock_net]] entry_x entry_y
 set tree_roots {}
 foreach iterm [$clock_net getITerms] {
@@ -194,7 +206,7 @@ for {set round 0} {1} {incr round} {
   set top_centre [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
   set pins_now [partition_arrivals $partition_pins]
   set mean [expr {[tcl::mathop::+ {*}$pins_now] / 4.0}]
-  set offset [expr {$mean + $insertion_centre - $top_centre}]
+  set offset [expr {$mean + $insertion_centre - ($top_centre - $routing_shift)}]
   utl::info FLW 94 [format "top flops and SRAMs %.3f to %.3f ns, partition clk pins %s ns, flop centres %+.3f ns apart, %d branch and %d tree stages" \
     [lindex $arrivals 0] [lindex $arrivals end] [join [lmap arrival $pins_now {format %.3f $arrival}] " "] \
     $offset $branch_stages $tree_stages]
