@@ -90,6 +90,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(OKBF_ROOT)/flow/okotoks_bf/global_route.tcl
+
+# The register port's nets rise over u_part0 and u_part1 on TopMetal1 to
+# input buffers at the band's south edge, and the incremental routes after
+# the stage's repairs have more than once (R53, and two trials of the
+# clock stage at 077aadc and 3cbf5d0) left one such net in a gcell over
+# u_part0's north-east corner that the global router gives no capacity
+# (GRT-0232). Congestion is allowed so that the detailed router, which
+# works on the real tracks, takes it; route_diodes.tcl lists every gcell
+# left over and stops the stage at more than 10
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(OKBF_ROOT)/flow/okotoks_bf/route_diodes.tcl
 
 # Slow-corner extraction is 12% over nominal, and the long top wires were

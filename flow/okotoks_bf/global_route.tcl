@@ -31,3 +31,12 @@ utl::info FLW 60 "okbf_partition abstract: antenna gate areas on $modelled of $i
 
 # The diodes at the partition edges are placed after the stage's repair, by
 # diodes.tcl (POST_GLOBAL_ROUTE_TCL)
+
+# Congestion reports of an earlier run of this stage would be counted as
+# this run's overflow by route_diodes.tcl (make partition-antenna-test
+# sources this hook outside the flow, with no reports folder)
+if {[info exists ::env(REPORTS_DIR)]} {
+  foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_post_*.rpt] {
+    file delete -force $report
+  }
+}
