@@ -681,8 +681,10 @@ partition. Two lanes are supported by the RTL but not built.
        1.1's 0.60 ns target.
      - A clock buffer left without load is removed with its net, the
        final repair resizes first and gives far loads a copy of their
-       driver on its own input rather than a repeater, and an early SRAM
-       gets a stage ahead of its clock pins (specification 11.1).
+       driver on its own input rather than a repeater, an early SRAM gets
+       a stage ahead of its clock pins, and the partition branch is centred
+       on the top's tree as it routes (specification 11.1). Built in R57:
+       five-block skew 0.513 ns, every clock net annotated.
      - make clock-path-slew-top (annotation), make clock-report and make
        clock-estimate on the release run.
 

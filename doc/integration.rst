@@ -21,9 +21,10 @@ corridor coordinates. A figure marked "estimate" rests on the partition's
 abstract or timing model rather than on its layout. Releases 1.0 and 1.1
 are signed off, and releases 1.2, 1.3 and 1.4 are not (section 11). The
 figures of sections 3.3 and 6.1 are those of run R52, which adds the south
-column and keeps the partition's fill off the top metals, those of
-sections 5.2, 6.2 and 6.3 R49's unless a figure names R52, and those of
-sections 6.4 and 9 still R30's where a table says so.
+column and keeps the partition's fill off the top metals, those of section
+6.2 R57's, which mends the top's clock stage and is signed off (section
+11), those of sections 5.2 and 6.3 R49's unless a figure names R52, and
+those of sections 6.4 and 9 still R30's where a table says so.
 
 2 Outline and orientation
 =========================
@@ -379,24 +380,26 @@ the following table.
 Corner                 Min (ns)  Mean      Max (ns)  Skew      Run
                                  (ns)                (ns)
 =====================  ========  ========  ========  ========  ========================
-clk, slow              3.381     n/a       3.952     0.571     R49, flat
-clk, typical           n/a       2.239     n/a       n/a       R49, top's own flops
-clk, fast              1.484     n/a       1.779     0.295     R49, flat
-reg_clk, slow          n/a       n/a       1.369     n/a       R49
-reg_clk, typical       n/a       0.661     n/a       n/a       R49
-reg_clk, fast          n/a       n/a       0.566     n/a       R49
+clk, slow              3.455     n/a       3.968     0.513     R57, flat
+clk, typical           n/a       2.291     n/a       n/a       R57, top's own flops
+clk, fast              1.507     n/a       1.789     0.282     R57, flat
+reg_clk, slow          n/a       n/a       1.908     n/a       R57, flat
+reg_clk, typical       n/a       0.879     n/a       n/a       R57
+reg_clk, fast          n/a       n/a       0.822     n/a       R57, flat
 =====================  ========  ========  ========  ========  ========================
 
 The flat clock report runs at the slow and fast corners only, so the typical
 corner has the sign-off figure of the top's own flops, without the
-partitions. The clock slew limit of 150 ps is checked at the typical corner
-and passes in R49 (64 ps at the worst flop of the top, 60 ps in the
-partition). Release 1.2 also holds every pin of the trees to 0.15 ns at
-every corner. The partition meets it in R49 and R52 (0.132 ns at the slow
-corner), and the top in R52 at every pin (0.132 ns slow), reg_clk's pin and
-first repeater included (0.062 ns slow). In R52 the five-block skew is
-0.675 ns at the slow corner and 0.345 ns at the fast corner, with the top's
-own flops over 0.545 ns (section 11).
+partitions. reg_clk's insertion includes the chain of seven repeaters up
+the south column (R52 on). The clock slew limit of 150 ps is checked at the
+typical corner and passes in R57 (78 ps at the worst flop of the top, 60 ps
+in the partition). Release 1.2 also holds every pin of the trees to 0.15 ns
+at every corner. The partition meets it in R49, R52 and R57 (0.132 ns at
+the slow corner), and the top in R57 at every pin, with every clock net
+annotated (0.137 ns slow), reg_clk's pin and first repeater included
+(0.060 ns slow). In R57 the five-block skew is 0.513 ns at the slow corner
+and 0.282 ns at the fast corner, with the top's own flops over 0.344 ns
+(R52: 0.675, 0.345 and 0.545 ns).
 
 6.3 Insertion by instance
 -------------------------
@@ -613,8 +616,12 @@ clock-path-slew-top on R49's layout (R50). R49's own run ended ``signoff: 42
 passed, 0 failed`` because that step then left reg_clk's port run out of
 its verdict, and its top GDS, as rebuilt in R51, breaks the kit's filler
 rules on TopMetal1 and TopMetal2. R52, which fixes both, is not a release:
-``signoff: 43 passed, 2 failed``. The open items that concern the chip are
-listed in the following table, with the run that found each.
+``signoff: 43 passed, 2 failed``. R57 (commit 585c0c9) is signed off:
+SIGNOFF PASS at both levels and ``signoff: 45 passed, 0 failed``, with every
+target of the requirements and of releases 1.1 and 1.2 met. It is not a
+release, so no views of it are handed off under a tag. The open items that
+concern the chip are listed in the following table, with the run that found
+each.
 
 ==================================  ============================================  ========
 Item                                State                                         Run
@@ -624,14 +631,18 @@ Release 1.4's port run and fill     reg_clk reads 0.383 ns at the pin and 0.414 
                                     corner, and the top's fill breaks TM1Fil
                                     and TM2Fil. Both are met in R52 (0.062 ns,
                                     no fill marker).
-Unloaded clock buffers              Five clock buffers of R52's top drive no      R52
-                                    load; they cost their input pins' load and
-                                    leakage only. The clock-path slew step
-                                    fails its annotation verdict on them.
-Five-block skew                     0.675 ns at the slow corner in R52, against   R52
-                                    the 0.7 ns limit and the 0.60 ns target
-                                    (R49: 0.571 ns).
-Setup margin                        +0.172 ns at the slow corner, flat (R49:      R52
+Unloaded clock buffers              Five clock buffers of R52's top drove no      R52, R57
+                                    load. None in R57: the clock stage removes
+                                    such buffers, and every clock net is
+                                    annotated.
+Five-block skew                     0.675 ns at the slow corner in R52; 0.513 ns  R52, R57
+                                    in R57, against the 0.7 ns limit and the
+                                    0.60 ns target.
+Clock estimate                      u_reg_core's pins move +0.073 ns against the  R57
+                                    mean shift from the clock stage to the
+                                    routed top in R57, within 0.08 ns but with
+                                    0.007 ns in hand.
+Setup margin                        +0.173 ns at the slow corner, flat (R49:      R57
                                     +0.187 ns).
 Top drc                             The kit's main rules only, without its extra  R52
                                     rules, but for the fill and top metal

@@ -1348,7 +1348,14 @@ corners when the partitions would come early, and ahead of the top's tree,
 beside the last clk entry repeater, when they would come late. The stages stop once the two
 centres lie within 0.06 ns, or once a stage has carried one side past the
 other, which leaves them less than a stage apart. More than 16 stages stop
-the flow.
+the flow. The top's centre is taken 0.05 ns earlier than the estimate reads
+it, since the top's tree routes faster against the partition pins than it
+is estimated: in trial T55 its clock pins moved -0.076 ns on the mean from
+the clock stage to signoff's extraction, and the partition clk pins -0.026
+ns, and the routed trunk nets of the tree builder carried 56 to 78% of
+their estimated wire capacitance. Without the correction the partitions'
+flops came late and their SRAM pins set a five-block skew of 0.620 ns
+(T55); with it the top takes a seventh stage (T57: 0.513 ns).
 
 The clock stage estimates the trunk's wires with its two layers' own figures
 by direction (section 11.2). After the tree, each clock net whose slowest

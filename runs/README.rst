@@ -70,6 +70,10 @@ R52  cbe1e4a  okbf_partition  make signoff, PASS  +0.337    0.000     +0.053    
 R52  cbe1e4a  okotoks_bf      make signoff, FAIL  +0.172    0.000     +0.027     0         0    37,109 placed   534,094
 R53  3a5a5e4  okotoks_bf      global route, FAIL  n/a       n/a       n/a        GRT-0232  n/a  not counted     n/a
 R54  983ff46  okotoks_bf      sign-off, stopped   +0.061    0.000     +0.015     0         0    not counted     536,830
+R55  3cbf5d0  both levels     make signoff, stop  n/a       n/a       n/a        n/a       n/a  not counted     n/a
+R56  e6b48f3  both levels     make signoff, stop  n/a       n/a       n/a        n/a       n/a  not counted     n/a
+R57  585c0c9  okbf_partition  make signoff, PASS  +0.337    0.000     +0.053     0         0    39,145 placed   517,138
+R57  585c0c9  okotoks_bf      make signoff, PASS  +0.173    0.000     +0.024     0         0    37,124 placed   534,368
 ===  =======  ==============  ==================  ========  ========  =========  ========  ===  ==============  ===============
 
 Records:
@@ -96,6 +100,7 @@ Records:
 - r49_release14.rst: R49, make signoff for release 1.4 with the top's ECO putting diodes beside gates over 180 in check_antennas' cumulative ratio and delay cells at SRAM inputs on nets that it routes again; SIGNOFF PASS at both levels and signoff: 42 passed, 0 failed, no gate over 200 under the strict deck, flat hold +0.046 ns, and the partition and the routed top before the ECO bit for bit R48's.
 - r50_port_run.rst: R50, the clock-path slew step judging reg_clk's port run with every other pin on R49's layout, and its bad case at 0.2 ns; the step fails at every corner and mode, so release 1.4 is not signed off.
 - r52_fill_column.rst: R51, the top metal fill faults of 096a733's layout, and R52, the partition's fill kept off the top metals, the fill check of both levels, and reg_clk's repeaters in a column of rows up the south channel; SIGNOFF PASS at both levels, signoff: 43 passed, 2 failed (clock-path-slew-top's annotation of five unloaded clock buffers, clock-estimate on u_reg_core); R53, the rehang fix for the first, stopped in the top's global route (GRT-0232 beside the column's top); R54, with the column's rows cut to the chain's own, passed both but lost setup margin and failed the strict antenna deck at one gate (264.8), and was taken back.
+- r57_clock_stage.rst: the causes of R52's misses in the top's clock stage (clock buffers left without load by the rehang across the stores, a late repeater after the balance stages, an early SRAM, the session's stale readings), the trials T55 to T57 on a copy of R52's build (five-block skew 0.620 ns and clock-estimate failing on u_reg_core at 3cbf5d0, GRT-0232 over u_part0's corner at e6b48f3, 0.513 ns and clock-estimate passing at 585c0c9); R55 and R56 stopped; R57, make signoff at 585c0c9, SIGNOFF PASS at both levels and signoff: 45 passed, 0 failed, with every target met.
 - r48_release13.rst: R46 to R48, the register port's mends at a port reset alone and their unit bench, the top's clock loads moved off drivers across a store (R46 missed the clock-path slew at 8 pins, 0.271 ns), the top's spare cover of far logic gates; R47 fails at six steps (drivers left without loads, a gate 305.4 um from the spares, a strict-deck gate at 200.3), R48 is release 1.3, SIGNOFF PASS at both levels with the strict-deck gate and the flat fast hold (+0.012 ns) missed.
 - r45_release12.rst: R40 to R45, spare cells at both levels, clock slew held at every pin of the trees, diodes beside far gates and the strict antenna deck in make signoff; R40 misses at the partition's electrical check, the spare check's reach and the top's clock slew once routed, R44 at the top's hold behind a split clock net; R45 is release 1.2.
 

@@ -11,22 +11,23 @@ of snapshots and streams it out. The design has two levels: the top
 
 <img src="doc/images/okotoks_bf_routed.png" width="320" alt="Routed top level: four partitions, the band of top logic with its SRAMs, and the monitor keep-out free of routing below TopMetal1">
 
-The picture shows the routed top of run R52 (the flow's final routing
+The picture shows the routed top of run R57 (the flow's final routing
 picture of the top's ECO): the four partitions two by two, the band of top
 logic between them with the FFT stores west, the map stores east and the
 coordinate store south of the centre, the monitor keep-out, the dark square
 north of the centre, with the corridor that runs from it up the north
 channel to the die edge, and the column of rows for reg_clk's repeaters up
-the south channel. The routed partition, the same in R45, R48, R49 and R52
-but for its fill, is in doc/images/okbf_partition_routed.png.
+the south channel. The routed partition, the same in R45, R48, R49, R52 and
+R57 but for its fill (R52 and R57 are the same bit for bit), is in
+doc/images/okbf_partition_routed.png.
 
 ## Targets and results
 
 The table compares each target of the requirements, and the targets set for
 releases 1.1 and 1.2, with the figures of release 1.4 (run R49, commit
-0c1dc58) and of run R52 (commit cbe1e4a), each a `make signoff` from a
+0c1dc58) and of run R57 (commit 585c0c9), each a `make signoff` from a
 clean checkout. Runs are recorded in runs/ (runs/r49_release14.rst,
-runs/r50_port_run.rst, runs/r52_fill_column.rst; release 1.0 is
+runs/r50_port_run.rst, runs/r52_fill_column.rst, runs/r57_clock_stage.rst; release 1.0 is
 runs/r17_release.rst, release 1.1 runs/r30_release11.rst, release 1.2
 runs/r45_release12.rst and release 1.3 runs/r48_release13.rst). Releases
 1.0 and 1.1 are **signed off**. Each gave SIGNOFF PASS at both levels, and
@@ -34,35 +35,37 @@ every step of its `make signoff` passed. Releases 1.2, 1.3 and 1.4 are
 **not signed off** (section Releases below). Release 1.4's layout also
 breaks the kit's filler rules on TopMetal1 and TopMetal2 at the top (R51).
 R52 is not a release: both levels gave SIGNOFF PASS and its fill and
-reg_clk's clock-path slew are met, but two of its steps fail
+reg_clk's clock-path slew are met, but two of its steps failed
 (clock-path-slew-top's annotation verdict and clock-estimate), and its
-five-block skew misses release 1.1's target.
+five-block skew missed release 1.1's target. R57, which mends the three, is
+signed off: SIGNOFF PASS at both levels and every step of its `make
+signoff` passing, with every target of the table met. It is not a release.
 
-| Target | Requirement | Release 1.4 (R49) | R52 (cbe1e4a) |
+| Target | Requirement | Release 1.4 (R49) | R57 (585c0c9) |
 |---|---|---|---|
-| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.187 ns, hold +0.046 ns; flat: setup +0.187 ns, hold +0.046 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.172 ns, hold +0.027 ns; flat: setup +0.172 ns, hold +0.053 ns |
-| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.187 ns, +0.046 ns (met) | +0.172 ns, +0.053 ns (met) |
+| Core clock, both corners | 7.398 ns at the slow corner | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.187 ns, hold +0.046 ns; flat: setup +0.187 ns, hold +0.046 ns | partition: setup +0.337 ns, hold +0.053 ns; top: setup +0.173 ns, hold +0.024 ns; flat: setup +0.173 ns, hold +0.053 ns |
+| Flat setup and hold (release 1.1) | at least +0.05 ns slow, +0.02 ns fast, top and partitions together | +0.187 ns, +0.046 ns (met) | +0.173 ns, +0.053 ns (met) |
 | Snapshot pass | 131,072 cycles with two lanes (sign-off limit 131,231) | the same (RTL unchanged) | the same (RTL unchanged) |
 | Pixel lanes | 1 or 2, nearest 19,000 cells per partition | the same | the same |
 | Cells, partition | about 19,000 | 39,145 placed, 542 of them spares | 39,145 placed, 542 of them spares |
-| Cells, top | about 14,000 | 37,158 placed, 966 of them spares | 37,109 placed, 978 of them spares |
+| Cells, top | about 14,000 | 37,158 placed, 966 of them spares | 37,124 placed, 978 of them spares |
 | SRAMs | 17 | 17 | 17 |
 | Partition outline | about 1.2:1 at 52% | the same outline, 55.4% routed; die-area goal met | the same outline, 55.4% routed; die-area goal met |
-| Top outline | about 1.3:1, channels of 30 um at most | the same; die-area goal met | the same, with a column of rows up the south channel; die-area goal met |
+| Top outline | about 1.3:1, channels of 30 um at most | the same; die-area goal met | the same, with a column of rows up the south channel cut to reg_clk's repeaters; die-area goal met |
 | Monitor keep-out | 160 x 160 um in the north half, no cells, no routing below TopMetal1 | the same (check-layout, check-monitor) | the same (check-layout, check-monitor) |
 | Layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 supply | as required | as required |
 | Bin accumulator loop | closes within 4 cycles | the same | the same |
-| Clock insertion | at most 5.1 ns | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) | 3.29 to 3.97 ns slow, 1.44 to 1.79 ns fast, flat (met) |
-| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.571 ns slow (met), 0.295 ns fast | 0.675 ns slow (limit met, 0.60 ns target missed, listed), 0.345 ns fast |
-| Clock slew | 150 ps at the typical corner | 64 ps top, 60 ps partition | 80 ps top, 60 ps partition |
-| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 42.09 mW (4 x 8.235 + 9.146, met) | 42.28 mW (4 x 8.235 + 9.341, met) |
-| Power | recorded; at most 260 mW for release 1.1 | partition 56.3 mW, top 255.2 mW with the partitions (met) | partition 56.3 mW, top 255.4 mW with the partitions (met) |
-| Hold buffers | under 10% of cell area | partition 1.04%, top 1.48% (436 delay cells) | partition 1.04%, top 1.30% |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.069%, top 0.077% | partition 0.069%, top 0.073% |
+| Clock insertion | at most 5.1 ns | 3.38 to 3.95 ns slow, 1.48 to 1.78 ns fast, flat (met) | 3.46 to 3.97 ns slow, 1.51 to 1.79 ns fast, flat (met) |
+| Clock skew | at most 0.7 ns across the five blocks, flat; 0.60 ns for release 1.1 | 0.571 ns slow (met), 0.295 ns fast | 0.513 ns slow (met, and release 1.1's 0.60 ns target met), 0.282 ns fast |
+| Clock slew | 150 ps at the typical corner | 64 ps top, 60 ps partition | 78 ps top, 60 ps partition |
+| Clock-tree cell power (release 1.1) | at most 45 mW, four partitions and the top | 42.09 mW (4 x 8.235 + 9.146, met) | 42.16 mW (4 x 8.235 + 9.219, met) |
+| Power | recorded; at most 260 mW for release 1.1 | partition 56.3 mW, top 255.2 mW with the partitions (met) | partition 56.3 mW, top 255.3 mW with the partitions (met) |
+| Hold buffers | under 10% of cell area | partition 1.04%, top 1.48% (436 delay cells) | partition 1.04%, top 1.38% |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.069%, top 0.077% | partition 0.069%, top 0.068% |
 | Electrical | Liberty's limits | clean at both levels | clean at both levels |
 | Antenna | the kit's rule | clean at both levels | clean at both levels |
 | Spare cells (release 1.2) | at most 3% of each level's cell area, every flop within 150 um of a spare flop | partition 1.43%, 124.2 um; top 2.44%, 121.1 um (met) | partition 1.43%, 124.2 um; top 2.47%, 119.1 um (met) |
-| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top: reg_clk's port run 0.414 ns slow, 0.264 typical, 0.178 fast (missed, listed, R50), every other pin 0.139 ns slow or less | partition 0.132 ns slow (met); top 0.132 ns slow at every pin, reg_clk's port run 0.062 ns (met); the step fails its annotation verdict on five unloaded clock buffers (listed) |
+| Clock-path slew (release 1.2) | at most 0.15 ns at every pin of each clock tree, every corner and mode, both levels | partition 0.132 ns slow (met); top: reg_clk's port run 0.414 ns slow, 0.264 typical, 0.178 fast (missed, listed, R50), every other pin 0.139 ns slow or less | partition 0.132 ns slow (met); top 0.137 ns slow at every pin, every clock net annotated, reg_clk's port run 0.060 ns (met) |
 | Strict antenna deck (release 1.2) | no gate over 200, diodes counted only where they protect, both levels | no gate over 200 at either level (met) | no gate over 200 at either level (met) |
 | Top metal fill | the kit's filler rules (TM1Fil, TM2Fil) | broken at the top (R51, at 096a733), not checked | 0 markers of the kit's main and maximal decks at both levels, no TopMetal fill in the partition (met) |
 
@@ -172,26 +175,42 @@ core's edge (DR-34, sections 10.2 and 11.1), and its port run reads 0.062
 ns at the slow corner, against 0.414 ns before; every clock pin of the top
 is at 0.132 ns or less.
 
-Open (each also a row of signoff/pending, with its figure and cause):
+**R57** is `make signoff` from a clean checkout at commit 585c0c9
+(runs/r57_clock_stage.rst). Both levels gave SIGNOFF PASS (29 and 30
+checks), and the project's steps ended `signoff: 45 passed, 0 failed` in
+96.4 minutes on eight threads, with every target of the table above met.
+It mends R52's three misses in the top's clock stage (design review DR-45,
+specification section 11.1): a clock buffer that a stage leaves without
+load is removed with its net (18 after the rehang across the stores, none
+at the stage's end), so clock-path-slew-top annotates every clock net
+(0.137 ns worst at the slow corner, reg_clk's port run 0.060 ns); the final
+slew repair resizes first and gives far loads a copy of their driver on its
+own input rather than a repeater; an early SRAM gets a stage ahead of its
+clock pins; and the partition branch is centred on the top's tree as it
+routes, 0.05 ns earlier than its estimate. The five-block skew is 0.513 ns
+at the slow corner (R52: 0.675 ns), the top's own flops spread over 0.344
+ns (R52: 0.545 ns), and clock-estimate passes (u_reg_core +0.073 ns
+against the mean shift, tolerance 0.08 ns). The south column keeps only
+reg_clk's chain rows, and the top's global route allows congestion, listing
+every gcell left over (none in R57), since incremental routes after the
+stage's repairs stopped two trials and R53 with GRT-0232 over u_part0's
+north-east corner (specification sections 10.2 and 11.1). The partition's
+GDS is R52's bit for bit. signoff/pending is empty. R57 is not a release.
 
-- clock-path-slew-top fails its annotation verdict on R52 at every corner
-  and mode: the clock stage left five clock buffers with no load (their
-  nets have no wire, so signoff's extraction has none), while every slew
-  verdict passes. Keeping each driver's last load in the clock stage (R53)
-  removed them, but R53 stopped in global route (GRT-0232 on reg_addr[11]
-  beside the column's top), so that change is taken back.
-- The south column's free rows take cells that later repairs legalize
-  there (one buffer in R52), which R53's route could not reach past
-  u_part0's corner. Cutting the rows to the chain's own (R54) passed
-  clock-path-slew-top and clock-estimate, but the top's setup fell to
-  +0.061 ns and one gate read 264.8 under the strict antenna deck, so main
-  keeps R52's flow (runs/r52_fill_column.rst).
-- clock-estimate fails on R52: u_reg_core's clock pins move +0.086 ns
-  against the mean shift from the clock stage to the routed top, over the
-  0.08 ns tolerance.
-- The five-block skew is 0.675 ns at the slow corner in R52, within the
-  0.7 ns limit but over release 1.1's 0.60 ns target (R49: 0.571 ns). The
-  top's own flops spread over 0.545 ns (R49: 0.304 ns).
+Open:
+
+- clock-estimate passes in R57 with 0.007 ns in hand: u_reg_core's pins
+  hang below rehang copies and sink buffers, whose nets are estimated within
+  6%, while the tree builder's trunk nets carry 56 to 78% of their
+  estimated wire capacitance once routed, so the group moves against the
+  mean. The branch's 0.05 ns correction rests on one trial (T55).
+- The top's global route now lets the detailed router take congested
+  gcells; the stage stops at more than 10 (FLW-0149), a limit not yet seen
+  to stop a stage on a bad input.
+- The clock stage's session can read a clock net lower than a new session
+  on the saved database (0.095 ns for 0.199 ns after the rehang); the final
+  repair takes such nets, and the stage's slew check reads the saved
+  database afresh.
 - SRAM clock pins come after their partition's flops (design review DR-26),
   by about 0.09 ns (R45, partition unchanged since).
 - The top's drc in signoff runs the kit's main rules, the partition's the
@@ -229,7 +248,7 @@ a new clone: `git checkout 45ffa54` (tag v1.0), `git checkout 41ecc59` (tag
 v1.1), `git checkout e11bb02` (tag v1.2), `git checkout e48f396` (tag v1.3)
 or `git checkout 0c1dc58` (tag v1.4), make build/ a link to an empty folder under /var/cache, then `make
 signoff`; `make handoff` rebuilds the views from a finished run.
-runs/signoff.csv holds the figures of R52.
+runs/signoff.csv holds the figures of R57.
 
 ## Tools
 
