@@ -692,6 +692,13 @@ FILL_THREADS := 4
 fill_drc     = python3 scripts/fill_drc.py --gds $(1) --top $(2) --out $(3) --threads $(FILL_THREADS) $(4)
 PARTITION_UNFILLED := --no-fill-on TopMetal1_filler TopMetal2_filler
 
+# The top's route stage stops at more than 10 congested gcells (FLW-0149):
+# its overflow block, run as it stands on made-up congestion reports, must
+# pass two gcells and stop at eleven
+.PHONY: route-overflow-bad
+route-overflow-bad:
+	tclsh tests/cases/route_overflow_bad.tcl flow/$(TOP)/route_diodes.tcl
+
 .PHONY: fill-drc-partition fill-drc-top fill-drc-bad
 fill-drc-partition: $(ECO_RESULTS)/6_final.gds
 	$(call fill_drc,$<,$(PARTITION),$(BUILD)/$(PARTITION)/fill_drc,$(PARTITION_UNFILLED)) > $(BUILD)/$(PARTITION)/fill_drc.log 2>&1; \
@@ -1074,7 +1081,7 @@ SIGNOFF_TOP    := signoff-top handoff scan-shift-top check-layout-top check-layo
 SIGNOFF_CHECKS := scan-shift-partition scan-shift-bad x-check x-check-bad reg-crossing reg-crossing-bad \
   check-layout-partition hold-area-partition partition-antenna-test saturation16 saturation16-bad clock-network-partition clock-network-bad \
   clock-path-slew-partition clock-path-slew-bad spares-partition spares-bad antenna-strict-bad \
-  fill-drc-partition fill-drc-bad
+  fill-drc-partition fill-drc-bad route-overflow-bad
 
 step = echo "=== make $(1)"; \
   if $(MAKE) --no-print-directory $(1) > $(STEP_LOGS)/$(1).log 2>&1; then echo "pass  $(1)" >> $(STEP_LOGS)/status; \
@@ -1112,7 +1119,8 @@ signoff-top:
 
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 CI_TARGETS := ci-signoff-partition ci-signoff-top check-place check-floorplan \
-              check-floorplan-bad early-partition early-top reg-crossing reg-crossing-bad fill-drc-bad
+              check-floorplan-bad early-partition early-top reg-crossing reg-crossing-bad fill-drc-bad \
+              route-overflow-bad
 
 # Every target runs even after a failure, and the count closes the log
 .PHONY: ci ci-signoff-partition ci-signoff-top

@@ -206,9 +206,11 @@ are in runs/r57_exit/. R57 is not a release.
 - The branch's 0.05 ns correction is the difference of two mean shifts in
   one trial (T55); R57 had the same placement.
 - The top's global route allows congestion. FLW-0149 stops the stage at
-  more than 10 congested gcells; it has not been seen to stop a stage on a
-  bad input. Its reading of the router's report was tried by hand on T56's
-  report (two entries, reg_wdata[4]).
+  more than 10 congested gcells; it has not stopped a real run. After R57,
+  make route-overflow-bad (in make ci and make signoff) runs the hook's
+  overflow block as it stands on made-up reports in the router's format:
+  two gcells as in T56 pass with two warnings, eleven stop the stage, and
+  the check fails with the limit raised to 20.
 - The clock stage's session can read a clock net lower than a new session
   on the saved database (section 2); sta::network_changed and per-net
   estimates did not serve. The final repair and the stage's own slew check

@@ -205,8 +205,10 @@ Open:
   estimated wire capacitance once routed, so the group moves against the
   mean. The branch's 0.05 ns correction rests on one trial (T55).
 - The top's global route now lets the detailed router take congested
-  gcells; the stage stops at more than 10 (FLW-0149), a limit not yet seen
-  to stop a stage on a bad input.
+  gcells; the stage stops at more than 10 (FLW-0149). The limit has not
+  stopped a real run; make route-overflow-bad runs the hook's overflow
+  block on made-up reports and sees it stop at eleven gcells (added after
+  R57, so R57's 45 steps do not include it).
 - The clock stage's session can read a clock net lower than a new session
   on the saved database (0.095 ns for 0.199 ns after the rehang); the final
   repair takes such nets, and the stage's slew check reads the saved
@@ -272,8 +274,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 partition's flow through global placement with its placement and floorplan
 checks (including one on a deliberately bad floorplan), `signoff run
 --early` on both levels, the register crossing bench with its bad case
-(make reg-crossing, reg-crossing-bad), and the fill check's bad case (make
-fill-drc-bad). It ends with a line `ci: N passed, N failed`.
+(make reg-crossing, reg-crossing-bad), the fill check's bad case (make
+fill-drc-bad), and the top route stage's overflow limit on made-up
+congestion reports (make route-overflow-bad, added after R57). It ends with
+a line `ci: N passed, N failed`.
 
     make signoff
 
