@@ -615,7 +615,11 @@ clock-path-slew-top in R45, antenna-strict-top in R48, and
 clock-path-slew-top on R49's layout (R50). R49's own run ended ``signoff: 42
 passed, 0 failed`` because that step then left reg_clk's port run out of
 its verdict, and its top GDS, as rebuilt in R51, breaks the kit's filler
-rules on TopMetal1 and TopMetal2. R52, which fixes both, is not a release:
+rules on TopMetal1 and TopMetal2. The partition GDS of every release
+carries TopMetal1 and TopMetal2 fill from the same cause; only release
+1.4's top was checked against the filler rules. Releases 1.0 and 1.1 stay
+signed off in the requirements' sense, since each ``make signoff`` passed.
+R52, which fixes both, is not a release:
 ``signoff: 43 passed, 2 failed``. R57 (commit 585c0c9) is signed off:
 SIGNOFF PASS at both levels and ``signoff: 45 passed, 0 failed``, with every
 target of the requirements and of releases 1.1 and 1.2 met. It is not a

@@ -34,6 +34,10 @@ runs/r45_release12.rst and release 1.3 runs/r48_release13.rst). Releases
 every step of its `make signoff` passed. Releases 1.2, 1.3 and 1.4 are
 **not signed off** (section Releases below). Release 1.4's layout also
 breaks the kit's filler rules on TopMetal1 and TopMetal2 at the top (R51).
+The partition GDS of every release carries TopMetal1 and TopMetal2 fill
+from the same cause; only release 1.4's top was checked against the filler
+rules. Releases 1.0 and 1.1 stay signed off in the requirements' sense,
+since each `make signoff` passed.
 R52 is not a release: both levels gave SIGNOFF PASS and its fill and
 reg_clk's clock-path slew are met, but two of its steps failed
 (clock-path-slew-top's annotation verdict and clock-estimate), and its
@@ -157,7 +161,9 @@ under the strict deck, and the flat hold is +0.046 ns. The RTL and every
 stage before the top's ECO are release 1.3's: R49 built R48's partition GDS
 and R48's routed top before the ECO bit for bit. Release 1.4's layout, as
 rebuilt at 096a733 in R51, also breaks the kit's filler rules at the top
-(TM1Fil.a, a1, b and c and TM2Fil.a, a1, b and c), and its port run
+(TM1Fil.a, a1, b and c and TM2Fil.a, a1, b and c); the partition GDS of
+every release carries the TopMetal1 and TopMetal2 fill that causes it, and
+only release 1.4's top was checked against those rules. Its port run
 misses okotoks_bf:electrical:slew/func/slow_1p08V_125C,
 slew/func/typ_1p20V_25C, slew/func/fast_1p32V_m40C and the same three of
 slew/shift (reg_clk_entry_015599/A at 0.4112, 0.261 and 0.1769 ns, reg_clk
